@@ -1,0 +1,451 @@
+Demotion engine interface
+=========================
+
+This page gives what is seen at every port and register of ``demotion_engine``, fully enough to verify the block from it. The
+numbering of frames, the frame states and the pipeline are described in the specification. Times are in cycles of ``clk``
+unless ``apb_clk`` is named.
+
+Ports
+-----
+
+Every data port is registered at the boundary. All ports except the APB group, ``irq`` and ``apb_rst_n`` are timed on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock (893 ps) and core reset, active low
+   * - ``apb_clk``, ``apb_rst_n``
+     - in
+     - 1, 1
+     - register clock (10 ns, asynchronous to ``clk``) and register reset, active low
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - scan shift enable and chains; ``scan_en`` is 0 in functional operation
+   * - ``accN_valid``, ``accN_ready``
+     - in, out
+     - 1, 1
+     - access notification handshake of lane N (0 or 1)
+   * - ``accN_frame``, ``accN_line``, ``accN_write``
+     - in
+     - 17, 10, 1
+     - 64 KiB frame number, 64-byte line within the frame, and 1 for a write
+   * - ``rd_ar*``
+     - 
+     - 
+     - fast-tier read address: ``rd_arvalid`` (out), ``rd_arready`` (in), ``rd_araddr[32:0]``, ``rd_arlen[7:0]`` (out)
+   * - ``rd_r*``
+     - 
+     - 
+     - fast-tier read data: ``rd_rvalid`` (in), ``rd_rready`` (out), ``rd_rdata[511:0]``, ``rd_rresp[1:0]``, ``rd_rlast`` (in)
+   * - ``wr_aw*``
+     - 
+     - 
+     - slow-tier write address: ``wr_awvalid`` (out), ``wr_awready`` (in), ``wr_awaddr[47:0]``, ``wr_awlen[7:0]`` (out)
+   * - ``wr_w*``
+     - 
+     - 
+     - slow-tier write data: ``wr_wvalid`` (out), ``wr_wready`` (in), ``wr_wdata[511:0]``, ``wr_wlast`` (out)
+   * - ``wr_b*``
+     - 
+     - 
+     - slow-tier write response: ``wr_bvalid`` (in), ``wr_bready`` (out), ``wr_bresp[1:0]`` (in)
+   * - ``remap_valid``, ``remap_ready``, ``remap_data``
+     - out, in, out
+     - 1, 1, 64
+     - remap commit to the address-translation block
+   * - ``apb_p*``
+     - 
+     - 88
+     - APB4 completer on ``apb_clk``: ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``, ``pstrb[3:0]``,
+       ``pprot[2:0]`` in, ``prdata[31:0]``, ``pready``, ``pslverr`` out
+   * - ``irq``
+     - out
+     - 1
+     - level interrupt, registered on ``apb_clk``
+
+A transfer takes place on a rising edge of its clock when valid and ready are both 1. A valid, once 1, stays 1 with its payload
+unchanged until the transfer, as AXI4 requires; this holds for the engine's outputs and is required of the connected blocks.
+
+Access lanes
+------------
+
+Each lane carries one notification per transfer. ``accN_ready`` comes from a register. It is 0 while ``rst_n`` is asserted, during
+the initialization pass that follows every core reset (at least 256 cycles), while the commit fence is up, and while the lane's
+two-entry skid buffer is full. A notification whose valid is 1 in a cycle in which ready is 0 waits.
+
+Every accepted notification is a set of its frame, unless a recent-frame filter hit removes it from the set path or the frame is
+not tracked. A write notification is also compared with the frames being copied, and sets the line's bit in the dirty-line bitmap
+of the matching frame slot. The filter never removes a notification from that dirty path.
+
+.. list-table:: Frame number split
+   :header-rows: 1
+
+   * - ``NUM_BANKS``
+     - slot in word
+     - bank
+     - word
+     - tracked frames
+   * - 32
+     - ``frame[3:0]``
+     - ``frame[8:4]``
+     - ``frame[16:9]``
+     - all 131,072
+   * - 16
+     - ``frame[3:0]``
+     - ``frame[7:4]``
+     - ``frame[15:8]``
+     - 0 to 65,535; a notification above is counted in ``UNTRACKED_COUNT`` and dropped
+
+The recent-frame filter holds the last 16 distinct frames that went to the set path. A notification whose frame is in the filter
+is counted in ``FILTER_HITS`` and makes no set. Entries of a word are cleared in the cycle in which a hand's update of that word
+is granted, so the first notification of a frame after each sweep of its word always makes a set, except that a notification
+accepted within four cycles before that grant can be filtered. Such a frame then looks accessed before the sweep. The order of
+two notifications of one lane is kept. Two lanes are independent.
+
+Frame states
+------------
+
+A frame's state is a referenced bit and a three-bit age, as in the specification, section Frame state. The operations are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - before
+     - set (access)
+     - sweep, threshold T
+     - park
+     - release
+   * - ref 0, age a
+     - ref 1, age 0
+     - ref 0, age min(a+1, 7); a victim if a+1 >= T
+     - unchanged
+     - unchanged
+   * - ref 1, age 0
+     - unchanged
+     - ref 0, age 0
+     - unchanged
+     - unchanged
+   * - taken (ref 1, age 6)
+     - unchanged
+     - unchanged
+     - parked
+     - ref 1, age 0
+   * - parked (ref 1, age 7)
+     - ref 1, age 0
+     - unchanged
+     - unchanged
+     - unchanged
+
+A sweep that flags a victim writes it as taken when its request carried the take bit, and queues it. A victim flagged without
+the take bit keeps ref 0 and its new age, so the next sweep flags it again. A set and a sweep of one frame that are granted in
+the same cycle give ref 1, age 0 and no victim. Note that ages 6 and 7 with ref 0 are reachable only by ageing, and that
+ref 1 with ages 1 to 5 is not reachable.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - set and sweep of one word, same cycle
+     - Both apply, the set after the sweep. A set frame ends at ref 1, age 0 with no victim. Other frames of the word take the
+       sweep.
+   * - set and sweep of one word, different cycles
+     - They apply in grant order. A request granted one cycle after another to the same word sees the older one's result.
+   * - two lanes on one word, or on one frame
+     - Both apply. Two sets of one frame give the result of one.
+   * - two lanes on one dirty-tracker word
+     - Both lines are marked dirty. A lane whose bitmap write cannot be taken holds its skid buffer, so its ready may drop.
+   * - write notification and re-copy clear on one dirty-tracker word, same cycle
+     - The set wins: the line stays dirty and is copied again in the next pass.
+   * - remap commit and notifications
+     - The fence drops ready on both lanes before the final bitmap check. Every notification accepted before the fence is
+       applied before that check. A line marked then makes the engine lower the fence and run another pass. Ready returns
+       two cycles after the ``remap_ready`` handshake.
+   * - a victim accessed while queued
+     - It is still copied. Its set leaves it taken; a write to it during the copy is caught by the dirty-line bitmap.
+   * - destination push and pop, same cycle
+     - Both take effect.
+   * - sweep command during a sweep
+     - One command is held and starts the next sweep when the current one ends. Further commands merge with it.
+   * - APB access and core reset
+     - See Resets.
+
+Sweeps
+------
+
+A sweep starts on a write of 1 to ``COMMAND.sweep``, or when ``CTRL.sweep_enable`` is 1 and ``SWEEP_PERIOD`` cycles have passed since
+the last sweep started. Four hands run at once. Hand h updates the banks whose two top bank bits equal h, one word every
+2 cycles, taking word w of each of its banks in turn before word w+1. A full sweep takes 4,096 cycles at 32 banks (2,048 at 16)
+plus the pipeline, whatever the set traffic. The length of the last full sweep, from its start to its last update, is in
+``SWEEP_CYCLES``.
+
+Each hand has a victim queue of 32 entries. A hand's request carries the take bit only when at least 16 entries are free beyond
+those reserved by requests still in flight. Victims of one word enter the queue in slot order. The copy control takes victims
+from the four queues round-robin.
+
+The round trip of a hand's request, from the cycle in which its request register is valid to the cycle in which its response
+register holds the victim flags, is at most 6 cycles without contention. ``ROUND_TRIP`` holds the longest one seen since the
+core reset.
+
+Copy
+----
+
+A frame slot starts when ``CTRL.copy_enable`` is 1, one of the 8 slots is free, a victim is queued and the destination FIFO is not
+empty. It takes one victim (the fast frame F) and one destination (the slow frame D). The slot's frame enters the lanes' compare
+in the cycle its bitmap clearing starts; its first read address issues at least ``ORDER_DELAY`` cycles after that.
+
+.. list-table:: Bursts
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``rd_araddr``
+     - ``{F, first_line[9:0], 6'b0}``
+   * - ``rd_arlen``, ``wr_awlen``
+     - lines in the burst minus 1 (0 to 15); bits 7 to 4 are 0
+   * - ``wr_awaddr``
+     - ``{D, first_line[9:0], 6'b0}``
+   * - ``wr_wdata`` of beat k
+     - ``rd_rdata`` of beat k of the burst with the same lines
+   * - ``wr_wlast``
+     - 1 on the last beat of each burst
+
+The main pass reads the frame in 64 bursts of 16 lines, in line order. A burst's read address issues only when one of the four
+16-line staging segments is free, so ``rd_rready`` is 1 whenever ``rst_n`` is not asserted. Bursts of different slots interleave.
+Write addresses are issued in the order of the read addresses, each no later than the burst's first write beat, and the write
+beats follow in the same order. ``wr_bready`` is 1 whenever ``rst_n`` is not asserted. At most four read bursts are outstanding.
+
+A pass ends when the slot has no read address, read beat, write beat or write response outstanding. The copy control then reads
+the slot's non-zero bitmap words, clears the bits it read, and copies those lines again. A re-copy burst covers one aligned group of
+16 lines, from its first to its last dirty line; clean lines between them are copied again. Its read address issues at least
+``ORDER_DELAY`` cycles after its bits were cleared. Passes repeat until a pass ends with the bitmap empty. The number of re-copy
+passes is counted in ``RECOPY_COUNT``.
+
+When a pass ends with the bitmap empty, the commit fence goes up (one slot at a time), the lanes drain, and the bitmap is checked
+again. If it is still empty, the frame is parked through set lane 0 and the remap commit is sent; otherwise the fence drops and
+another pass runs.
+
+.. list-table:: Remap commit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``remap_data[31:0]``
+     - slow frame D
+   * - ``remap_data[48:32]``
+     - fast frame F
+   * - ``remap_data[63:49]``
+     - sequence number, 0 for the first commit after a core reset, then counting up and wrapping
+
+Exactly one remap commit is sent for each frame copied without error. It follows the last write response of that frame.
+
+A frame is aborted when a read response or a write response of its bursts is not OKAY, once its outstanding beats and responses
+have returned, or when a pass ends with a non-empty bitmap after ``MAX_PASSES`` re-copy passes. An aborted frame is released
+(taken to ref 1, age 0) through a set lane, counted in ``ABORT_COUNT``, and its fast frame, destination and reason are held in
+``LAST_ABORT``. Its destination is not used again; software may push it again. Write beats of a burst whose read failed still go
+out, with the data that arrived.
+
+Registers
+---------
+
+Registers are 32 bits wide at the byte offsets below. ``paddr[1:0]`` is ignored. Writes to RW registers honour ``pstrb``; a write to
+``COMMAND`` or ``DEST_PUSH`` acts whatever ``pstrb`` is. ``pprot`` is ignored. A read of an unmapped offset, or a write to one,
+completes with ``pslverr`` 1. A write to an RO register is ignored and completes with ``pslverr`` 0. A read of a WO register
+returns 0.
+
+The first three registers are in the register domain and answer with no wait state. The others are in the core domain. An access
+to them crosses to the core and back, with ``pready`` 0 until it completes (at most 12 ``apb_clk`` cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44450001
+     - block identifier
+   * - 0x004
+     - ``SCRATCH``
+     - RW
+     - 0
+     - free for software
+   * - 0x008
+     - ``APB_STATUS``
+     - RO
+     - 
+     - bit 0 ``core_reset``: the core domain is in reset, as seen from the register domain
+   * - 0x100
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``sweep_enable``, bit 1 ``copy_enable``
+   * - 0x104
+     - ``COMMAND``
+     - WO
+     - 
+     - bit 0 ``sweep``: start a sweep
+   * - 0x108
+     - ``THRESHOLD``
+     - RW
+     - 4
+     - bits 2:0, victim age threshold 1 to 7; a write of 0 stores 1
+   * - 0x10C
+     - ``SWEEP_PERIOD``
+     - RW
+     - 0x10000
+     - cycles from one periodic sweep start to the next
+   * - 0x110
+     - ``ORDER_DELAY``
+     - RW
+     - 32
+     - bits 7:0, the order delay N of the integration notes
+   * - 0x114
+     - ``MAX_PASSES``
+     - RW
+     - 4
+     - bits 3:0, re-copy passes before an abort
+   * - 0x118
+     - ``DEST_PUSH``
+     - WO
+     - 
+     - push a slow frame number into the 16-entry destination FIFO; a push into a full FIFO is dropped with ``pslverr`` 1
+   * - 0x11C
+     - ``DEST_LEVEL``
+     - RO
+     - 0
+     - bits 4:0, entries in the destination FIFO
+   * - 0x120
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``init_done``, bit 1 ``sweep_active``, bits 15:8 ``slots_busy``, one bit per frame slot
+   * - 0x124
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bit 0 ``commit``, bit 1 ``abort``, bit 2 ``sweep_done``, bit 3 ``dest_empty`` (the FIFO became empty on a pop)
+   * - 0x128
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 3:0, as ``IRQ_STATUS``
+   * - 0x12C
+     - ``COMMIT_COUNT``
+     - RO
+     - 0
+     - remap commits sent
+   * - 0x130
+     - ``ABORT_COUNT``
+     - RO
+     - 0
+     - frames aborted
+   * - 0x134
+     - ``RECOPY_COUNT``
+     - RO
+     - 0
+     - re-copy passes started
+   * - 0x138
+     - ``SWEEP_COUNT``
+     - RO
+     - 0
+     - full sweeps ended
+   * - 0x13C
+     - ``VICTIM_COUNT``
+     - RO
+     - 0
+     - frames taken as victims
+   * - 0x140
+     - ``FILTER_HITS``
+     - RO
+     - 0
+     - notifications removed from the set path by the filter
+   * - 0x144
+     - ``UNTRACKED_COUNT``
+     - RO
+     - 0
+     - notifications of untracked frames
+   * - 0x148
+     - ``LAST_ABORT``
+     - RO
+     - 0
+     - bits 16:0 fast frame, bits 29:28 reason (0 read error, 1 write error, 2 passes exhausted), bit 31 valid
+   * - 0x14C
+     - ``LAST_ABORT_DEST``
+     - RO
+     - 0
+     - slow frame of the last abort
+   * - 0x150
+     - ``SWEEP_CYCLES``
+     - RO
+     - 0
+     - bits 19:0, length of the last full sweep
+   * - 0x154
+     - ``ROUND_TRIP``
+     - RO
+     - 0
+     - bits 3:0, longest hand round trip since the core reset
+
+Counters are 32 bits and wrap. ``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1, two to three
+``apb_clk`` cycles after the event, and 0 while either domain is in reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - leaves running
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - every core-domain register: lanes, banks' pipelines, hands, queues, frame slots, FIFO, core registers and counters
+     - the register domain (``ID``, ``SCRATCH``)
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - the APB completer, the register-domain registers and ``irq``
+     - the core domain and its registers
+
+Both are active low and are synchronized by two flip-flops in their own domain, so each takes effect two to three cycles of its
+clock after it is asserted and ends two to three cycles after it is released. Both clocks must run during a reset.
+
+While ``rst_n`` is asserted, and until the core has left reset, the engine drives ``accN_ready``, ``rd_arvalid``, ``rd_rready``,
+``wr_awvalid``, ``wr_wvalid``, ``wr_bready`` and ``remap_valid`` to 0. The connected blocks must reset their side of the access,
+AXI and remap interfaces with ``rst_n``, as the integration notes say. After the core reset the initialization pass writes every
+frame to ref 0, age 0, and the lanes become ready when it ends. The contents of the SRAMs before that are not used. A notification
+offered in the first cycle in which ready is 1 is accepted.
+
+While the core domain is in reset as seen from the register domain (``APB_STATUS.core_reset``), an access to a core-domain register
+completes at once with ``pslverr`` 1. An access already waiting for the core when the core reset arrives completes with
+``pslverr`` 1. Whether a core-domain write that was in flight took effect is free, because the core reset clears it anyway.
+
+While ``apb_rst_n`` is asserted, ``apb_pready`` is 0 and ``irq`` is 0. A core-domain write that was crossing when ``apb_rst_n`` arrived
+may or may not take effect. The first access after the register reset waits until any crossing in flight has completed on the
+core side, then completes normally.
+
+Scan
+----
+
+``scan_en`` selects shift in every scan flip-flop and enables every clock gate. With ``scan_en`` 0, ``scan_in`` has no effect and
+``scan_out`` carries no functional meaning. The 16 chains, 15 on ``clk`` and one on ``apb_clk``, are described in the integration
+notes.

@@ -1,0 +1,301 @@
+Demotion engine specification
+=============================
+
+The demotion engine tracks how recently each 64 KiB frame of one DDR5 channel's fast tier was used, finds cold frames, copies
+them to the slow tier and tells the address-translation block to remap them. The controller has four engines, one per channel,
+and each tracks 8 GiB. The engine is one flat block, ``demotion_engine``, in ASAP7 at 1.12 GHz. It holds 41 SRAM macros and about
+80,000 cells. What is seen at its ports and registers is given in the interface description (the page Demotion engine
+interface); this page gives the structure, the pipeline, the floorplan, the clocking and the budgets behind it.
+
+Function
+--------
+
+Two lanes of notifications arrive from the CXL.mem request pipeline, one per access, each with a frame, a line and a write flag.
+Every accepted notification sets its frame's referenced bit. Four clock hands sweep the frame state concurrently. A sweep clears
+the referenced bit of a frame that has it, and otherwise ages the frame. A frame whose age reaches the programmed threshold is a
+victim. The copy pipeline reads a victim's 1,024 lines from the fast tier, stages them, and writes them to a destination frame in
+the slow tier. Lines written during the copy are copied again. When a pass ends with no line dirty, the engine fences the lanes,
+checks once more, parks the frame and sends the remap commit.
+
+Frame state
+~~~~~~~~~~~
+
+Each frame has 4 bits: a referenced bit and a 3-bit age. A 64-bit bank word holds 16 frames. With ``NUM_BANKS`` banks (a power of
+two, 32 by default, 16 accepted) the frame number splits into the slot ``frame[3:0]``, the bank ``frame[4 +: log2(NUM_BANKS)]`` and
+the word (the next 8 bits). The bank is taken from low bits so that a hot region spreads over every bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ref, age
+     - meaning
+   * - 0, 0 to 7
+     - tracked; the age counts sweeps without an access
+   * - 1, 0
+     - accessed since the last sweep
+   * - 1, 6
+     - taken: queued as a victim or held by a frame slot; sets and sweeps leave it alone
+   * - 1, 7
+     - parked: demoted; never aged or selected again until its next access
+
+The taken state exists so that a frame under copy cannot be un-parked by a set, aged and selected again (design review R1).
+A set of a taken frame is not needed, because the dirty-line tracker covers writes to it. The operations and their outcomes are
+tabled in the interface description, section Frame states. After each core reset an initialization pass writes every word to
+ref 0, age 0 in 256 cycles, with all banks in parallel.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - access ingress
+     - Two lanes, each a two-entry skid buffer with registered ready. A shared 16-entry recent-frame filter removes repeated
+       frames from the set path only. Write notifications go on to the dirty-line tracker. The commit unit's park and release
+       marks take set lane 0.
+   * - bank scheduler
+     - At the centre. Each cycle it grants the four hand requests and the two set-lane requests to banks, one request a bank,
+       except that requests to one word merge. A two-cycle scoreboard per bank keeps reads off the write slots. Each hand
+       announces its bank two cycles ahead, and no set is granted that would take a hand's slot, so hands never slip (R9).
+   * - state bank (32)
+     - One single-port 256x64 SRAM and its read-merge-write unit, placed beside the macro's pins.
+   * - sweep hand (4)
+     - Hand h owns the banks whose top two bank bits equal h and walks them bank-interleaved, one word every 2 cycles, so each
+       bank sees a hand every 16 cycles.
+   * - victim queue (4)
+     - 32 entries a hand. A request carries the take bit only when 16 entries are free beyond those reserved by takes in flight.
+       A take reserves 16 entries at issue and returns the unused ones when its flags arrive (R2).
+   * - copy control
+     - 8 frame slots (fast frame, slow frame, counters, passes, state). Takes victims round-robin and destination frames from a
+       16-entry FIFO that software fills.
+   * - read engine
+     - 16-line read bursts. A read address issues only when a 16-line staging segment is free, so ``rd_rready`` never drops.
+   * - staging buffer
+     - Eight 64x64 two-port macros side by side: 64 lines of 512 bits in four segments.
+   * - write engine
+     - 16-line write bursts streamed from staging as lines land. Counts write responses per slot.
+   * - dirty-line tracker
+     - One 128x64 two-port macro with write mask. Word ``{slot, line[9:6]}``, bit ``line[5:0]``. Its single write port takes one
+       word a cycle, shared round-robin between each lane's pending set, the re-copy clears and slot initialization (R3).
+       Writes to one word merge, with the set winning. A 16-bit summary a slot in flip-flops says which words are non-zero.
+   * - commit unit
+     - Fences the lanes, lets the ingress drain, checks the summary again, parks the frame through set lane 0 and sends the remap
+       commit.
+   * - registers
+     - APB4 register file on ``apb_clk``. Core registers are reached by a four-phase request and acknowledge. Status comes back
+       as a snapshot taken with the acknowledge.
+
+Bank pipeline
+-------------
+
+The round trip is counted from the cycle in which a hand's request register is valid to the cycle in which its response register
+holds the victim flags. Every bank has the same depth, so the farthest bank sets the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - work
+   * - t
+     - centre
+     - scheduler grants; request registered per bank
+   * - t+1
+     - centre to bank
+     - request crosses to the bank's input register
+   * - t+2
+     - bank
+     - SRAM read (address, chip enable)
+   * - t+3
+     - bank
+     - read data lands about 240 ps in; forward, merge, threshold compare; write data and 16 victim flags registered
+   * - t+4
+     - bank to centre
+     - SRAM write; flags cross back
+   * - t+5
+     - centre
+     - the hand's response register holds the flags
+
+The baseline is 5 cycles against the 6 allowed, which leaves one spare stage for the longest wire. A grant at cycle g uses the
+SRAM port at g+2 and g+4, so a bank takes two updates in four cycles. A request to the same word granted one cycle after another
+reads the old word, so the merge stage forwards the older write data when the registered addresses match. The address compare
+is done a cycle early so that the merge stage holds only the forwarding mux, the reference and age update and the threshold
+compare.
+
+Copy, dirty lines and the commit fence
+--------------------------------------
+
+A write notification and the write itself reach the DDR5 controller at different times. The integration notes therefore state a
+bound, the order delay N: the most cycles from a notification's acceptance to its write reaching the DDR5 controller's ordering
+point. N is the register ``ORDER_DELAY`` (default 32). The request pipeline performs a fast-tier access only after its
+notification is accepted (R5).
+
+A frame slot's bitmap is cleared by 16 masked writes, and its frame enters the lanes' compare, at least N cycles before its first
+read address. Each lane compares a write notification's frame with the 8 slots and sets the line's bit. A pass ends when the slot
+has no read address, read beat, write beat or write response outstanding (R4). The copy control then scans the slot's non-zero
+words, clears the bits that it read in one masked write (a set in the same cycle wins), and issues those lines' re-copy reads no
+earlier than N cycles after that clear. It repeats for at most ``MAX_PASSES`` re-copy passes. Past that the frame is aborted.
+When a pass ends with the bitmap empty, the commit unit drops ready on both lanes, lets the ingress drain, checks the summary
+again, parks the frame and sends the remap commit. Ready returns two cycles after the ``remap_ready`` handshake.
+
+An AXI error response aborts the frame the same way, once its outstanding beats and responses have returned. The staging buffer
+sustains one line per cycle each way while read data arrives within 40 cycles of the address and the write port does not stall:
+four 16-line segments cover 64 lines, and a segment is busy for about 50 cycles from its read address to its last write beat.
+
+Where the engine sends (read and write addresses, write data, remap commit), the incoming ready drives the hold enable of the
+output registers directly, so a beat can go every cycle (R8). That path has 893 - 400 - 27 = 466 ps after the port budget and
+the setup uncertainty on the AXI ports, and 893 - 360 - 27 = 506 ps on the remap port, enough for a buffer tree to 513 enables.
+On the access lanes the engine receives, so ready comes from a register and the two-entry skid buffer takes the beat in flight.
+The 65% budget leaves 893 - 580 - 27 = 286 ps inside the block on either side.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - wrapper
+     - size (um)
+     - area (um2)
+     - use
+   * - ``fakeram_256x64``
+     - 32
+     - ``state_sram``
+     - 16.72 x 42.0
+     - 22,472
+     - frame state, one per bank
+   * - ``fakeregfile_64x64``
+     - 8
+     - ``staging_sram``
+     - 8.36 x 28.0
+     - 1,873
+     - staging lines, 64 bits each
+   * - ``fakeregfile_128x64``
+     - 1
+     - ``dirty_sram``
+     - 8.36 x 33.6
+     - 281
+     - dirty-line bitmaps
+
+The macros take 24,625 um2. The project's behavioural models have the LEF's pin names and return X on a read of the word being
+written in the same cycle. The design never relies on that read. SRAM clocks are not gated; chip enables save the power. The
+macros have one timing view each, so every figure that rests on their timing or power is an estimate.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - registers
+   * - ``clk``
+     - 893 ps
+     - everything but the APB completer and the register-domain registers
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``clk``
+     - the APB completer, ``ID``, ``SCRATCH``, ``APB_STATUS``, the irq register and its synchronizer
+
+Clock gates (ICG cells behind the ``clock_gate`` wrapper, test enable on ``scan_en``) turn off each bank's read-merge-write unit,
+each hand, and the copy datapath when idle. Every flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has
+an asynchronous one. Each reset is synchronized by two flip-flops in its own domain.
+
+Only three signals cross between the clocks, each through a two-stage synchronizer: the register domain's request, the core
+domain's acknowledge, and the core domain's reset state. The address, write data and strobes are held stable in the register
+domain from the request until the acknowledge, and the read data and error are held stable in the core domain from the
+acknowledge until the request falls. The interrupt level is synchronized into the register domain and registered there.
+
+A reset of one domain alone leaves the other running. The minimum lengths in the interface description follow from the crossing.
+A core reset must last long enough for the register domain to see it, so that an access waiting for the core ends with an error
+and does not wait for an acknowledge that the reset has cleared: 32 cycles of ``clk`` are 28.6 ns, almost three ``apb_clk``
+periods, against the two periods and a setup time that the two-stage synchronizer needs. A register reset must reach both stages
+of its own synchronizer and clear the request register: 4 ``apb_clk`` cycles. After a core reset the core side waits to see the
+request low before it takes a new one, and after a register reset the register side waits for the acknowledge to fall, so
+neither side acts on a half-finished handshake. ``rst_n`` also resets the engine's side of the access, AXI and remap interfaces,
+and the connected blocks must reset their side with it (R6).
+
+Full scan uses 16 chains, 15 on ``clk`` and one on ``apb_clk``, stitched by location after a first global placement, none ending
+on a synchronizer's first stage. Scan ports stand in the RTL, with ``scan_out`` at 0 until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.2:1, wider east to west, sized for a starting utilization of 62% over the cell area of the first
+synthesis and the macro area. The 32 banks ring the centre: 12 along the north edge, 12 along the south edge, and 4 on each of the
+west and east edges, in two pairs above and below a copy corridor at mid-height. A bank row of 12 needs 12 x 16.72 + 6 x 10 =
+261 um, because the banks stand in pairs whose pin edges face a shared 10 um channel that holds both read-merge-write units.
+Where the first synthesis gives a narrower core, one pair from each of the north and south rows moves inside the ring beside the
+corridor, which also shortens its wires. Banks stand in R0 and MY only (a ``fakeram_256x64`` has its pins on the left edge, so the
+left macro of a pair is MY). Taps in the channel rows are placed by script.
+
+The scheduler, hands and victim queues sit at the centre, the ingress just inside the north row, and the registers and the commit
+unit just inside the south row. The corridor carries the 512-bit copy path: the read engine at the west end, the eight staging
+macros and the dirty tracker at the middle, the write engine at the east end. Signals cross the bank rows on M5 to M7 above the
+macros, which block M1 to M4 only.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - north
+     - ``acc0_*``, ``acc1_*``
+   * - west
+     - ``rd_*``
+   * - east
+     - ``wr_*``
+   * - south
+     - ``remap_*``, ``apb_p*``, ``irq``, clocks, resets, scan
+
+Signals use M1 to M7. M8 and M9 carry the power mesh, fed from the controller's bumps on M9. The banks draw 160 of roughly 220 mW
+(5 mW a bank and 3 mW a two-port macro, estimates from the abstract models), so the mesh is densest over the ring. The static
+drop must stay within 3% on each rail. The clock enters at the south edge and runs as a trunk to the centre, then to the ring;
+SRAM clock pins hang on the register tree.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - input and output delay (func)
+     - inside the block
+   * - access lanes
+     - north
+     - 580 ps (65%)
+     - 286 ps after 27 ps uncertainty
+   * - fast-tier read
+     - west
+     - 400 ps
+     - 466 ps
+   * - slow-tier write
+     - east
+     - 400 ps
+     - 466 ps
+   * - remap commit
+     - south
+     - 360 ps
+     - 506 ps
+   * - APB and irq
+     - south
+     - 4.5 ns on ``apb_clk``
+     - 5.47 ns
+   * - scan ports
+     - south
+     - 45% of the period in both modes
+     - 
+   * - every port, shift mode
+     - 
+     - 4.5 ns in and out
+     - 
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip variation on cells and nets, early and late. Timing is
+closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner as well for hold.
