@@ -1,0 +1,181 @@
+// Victim queue
+
+module victim_queue
+  import de_pkg::*;
+#(
+  parameter int NUM_BANKS = 32,
+  parameter int HAND = 0,
+  parameter int HAND_BANK_W = $clog2(NUM_BANKS) - 2
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // takes issued and their flags
+  input  logic                   reserve,
+  input  logic                   flags_valid,
+  input  logic [HAND_BANK_W-1:0] flags_bank,
+  input  logic [WORD_W-1:0]      flags_word,
+  input  logic [15:0]            flags,
+  output logic                   take_allowed,
+  output logic [4:0]             entered,
+
+  // head to the copy control
+  output logic                   victim_valid,
+  output logic [FRAME_W-1:0]     victim_frame,
+  input  logic                   victim_pop
+);
+
+  localparam int TAKE_SIZE = 16;
+  localparam int OCCUPANCY_W = $clog2(VICTIM_QUEUE_DEPTH + 1);
+
+  // A take is issued only while at most 16 frames are queued or reserved, so at most 17 words with
+  // a victim are held: the head register and 16 entries behind it.
+  localparam int ENTRIES = VICTIM_QUEUE_DEPTH / 2;
+  localparam int POINTER_W = $clog2(ENTRIES);
+
+  logic [OCCUPANCY_W-1:0]          occupancy;
+  logic [1:0]                      reserved;
+
+  logic                            head_valid;
+  logic [HAND_BANK_W-1:0]          head_bank;
+  logic [WORD_W-1:0]               head_word;
+  logic [15:0]                     head_mask;
+  logic [SLOT_W-1:0]               head_slot;
+
+  logic [ENTRIES-1:0][HAND_BANK_W-1:0] entry_bank;
+  logic [ENTRIES-1:0][WORD_W-1:0]      entry_word;
+  logic [ENTRIES-1:0][15:0]            entry_mask;
+  logic [POINTER_W-1:0]            write_pointer;
+  logic [POINTER_W-1:0]            read_pointer;
+  logic [POINTER_W:0]              entry_count;
+
+  logic                            push;
+  logic                            pop;
+  logic [15:0]                     remaining;
+  logic                            head_free;
+  logic                            load_entry;
+  logic                            load_push;
+  logic                            store_push;
+
+  function automatic logic [SLOT_W-1:0] lowest_slot(input logic [15:0] mask);
+    lowest_slot = '0;
+    for (int slot = 15; slot >= 0; slot--) begin
+      if (mask[slot]) begin
+        lowest_slot = SLOT_W'(slot);
+      end
+    end
+  endfunction
+
+  // frames entering with this word
+  always_comb begin
+    entered = '0;
+    for (int slot = 0; slot < 16; slot++) begin
+      entered = entered + 5'(flags[slot]);
+    end
+    if (!flags_valid) begin
+      entered = '0;
+    end
+  end
+
+  // frame and reservation counts
+  assign take_allowed = (reserved == 2'd0 && occupancy <= OCCUPANCY_W'(TAKE_SIZE))
+                        || (reserved == 2'd1 && occupancy == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupancy <= '0;
+      reserved <= '0;
+    end else begin
+      occupancy <= occupancy + OCCUPANCY_W'(entered) - OCCUPANCY_W'(pop);
+      reserved <= reserved + 2'(reserve) - 2'(flags_valid);
+    end
+  end
+
+  // head register and the words behind it
+  assign push = flags_valid && flags != '0;
+  assign pop = victim_pop && head_valid;
+  assign remaining = head_mask & ~(16'd1 << head_slot);
+  assign head_free = !head_valid || (pop && remaining == '0);
+  assign load_entry = head_free && entry_count != '0;
+  assign load_push = head_free && entry_count == '0 && push;
+  assign store_push = push && !load_push;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= load_entry || load_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_entry) begin
+      head_bank <= entry_bank[read_pointer];
+      head_word <= entry_word[read_pointer];
+      head_mask <= entry_mask[read_pointer];
+      head_slot <= lowest_slot(entry_mask[read_pointer]);
+    end else if (load_push) begin
+      head_bank <= flags_bank;
+      head_word <= flags_word;
+      head_mask <= flags;
+      head_slot <= lowest_slot(flags);
+    end else if (pop) begin
+      head_mask <= remaining;
+      head_slot <= lowest_slot(remaining);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      entry_count <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_W'(store_push);
+      read_pointer <= read_pointer + POINTER_W'(load_entry);
+      entry_count <= entry_count + (POINTER_W+1)'(store_push) - (POINTER_W+1)'(load_entry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_push) begin
+      entry_bank[write_pointer] <= flags_bank;
+      entry_word[write_pointer] <= flags_word;
+      entry_mask[write_pointer] <= flags;
+    end
+  end
+
+  // head frame
+  assign victim_valid = head_valid;
+  assign victim_frame = FRAME_W'({head_word, 2'(HAND), head_bank, head_slot});
+
+  // reserved entries never exceed free ones
+  property reservation_fits;
+    @(posedge clk) disable iff (rst !== 1'b0)
+      TAKE_SIZE * int'(reserved) <= VICTIM_QUEUE_DEPTH - int'(occupancy);
+  endproperty
+
+  assert property (reservation_fits);
+
+  property entries_fit;
+    @(posedge clk) disable iff (rst !== 1'b0)
+      !(store_push && !load_entry && entry_count == (POINTER_W+1)'(ENTRIES));
+  endproperty
+
+  assert property (entries_fit);
+
+  property flags_reserved;
+    @(posedge clk) disable iff (rst !== 1'b0)
+      flags_valid |-> reserved != 2'd0;
+  endproperty
+
+  assert property (flags_reserved);
+
+  property pop_when_valid;
+    @(posedge clk) disable iff (rst !== 1'b0)
+      victim_pop |-> victim_valid;
+  endproperty
+
+  assert property (pop_when_valid);
+
+endmodule
