@@ -2,27 +2,81 @@
   "top": "demotion_engine",
   "files": [
     "rtl/de_pkg.sv",
-    "rtl/synchronizer.sv",
-    "rtl/reset_sync.sv",
+    "rtl/access_ingress.sv",
+    "rtl/access_skid_buffer.sv",
+    "rtl/apb_interface.sv",
+    "rtl/bank_field.sv",
+    "rtl/bank_scheduler.sv",
     "rtl/clock_gate.sv",
-    "rtl/state_sram.sv",
-    "rtl/staging_sram.sv",
+    "rtl/commit_unit.sv",
+    "rtl/copy_control.sv",
+    "rtl/copy_path.sv",
+    "rtl/core_registers.sv",
+    "rtl/demotion_engine.sv",
     "rtl/dirty_sram.sv",
-    "rtl/demotion_engine.sv"
+    "rtl/dirty_tracker.sv",
+    "rtl/read_engine.sv",
+    "rtl/recent_frame_filter.sv",
+    "rtl/register_block.sv",
+    "rtl/request_queue.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rmw_unit.sv",
+    "rtl/staging_buffer.sv",
+    "rtl/staging_sram.sv",
+    "rtl/state_bank.sv",
+    "rtl/state_sram.sv",
+    "rtl/sweep_control.sv",
+    "rtl/sweep_hand.sv",
+    "rtl/synchronizer.sv",
+    "rtl/victim_queue.sv",
+    "rtl/write_engine.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.893, "target_ns": 0.893},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.893,
+      "target_ns": 0.893
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/demotion_engine_func.sdc"]},
-  "goal": {"figure": "bench_copy_lines_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/demotion_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_copy_lines_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,118 @@
+// Recent-frame filter
+
+module recent_frame_filter
+  import de_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  // lookups of both lanes
+  input  logic [1:0][FRAME_W-1:0] lookup_frame,
+  output logic [1:0]              lookup_hit,
+
+  // inserts of the frames looked up this cycle
+  input  logic [1:0]              insert,
+
+  // words granted to the hands
+  input  logic [3:0]              sweep_clear_valid,
+  input  logic [3:0][FRAME_W-5:0] sweep_clear_word
+);
+
+  localparam int ENTRIES = 16;
+
+  logic [3:0]                     clear_valid_q;
+  logic [3:0][FRAME_W-5:0]        clear_word_q;
+  logic [ENTRIES-1:0]             entry_valid;
+  logic [FRAME_W-1:0]             entry_frame [ENTRIES];
+  logic [ENTRIES-1:0]             entry_clear;
+  logic [ENTRIES-1:0]             entry_live;
+  logic [1:0][ENTRIES-1:0]        entry_match;
+  logic                           same_frame;
+  logic                           insert_second;
+  logic [3:0]                     insert_pointer;
+  logic [3:0]                     second_pointer;
+  logic [ENTRIES-1:0]             load_first;
+  logic [ENTRIES-1:0]             load_second;
+  logic [ENTRIES-1:0]             entry_clock;
+
+  // register the clears
+  // A clear takes effect one cycle after its grant; lookups in that cycle are masked by entry_clear, so the
+  // filter behaves as if the entries had gone at the grant.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_valid_q <= '0;
+    end else begin
+      clear_valid_q <= sweep_clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_word_q <= sweep_clear_word;
+  end
+
+  // match clears against entries
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_clear[i] = 1'b0;
+      for (int h = 0; h < 4; h++) begin
+        if (clear_valid_q[h] && entry_frame[i][FRAME_W-1:4] == clear_word_q[h]) begin
+          entry_clear[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign entry_live = entry_valid & ~entry_clear;
+
+  // look up both lanes
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_match[l][i] = entry_live[i] && entry_frame[i] == lookup_frame[l];
+      end
+      lookup_hit[l] = |entry_match[l];
+    end
+  end
+
+  // insert one entry when both lanes miss on one frame
+  assign same_frame = lookup_frame[0] == lookup_frame[1];
+  assign insert_second = insert[1] && !(insert[0] && same_frame);
+  assign second_pointer = insert_pointer + {3'd0, insert[0]};
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      load_first[i] = insert[0] && insert_pointer == 4'(i);
+      load_second[i] = insert_second && second_pointer == 4'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_pointer <= '0;
+      entry_valid <= '0;
+    end else begin
+      insert_pointer <= second_pointer + {3'd0, insert_second};
+      entry_valid <= entry_live | load_first | load_second;
+    end
+  end
+
+  // entry frames on gated clocks
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic [FRAME_W-1:0] stored_frame;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_first[i] | load_second[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i]) begin
+      stored_frame <= load_second[i] ? lookup_frame[1] : lookup_frame[0];
+    end
+
+    assign entry_frame[i] = stored_frame;
+  end
+
+endmodule
