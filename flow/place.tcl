@@ -1,0 +1,30 @@
+# Demotion engine placement
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# buffer the ports, whose drivers and loads lie outside
+buffer_ports -inputs -outputs
+
+# Place the cells with the pins free, then the pins by the cells, then the cells again by timing.
+set density 0.60
+global_placement -skip_io -density $density
+place_ports
+global_placement -timing_driven -routability_driven -density $density
+
+# repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# repair setup at the slow corner; hold waits for the clock tree
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing place
+report_design_area
+write_stage place

@@ -1,0 +1,109 @@
+# Demotion engine layout setup
+
+set design demotion_engine
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set build_dir $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libs $platform/lib/NLDM
+set lefs $platform/lef
+
+set_thread_count 8
+
+# technology, cells and macros
+read_lef $lefs/asap7_tech_1x_201209.lef
+read_lef $lefs/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lefs/asap7sc7p5t_28_SL_1x_220121a.lef
+set macro_cells {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
+foreach macro $macro_cells {
+  read_lef $lefs/$macro.lef
+}
+
+# slow and fast corners, LVT and SLVT; the macros have one view for both
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  foreach macro $macro_cells {
+    read_liberty -corner $corner $libs/$macro.lib
+  }
+}
+
+# signals on M2 to M7, clocks from M4; M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Keep out the cells that synthesis keeps out, and the scan flops and clock gates that
+# only the scan and clock steps place on purpose.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+
+# Read the constraints of the main mode with the scan enable left free, so that the
+# shift paths are repaired too.
+proc read_constraints {} {
+  global project_dir platform design
+  set ::scan_enable_free 1
+  read_sdc $project_dir/constraints/${design}_func.sdc
+  source $platform/setRC.tcl
+}
+
+# Start a stage from the database of the one before.
+proc read_stage {stage} {
+  global build_dir
+  read_db $build_dir/$stage.odb
+  read_constraints
+}
+
+# Save a stage as database and DEF.
+proc write_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+# Report setup at the slow corner and hold at the fast one, and the electrical limits.
+proc report_stage_timing {stage} {
+  global build_dir
+  set setup [worst_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  set tns [total_negative_slack -max]
+  set summary [format "%s: setup worst %.1f ps (slow), total %.1f ps, hold worst %.1f ps (fast)" $stage $setup $tns $hold]
+  puts $summary
+  set channel [open $build_dir/$stage.timing.txt w]
+  puts $channel $summary
+  close $channel
+  report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/$stage.setup.txt
+  report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $build_dir/$stage.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$stage.electrical.txt
+}
+
+# Pins by edge: access lanes north, fast-tier read west, slow-tier write east, and the remap
+# commit, registers, interrupt, clocks, resets and scan south. The clock enters mid-south.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+proc place_ports {} {
+  set die [[ord::get_db_block] getDieArea]
+  set south_middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+  set_io_pin_constraint -pin_names [port_names {acc0_* acc1_*}] -region top:*
+  set_io_pin_constraint -pin_names [port_names {rd_*}] -region left:*
+  set_io_pin_constraint -pin_names [port_names {wr_*}] -region right:*
+  set_io_pin_constraint -pin_names [port_names {clk}] -region bottom:[expr {$south_middle - 2}]-[expr {$south_middle + 2}]
+  set_io_pin_constraint -pin_names [port_names {remap_* apb_* irq apb_clk rst_n apb_rst_n scan_*}] -region bottom:*
+  place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2
+}
+
+# optional hooks of the layout tool
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}

@@ -1,0 +1,85 @@
+include = "signoff/demotion_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/demotion_engine/synth.v"
+def = "build/demotion_engine/route.def"
+gds = "build/demotion_engine/demotion_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demotion_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demotion_engine_shift.sdc"]
+
+# own behavioural models, with the LEF's pin names
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# scan ports at 45% of the period in both modes
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# each reset pin feeds a two-flop synchronizer in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, each synchronized in its own domain; shift keeps the same path"
+
+# four-phase request from the register domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_apb.request*"]
+reason = "request of the four-phase handshake, synchronized in the core domain"
+
+# acknowledge, core reset state and interrupt level back to the register domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_core.acknowledge*", "u_registers.u_core.core_in_reset*", "u_registers.u_core.irq_level*"]
+reason = "handshake acknowledge and status levels, synchronized in the register domain"
+
+# access held stable while the request is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_apb.held_*"]
+reason = "address, write data and strobes stay stable from before the request rises until the acknowledge is seen"
+
+# status snapshot held stable while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_core.held_*"]
+reason = "read data and error are a snapshot taken before the acknowledge rises and held until the request falls"
+
+# scan flops and chains come in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are put in by the layout flow; the RTL ties the scan outputs low"
