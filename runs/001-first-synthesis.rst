@@ -32,3 +32,20 @@ floorplan's setting until the RTL is frozen.
 
 Note that the RTL was still changing: later syntheses gave 73,399 to 74,008 cells and 9,748 to
 9,784 um2 of cells.
+
+Number of banks
+---------------
+
+``NUM_BANKS`` is chosen to bring the cell count nearest to the planned 80,000. Both sizes were
+synthesized from the same RTL with the LVT cells alone and no constraints (built for area), so that
+they compare directly:
+
+==============  ========  ==========  ==============
+``NUM_BANKS``   cells     registers   area (um2)
+==============  ========  ==========  ==============
+16              51,451    12,066      19,627.0
+32              67,757    14,804      32,421.2
+==============  ========  ==========  ==============
+
+Timed at 893 ps, the 32-bank design gives 72,011 cells (above). 32 banks come nearest 80,000, so
+``NUM_BANKS`` stays at 32, the plan's value, and the block tracks all 131,072 frames.
