@@ -299,3 +299,61 @@ Timing budgets
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip variation on cells and nets, early and late. Timing is
 closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner as well for hold.
+
+Rules from the protocol models
+------------------------------
+
+Writing the two protocol models (the page Protocol models) required the following rules. The RTL follows each of them, and
+each has a counterexample that shows what breaks without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - rule
+     - counterexample without it
+   * - A lane's bitmap set waits in a pending register and the lane holds its ready low while it waits. A set is never dropped.
+     - ``cex_dirty_set_dropped``
+   * - Slot initialization and re-copy clears take their words in order. A set merges with a clear only when both name the
+       word being written in that cycle, and the set wins.
+     - ``cex_recopy_clear_race``
+   * - No initialization write wipes a set of the new frame. The model lets the frame enter the compare only after the last
+       initialization write. The RTL lets it enter when initialization starts, and writes a set to a word that initialization
+       has not yet cleared as that word's clear with the set bit in it, which is equally safe.
+     - ``cex_init_clear_wipes_set``
+   * - The first read address issues at least N cycles after the frame enters the compare.
+     - ``cex_first_read_early``
+   * - A re-copy read issues only after the clear of its word has been written, and at least N cycles after that write.
+     - ``cex_recopy_read_early``
+   * - A pass ends only with nothing outstanding. After an error response no new read issues, and the slot is released only
+       when every beat and response has returned.
+     - ``cex_commit_before_write_response``, ``cex_abort_before_responses``
+   * - Inside the fence, the bitmap is checked only after both lanes' pending bitmap sets have been written.
+     - ``cex_fence_skips_pending_set``
+   * - The park mark issues only after every state set accepted before the fence has been granted to its bank on both set
+       lanes. Because a bank applies updates in grant order, an earlier set then lands before the park.
+     - ``cex_park_overtaken_by_set``
+   * - When the check inside the fence finds a dirty line, the fence drops and another re-copy pass runs, counted against
+       ``MAX_PASSES``. Holding the fence instead deadlocks.
+     - ``cex_fence_holds_on_dirty``
+   * - The park mark enters set lane 0 before the remap commit goes out. The remap does not wait for the park to land.
+     - (order of the model)
+   * - No bank gets a grant two cycles after another grant, so a read never meets a write on the single port. Forwarding comes
+       from the write-back register alone, because only grants one cycle apart need it.
+     - ``cex_scoreboard_port_collision``, ``cex_forward_lost_set``, ``cex_forward_lost_sweep``, ``cex_forward_lost_take``,
+       ``cex_forward_lost_park``
+   * - A hand's announcement reaches the scheduler two cycles ahead, and no set is granted into the announced slot.
+     - ``cex_hand_slip``
+   * - Set lanes that aim at different words of one bank are served round-robin.
+     - ``cex_set_lane_starved``
+   * - Two lane requests to one frame merge only when they are the same operation. A park or release and a set of one frame
+       get separate grants.
+     - (structure of the model)
+   * - For a set and a sweep of one frame in one grant, the victim flag is computed after the set, so no victim is flagged.
+     - ``cex_set_sweep_victim``
+   * - A taken frame is left alone by sets and sweeps (R1).
+     - ``cex_set_unparks_taken_frame``
+
+The models are small: the copy model holds one frame, one slot, two lines, N = 3 and one re-copy pass, and the bank model holds
+one word of two frames with a hand every 4 cycles or more. Two copies in flight at once, slot round-robin, and R2, R6, R7 and R8
+are left to the testbench.
