@@ -235,8 +235,8 @@ the slot's non-zero bitmap words, clears the bits it read, and copies those line
 passes is counted in ``RECOPY_COUNT``.
 
 When a pass ends with the bitmap empty, the commit fence goes up (one slot at a time), the lanes drain, and the bitmap is checked
-again. If it is still empty, the frame is parked through set lane 0 and the remap commit is sent; otherwise the fence drops and
-another pass runs.
+again. If it is still empty, the frame is parked through set lane 0 and the remap commit is sent. Otherwise the fence drops and
+another re-copy pass runs, counted against ``MAX_PASSES``.
 
 .. list-table:: Remap commit
    :header-rows: 1
@@ -441,7 +441,8 @@ completes at once with ``pslverr`` 1. An access already waiting for the core whe
 
 While ``apb_rst_n`` is asserted, ``apb_pready`` is 0 and ``irq`` is 0. A core-domain write that was crossing when ``apb_rst_n`` arrived
 may or may not take effect. The first access after the register reset waits until any crossing in flight has completed on the
-core side, then completes normally.
+core side, then completes normally. An access whose setup phase falls in the two to three ``apb_clk`` cycles in which the register
+domain is still leaving reset is taken up in its access phase and answered one cycle later than usual.
 
 Scan
 ----

@@ -47,6 +47,7 @@ module apb_interface (
   logic        core_reset_seen;
   logic        irq_seen;
   logic        setup;
+  logic        responded;
   logic        hit_id;
   logic        hit_scratch;
   logic        hit_status;
@@ -78,8 +79,11 @@ module apb_interface (
     .sync_out (irq_seen)
   );
 
-  // decode the setup phase
-  assign setup = apb_psel && !apb_penable;
+  // decode the start of a transfer
+  // An idle completer also starts on an access phase, except in the cycle after its own response. A setup
+  // phase that fell into the last cycles of a register reset is then taken up one cycle late, instead of
+  // being waited for forever.
+  assign setup = apb_psel && !(apb_penable && responded);
   assign hit_id = apb_paddr[11:2] == 10'h000;
   assign hit_scratch = apb_paddr[11:2] == 10'h001;
   assign hit_status = apb_paddr[11:2] == 10'h002;
@@ -167,6 +171,15 @@ module apb_interface (
           apb_pslverr <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // mark the cycle after a response
+  always_ff @(posedge apb_clk) begin
+    if (apb_reset) begin
+      responded <= 1'b0;
+    end else begin
+      responded <= state == RESPOND;
     end
   end
 
