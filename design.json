@@ -56,7 +56,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "demotion_engine_tb",
+    "files": [
+      "tb/reference_model.sv",
+      "tb/access_lane.sv",
+      "tb/axi_read_memory.sv",
+      "tb/axi_write_memory.sv",
+      "tb/remap_receiver.sv",
+      "tb/apb_requester.sv",
+      "tb/demotion_engine_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=sweep_sets",
+      "+test=state",
+      "+test=r1",
+      "+test=r2",
+      "+test=r3",
+      "+test=r4",
+      "+test=r5",
+      "+test=r6",
+      "+test=resets",
+      "+test=regs",
+      "+test=model_cex"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
   "macros": [

@@ -1,0 +1,42 @@
+# Testbench build and runs
+
+BENCH_DIR := build/bench
+BENCH_TOP := demotion_engine_tb
+BENCH_PERIOD := 0.893
+BENCH_RTL := rtl/de_pkg.sv $(filter-out rtl/de_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.sv))
+BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_L.sv
+BENCH_FILES := tb/reference_model.sv tb/access_lane.sv tb/axi_read_memory.sv tb/axi_write_memory.sv \
+               tb/remap_receiver.sv tb/apb_requester.sv tb/demotion_engine_tb.sv
+BENCH_HEADERS := tb/demotion_engine_tests.svh
+
+# one run per entry; commas separate the plusargs of a run
+# the simulator's own closing lines start with a dash and are skipped
+BENCH_RUNS := test=workload test=sweep_sets,seed=2 test=state,seed=3 test=r1,seed=4 test=r2,seed=5 test=r3,seed=6 \
+              test=r4,seed=7 test=r5,seed=8 test=r6,seed=9 test=resets,seed=10 test=regs,seed=11 test=model_cex,seed=12
+
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+               -Wno-INITIALDLY -Wno-ZERODLY --top-module $(BENCH_TOP) -Itb
+
+$(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADERS)
+	mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj -j 4 -o bench $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  seconds=$$(printf "%.1f" $$(echo "$$end - $$start" | bc)); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "PASS $$run ($$seconds s)"; \
+	  else \
+	    echo "FAIL $$run ($$seconds s), see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
