@@ -72,20 +72,21 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=sweep_sets",
-      "+test=state",
-      "+test=r1",
-      "+test=r2",
-      "+test=r3",
-      "+test=r4",
-      "+test=r5",
-      "+test=r6",
-      "+test=resets",
-      "+test=regs",
-      "+test=model_cex"
+      "+test=sweep_sets +seed=2",
+      "+test=state +seed=3",
+      "+test=r1 +seed=4",
+      "+test=r2 +seed=5",
+      "+test=r3 +seed=6",
+      "+test=r4 +seed=7",
+      "+test=r5 +seed=8",
+      "+test=r6 +seed=9",
+      "+test=resets +seed=10",
+      "+test=regs +seed=11",
+      "+test=model_cex +seed=12"
     ],
-    "seconds": 40,
-    "timescale": "1ns/1ps"
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "data": []
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
