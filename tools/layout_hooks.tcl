@@ -2,3 +2,11 @@
 
 # Hold the steps to the same effort in every run.
 set_effort normal
+
+# Repair setup and hold on extracted wires after detailed routing, with a hold margin of 10 ps;
+# each round is routed and extracted again, and undone if it loses. The route stage calls this.
+proc repair_routed {bottom_layer top_layer} {
+  global platform
+  repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}

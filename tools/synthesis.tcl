@@ -42,7 +42,13 @@ read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff [file normalize [file dirname [info script]]/../constraints/${top}_func.sdc]
 
-synthesize
+# Write the inner stages for the equivalence checker when SYNTH_STAGES names a folder; they
+# leave the netlist as it is.
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  synthesize -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize
+}
 write_netlist $out_dir/synth.v
 
 report_results > $out_dir/synth_results.txt

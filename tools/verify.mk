@@ -1,0 +1,125 @@
+# Own checks: equivalence, reset, scan shift and layout targets
+
+SIM := poppy
+VERIFY := $(BUILD)/verify
+VERIFY_THREADS := 4
+
+# inputs of the checks
+EQUIVALENCE_LAYOUT ?= $(BUILD)/route.def
+SCAN_LAYOUT ?= $(BUILD)/route.def
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+PIN_ORDER ?= $(BUILD)/views/$(DESIGN).pin_order.txt
+MACRO_PLACEMENT ?= $(BUILD)/views/$(DESIGN).macro_placement.tcl
+EQUIVALENCE_NETLIST := $(VERIFY)/$(basename $(notdir $(EQUIVALENCE_LAYOUT))).v
+SCAN_NETLIST := $(VERIFY)/$(basename $(notdir $(SCAN_LAYOUT))).v
+
+# kit views: slow-corner cells of both thresholds, macros, and the project's own models
+KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x64.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+SIM_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv \
+  tb/cells/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: verify verify-cases equivalence equivalence-case reset-x reset-x-case scan-shift scan-shift-case targets targets-case
+
+verify: equivalence reset-x scan-shift targets
+verify-cases: equivalence-case reset-x-case scan-shift-case targets-case
+
+# $(call simulate,BENCH,FILE_LIST,LOG,OPTIONS) passes when the simulator ends well and the bench's last line is a pass.
+simulate = $(SIM) sim -f $(2) --top $(1)_tb --threads $(VERIFY_THREADS) $(4) > $(3) 2>&1; status=$$?; \
+  grep "^$(1):" $(3); [ $$status -eq 0 ] && [ "$$(tail -1 $(3))" = "$(1): PASS" ]
+
+# $(call must_fail,CHECK,COMMAND) passes when the command fails.
+must_fail = if $(2); then echo "$(1) passed its deliberately bad case"; exit 1; else echo "$(1) fails its deliberately bad case, as it must"; fi
+
+# netlist of a layout, without taps, fill and decap
+$(VERIFY)/%.v: $(BUILD)/%.def
+	@mkdir -p $(VERIFY)
+	@LAYOUT_DEF=$< NETLIST=$@ $(PNR) -threads $(VERIFY_THREADS) -no_splash -exit scripts/write_netlist.tcl > $(VERIFY)/$*.netlist.log 2>&1 \
+	  || { tail -5 $(VERIFY)/$*.netlist.log; rm -f $@; exit 1; }
+
+# simulation models of the kit's cells from Liberty; clock gates get none, so the project's own model serves
+$(VERIFY)/cells.v: $(KIT_LIBS)
+	@mkdir -p $(VERIFY)
+	@$(SYNTH) models $(addprefix --lib ,$(KIT_LIBS)) -o $@ > $(VERIFY)/cells.log 2>&1 || { cat $(VERIFY)/cells.log; exit 1; }
+
+# Synthesize again with the inner stages, which guide the equivalence checker. The run takes
+# the flow's script on 4 cores and must give the flow's netlist, byte for byte.
+$(VERIFY)/synth_stages/synth.v: $(BUILD)/synth.v $(SYNTH_SCRIPT)
+	@rm -rf $(VERIFY)/synth_stages
+	@mkdir -p $(VERIFY)/synth_stages
+	@SYNTH_STAGES=$(abspath $(VERIFY))/synth_stages/stages taskset -c 0-$$(( $(VERIFY_THREADS) - 1 )) \
+	  $(SYNTH) $(SYNTH_SCRIPT) $(VERIFY)/synth_stages $(DESIGN) $(RTL_FILES) > $(VERIFY)/synth_stages/synth.log 2>&1 \
+	  || { tail -5 $(VERIFY)/synth_stages/synth.log; exit 1; }
+	@cmp -s $@ $(BUILD)/synth.v && echo "equivalence: stages of a synthesis equal to the flow's" \
+	  || echo "equivalence: the stages come from a netlist other than $(BUILD)/synth.v"
+
+# equivalence of the last netlist of the flow with the RTL
+equivalence: $(EQUIVALENCE_NETLIST) $(VERIFY)/synth_stages/synth.v
+	@tools/equivalence.sh $(VERIFY)/equivalence $< $(VERIFY)/synth_stages/stages
+
+equivalence-case: $(EQUIVALENCE_NETLIST) $(VERIFY)/synth_stages/synth.v
+	@rm -rf $(VERIFY)/equivalence_case
+	@mkdir -p $(VERIFY)/equivalence_case
+	@cp -r rtl $(VERIFY)/equivalence_case/
+	@patch -s -p1 -d $(VERIFY)/equivalence_case < tests/cases/equivalence_status_error.patch
+	@tools/equivalence.sh $(VERIFY)/equivalence_case/work $< $(VERIFY)/synth_stages/stages $(VERIFY)/equivalence_case; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "equivalence fails its deliberately bad case, as it must"; \
+	  else echo "equivalence ended with $$status on its deliberately bad case, not with a difference"; exit 1; fi
+
+# control outputs known after reset, on the RTL and the synthesized netlist
+reset-x: $(BUILD)/synth.v $(VERIFY)/cells.v
+	@mkdir -p $(VERIFY)/reset_x
+	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) tests/reset_x/reset_x_tb.sv > $(VERIFY)/reset_x/rtl.f
+	@printf '%s\n' $(VERIFY)/cells.v $(SIM_MODELS) $(BUILD)/synth.v tests/reset_x/reset_x_tb.sv > $(VERIFY)/reset_x/synth.f
+	@echo "reset check of the RTL"
+	@$(call simulate,reset_x,$(VERIFY)/reset_x/rtl.f,$(VERIFY)/reset_x/rtl.log,)
+	@echo "reset check of the synthesized netlist"
+	@$(call simulate,reset_x,$(VERIFY)/reset_x/synth.f,$(VERIFY)/reset_x/synth.log,-nospecify)
+
+reset-x-case:
+	@rm -rf $(VERIFY)/reset_x_case
+	@mkdir -p $(VERIFY)/reset_x_case
+	@cp -r rtl $(VERIFY)/reset_x_case/
+	@patch -s -p1 -d $(VERIFY)/reset_x_case < tests/cases/reset_x_arvalid_unreset.patch
+	@printf '%s\n' $(addprefix $(VERIFY)/reset_x_case/,$(RTL_FILES)) $(SIM_MODELS) tests/reset_x/reset_x_tb.sv \
+	  > $(VERIFY)/reset_x_case/files.f
+	@$(call must_fail,reset_x,$(call simulate,reset_x,$(VERIFY)/reset_x_case/files.f,$(VERIFY)/reset_x_case/run.log,))
+
+# shift through every scan chain of the layout's netlist
+scan-shift: $(SCAN_NETLIST) $(VERIFY)/cells.v
+	@mkdir -p $(VERIFY)/scan_shift
+	@test -f $(SCAN_CHAINS) || { echo "scan_shift: FAIL no chain list $(SCAN_CHAINS)"; exit 1; }
+	@python3 scripts/scan_chains.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(VERIFY)/scan_shift/scan_chains.svh
+	@printf '%s\n' $(VERIFY)/cells.v $(SIM_MODELS) $(SCAN_NETLIST) tests/scan_shift/scan_shift_tb.sv > $(VERIFY)/scan_shift/files.f
+	@$(call simulate,scan_shift,$(VERIFY)/scan_shift/files.f,$(VERIFY)/scan_shift/run.log,-nospecify +incdir+$(VERIFY)/scan_shift)
+
+scan-shift-case: $(SCAN_NETLIST) $(VERIFY)/cells.v
+	@rm -rf $(VERIFY)/scan_shift_case
+	@mkdir -p $(VERIFY)/scan_shift_case
+	@test -f $(SCAN_CHAINS) || { echo "scan_shift: FAIL no chain list $(SCAN_CHAINS)"; exit 1; }
+	@sed -f tests/cases/scan_chains_wrong_inversion.sed $(SCAN_CHAINS) > $(VERIFY)/scan_shift_case/scan_chains.txt
+	@python3 scripts/scan_chains.py $(VERIFY)/scan_shift_case/scan_chains.txt $(SCAN_NETLIST) \
+	  $(VERIFY)/scan_shift_case/scan_chains.svh > $(VERIFY)/scan_shift_case/scan_chains.log
+	@printf '%s\n' $(VERIFY)/cells.v $(SIM_MODELS) $(SCAN_NETLIST) tests/scan_shift/scan_shift_tb.sv > $(VERIFY)/scan_shift_case/files.f
+	@$(call must_fail,scan_shift,$(call simulate,scan_shift,$(VERIFY)/scan_shift_case/files.f,$(VERIFY)/scan_shift_case/run.log,-nospecify +incdir+$(VERIFY)/scan_shift_case))
+
+# layout targets that sign-off does not measure
+$(VERIFY)/clocks/latency.slow.txt: $(BUILD)/route.odb scripts/report_clocks.tcl
+	@mkdir -p $(VERIFY)/clocks
+	@BUILD_DIR=$(BUILD) CLOCK_REPORTS=$(VERIFY)/clocks THREADS=$(VERIFY_THREADS) \
+	  $(PNR) -threads $(VERIFY_THREADS) -no_splash -exit scripts/report_clocks.tcl > $(VERIFY)/clocks.log 2>&1 \
+	  || { tail -5 $(VERIFY)/clocks.log; exit 1; }
+
+check_targets = python3 scripts/check_targets.py --def $(BUILD)/route.def --lef $(KIT_LEFS) --floorplan-script flow/floorplan.tcl \
+  --clock-reports $(VERIFY)/clocks --pin-order $(PIN_ORDER) --macro-placement $(1)
+
+targets: $(BUILD)/route.def $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER) $(MACRO_PLACEMENT)
+	@$(call check_targets,$(MACRO_PLACEMENT))
+
+targets-case: $(BUILD)/route.def $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER)
+	@$(call check_targets,tests/cases/targets_macro_placement_bad.tcl) > $(VERIFY)/targets_case.log; \
+	  grep "FAIL macro placement" $(VERIFY)/targets_case.log || { echo "check_targets passed its deliberately bad case"; exit 1; }; \
+	  echo "check_targets fails its deliberately bad case, as it must"
