@@ -5,6 +5,10 @@ BUILD := build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include ci.mk
+include tools/verify.mk
+include tb/bench.mk
+include protocol/model.mk
 
 STAMP := scripts/content_stamp.sh
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -12,12 +16,12 @@ FLOW_SETUP := flow/setup.tcl $(PNR_HOOKS)
 
 # inputs of each stage, by content
 synth_inputs := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
-floorplan_inputs := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl
-place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl
+floorplan_inputs := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
+place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl flow/scan_stitch.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 
-.PHONY: all synth floorplan place cts route check-floorplan check-floorplan-case picture early clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff check-floorplan check-floorplan-case picture early clean FORCE
 .SECONDARY:
 
 all: place
@@ -65,6 +69,47 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	@echo "routing of $(DESIGN)"
 	@$(call timed,route,$(call pnr_run,$(BUILD),route,flow/route.tcl))
 	@cat $(BUILD)/route.timing.txt
+
+# GDS of the routed layout, streamed by KLayout with the platform's layer map
+PYTHON_EXE ?= python3
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS := $(BUILD)/$(DESIGN).gds
+LAYOUT_LEFS := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+CELL_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+gds: $(GDS)
+
+$(GDS): $(BUILD)/route.def scripts/write_gds.py
+	@echo "GDS of $(DESIGN)"
+	@$(call timed,gds,$(PYTHON_EXE) scripts/write_gds.py --def $(BUILD)/route.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty fake --out $@ > $(BUILD)/gds.log 2>&1)
+
+# Hand-off views: abstract, netlist, constraints, and timing views and parasitics one corner a session
+VIEWS := $(BUILD)/views
+CORNERS := slow typical fast
+VIEW_FILES := $(GDS) $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc .pin_order.txt .macro_placement.tcl) \
+  $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc &: $(BUILD)/route.odb $(SDC_FILES) $(FLOW_SETUP) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@$(call timed,views,FLOW_VIEWS=common $(call pnr_run,$(BUILD),views,flow/views.tcl))
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/route.odb $(SDC_FILES) $(FLOW_SETUP) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@$(call timed,views_$*,FLOW_CORNER=$* $(call pnr_run,$(BUILD),views_$*,flow/views.tcl))
+
+$(VIEWS)/$(DESIGN).pin_order.txt $(VIEWS)/$(DESIGN).macro_placement.tcl &: $(BUILD)/route.odb scripts/handoff_files.tcl
+	@mkdir -p $(VIEWS)
+	@$(call pnr_script,scripts/handoff_files.tcl,LAYOUT_ODB=$(BUILD)/route.odb PIN_ORDER=$(VIEWS)/$(DESIGN).pin_order.txt \
+	  MACRO_PLACEMENT=$(VIEWS)/$(DESIGN).macro_placement.tcl) > $(BUILD)/handoff_files.log 2>&1
+	@tail -2 $(BUILD)/handoff_files.log
+
+# Whole sign-off of the routed layout and its GDS; from a clean checkout this builds every stage first.
+signoff: $(GDS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 # own check of the placed layout against the floorplan targets
 check-floorplan: $(BUILD)/place.def

@@ -227,6 +227,8 @@ The main pass reads the frame in 64 bursts of 16 lines, in line order. A burst's
 16-line staging segments is free, so ``rd_rready`` is 1 whenever ``rst_n`` is not asserted. Bursts of different slots interleave.
 Write addresses are issued in the order of the read addresses, each no later than the burst's first write beat, and the write
 beats follow in the same order. ``wr_bready`` is 1 whenever ``rst_n`` is not asserted. At most four read bursts are outstanding.
+The engine counts read beats from the burst length, so ``rd_rlast`` is not used; a connected block must still drive it as AXI4
+requires.
 
 A pass ends when the slot has no read address, read beat, write beat or write response outstanding. The copy control then reads
 the slot's non-zero bitmap words, clears the bits it read, and copies those lines again. A re-copy burst covers one aligned group of

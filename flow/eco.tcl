@@ -12,7 +12,8 @@ foreach corner {slow fast} {
   if {[file exists $spef]} {
     read_spef -corner $corner $spef
   } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_for_timing eco_start
+    break
   }
 }
 
@@ -27,7 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
@@ -39,5 +40,5 @@ filler_placement [concat {*}[lmap vt {L SL} {list FILLERxp5_ASAP7_75t_$vt FILLER
 global_connect
 write_stage eco
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing eco
 report_stage_timing eco

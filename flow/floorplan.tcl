@@ -224,6 +224,9 @@ puts "floorplan: [llength [$block getRows]] row pieces, $added_taps of them tapp
 # first pin places, before any cell is placed
 place_ports
 
+# swap the flops for scan flops
+source [file join $flow_dir scan_replace.tcl]
+
 source [file join $flow_dir pdn.tcl]
 
 report_design_area

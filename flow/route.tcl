@@ -12,15 +12,41 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $build_dir/route.congestion.rpt
 
-# repair on global-route wires
+# Repair on global-route wires, with the constraints read again, so that the port budgets count
+# from the tree's arrivals over these wires and not over none.
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion_incremental.rpt
+repair_antennas -ratio_margin 30
+write_stage global_route
 
-detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+# Route signals and clocks on M2 to M7; M1 serves the cells' own pins.
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# Repair antennas that the wires broke, and route the repairs.
+if {[check_antennas -report_file $build_dir/route.antenna.rpt] > 0} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  check_antennas -report_file $build_dir/route.antenna.rpt
+}
+
+# Repair hold and setup again on extracted wires, with the budgets taken from them, where the
+# layout tool's hooks offer a repair that routes and extracts each round again.
+extract_for_timing route_detailed
+read_constraints
+set_propagated_clock [all_clocks]
+if {[llength [info procs repair_routed]]} {
+  repair_routed $bottom_layer $top_layer
+}
 
 # fill the rows in both thresholds and reconnect the supplies
 filler_placement [concat {*}[lmap vt {L SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt}]]
@@ -30,5 +56,8 @@ check_placement
 # Write the layout before extraction, which drops the router's patches.
 write_stage route
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing route
+read_constraints
+set_propagated_clock [all_clocks]
+report_clock_skew
 report_stage_timing route

@@ -19,9 +19,17 @@ foreach macro $macro_cells {
   read_lef $lefs/$macro.lef
 }
 
-# slow and fast corners, LVT and SLVT; the macros have one view for both
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# Slow and fast corners, LVT and SLVT; the macros have one view for all. The hand-off views are
+# written one corner a session (FLOW_CORNER), since a timing model mixes the corners loaded.
+set corner_process {slow SS typical TT fast FF}
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corners [list $::env(FLOW_CORNER)]
+} else {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get $corner_process $corner]
   foreach vt {LVT SLVT} {
     read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
@@ -38,9 +46,9 @@ foreach {corner process} {slow SS fast FF} {
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Keep out the cells that synthesis keeps out, and the scan flops and clock gates that
-# only the scan and clock steps place on purpose.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+# Keep out the cells that synthesis keeps out, the plain flops, which the scan step replaces,
+# and the clock gates, which only the RTL places.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*}
 
 # Read the constraints of the main mode with the scan enable left free, so that the
 # shift paths are repaired too.
@@ -63,6 +71,14 @@ proc write_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
+}
+
+# Extract the routed wires and time on them. The timer takes the parasitics from the SPEF file.
+proc extract_for_timing {name} {
+  global build_dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
 }
 
 # Report setup at the slow corner and hold at the fast one, and the electrical limits.

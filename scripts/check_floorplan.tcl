@@ -437,6 +437,132 @@ foreach supply {VDD VSS} {
   }
 }
 
+# Scan chains: each scan_in reaches its scan_out through scan flops of one clock, by their SI
+# and QN pins with only buffers and inverters between, and every scan flop is on a chain.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Follow a net through buffers and inverters to scan inputs and output ports.
+proc scan_loads {net} {
+  set found {}
+  set todo [list $net]
+  set seen {}
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend todo [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained 0
+set chain_faults 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set clock [expr {$chain == 15 ? "apb_clk" : "clk"}]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL"} {
+    fail "no port scan_in\[$chain\]"
+    incr chain_faults
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set last ""
+  set ended ""
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      fail "chain $chain goes on to [llength $loads] scan inputs or ports after $length flops"
+      incr chain_faults
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      set ended $object
+      break
+    }
+    set flop_clock [clock_port [[$object findITerm CLK] getNet]]
+    if {$flop_clock ne $clock} {
+      fail "[$object getName] on chain $chain is clocked from '$flop_clock', not $clock"
+      incr chain_faults
+      break
+    }
+    set last $object
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  incr chained $length
+  if {$ended eq ""} continue
+  if {$ended ne "scan_out\[$chain\]"} {
+    fail "chain $chain ends on $ended"
+    incr chain_faults
+  } elseif {!$length} {
+    fail "chain $chain holds no flop"
+    incr chain_faults
+  } elseif {[regexp {\.stage1(\[[0-9]+\])?\$} [$last getName]]} {
+    fail "chain $chain ends on the first stage [$last getName]"
+    incr chain_faults
+  }
+}
+if {!$scan_flops} {
+  fail "no scan flops"
+} elseif {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops on the 16 chains"
+} elseif {!$chain_faults} {
+  pass "16 scan chains, 15 on clk and one on apb_clk, hold all $scan_flops scan flops"
+}
+
 if {$failures} {
   puts "check_floorplan: FAILED, $failures findings"
   exit 1

@@ -27,6 +27,12 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# APB inputs that the register block ignores, and RLAST, which the read engine's beat count makes redundant
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "rd_rlast"]
+reason = "registers are word-aligned and paddr[1:0] and pprot are ignored (the interface document, section Registers); the read engine counts the beats of each burst and holds RLAST to that count by an assertion only"
+
 # scan ports at 45% of the period in both modes
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
@@ -46,12 +52,6 @@ scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "asynchronous reset pins, each synchronized in its own domain; shift keeps the same path"
 
 # four-phase request from the register domain
 [[crossing]]
