@@ -6,3 +6,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 004,place,31.8,0,-18.1,,,35148,77660,RTL of 19:13; early sign-off passes on this DEF
 004,cts,29.0,0,7.9,,,35771,,
 004,route,23.8,0,7.0,0,0,36165,88469,
+005,place,69.0,0,-13.4,,,36174,,15107 flops made scan flops and stitched into 16 chains; hold before the tree
+006,cts,26.5,0,10.0,,,,,tree from the south pin with its trunk to the centre; SRAM clock pins on the register tree; 15057 hold buffers
+006,route,54.3,0,10.0,0,0,,,route with repair_design and a 10 ps hold margin after the tree and after global routing
+007,signoff,39.8,0,7.4,0,0,37686,98043,whole sign-off of run 006; timing and layout checks pass; figures are sign-off's
+008,route,35.2,0,10.0,0,0,,,RTL of 21:30 rebuilt with the flow of run 007; flow slacks on global-route estimates; sign-off hold +0.2 ps
+008,route,40.2,0,11.7,0,0,37940,101099,constraints read again on routed wires and repair_routed_timing; flow slacks extracted; sign-off setup +39.2 ps hold +11.5 ps
