@@ -84,7 +84,7 @@
       "+test=regs +seed=11",
       "+test=model_cex +seed=12"
     ],
-    "seconds": 20,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "data": []
   },
