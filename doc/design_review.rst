@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed before any design work by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the budgets. Each finding below was fixed in the plan, and each has a testbench run or a flow run
-that covers it. Testbench runs are named by their plusargs (see the README).
+that covers it. Testbench runs are named by their plusargs (see the README). R10 to R13 come from a second reading of the plan,
+made after the RTL was written. Each has a directed test, and the fix column says what changed in the design.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +76,55 @@ that covers it. Testbench runs are named by their plusargs (see the README).
      - medium
      - Hands announce their bank two cycles ahead, and the scheduler grants no set that would take a hand's slot.
      - bench ``test=sweep_sets`` (``sweep_cycles`` at most 4,112); bank pipeline protocol model
+   * - R10
+     - A request translated to fast frame F waits with its write notification while the commit fence holds ready low. F's
+       remap commit goes out, ready returns, the notification is accepted and the write lands in F, whose copy is finished,
+       so the write is lost. Holding ``remap_ready`` until such requests drain would deadlock the fence instead.
+     - high
+     - The lanes may withdraw or change a notification while ready is 0. The request pipeline translates every request whose
+       notification was not accepted at the remap handshake again before ready returns two cycles later, and ``remap_ready``
+       never waits for them (interface description, section Access lanes; integration notes, section The order delay). The
+       RTL needed no change, because it samples a lane only on a transfer.
+     - bench ``test=r1`` (sub-test ``review_case1``)
+   * - R11
+     - A core reset wrote every frame to ref 0, age 0. A frame demoted before the reset, whose page now lives in the slow tier,
+       aged, was selected again and its stale fast-tier contents were copied to a second slow frame and committed.
+     - high
+     - Initialization writes every frame as parked. An access, or a track walk that software starts through ``TRACK_FRAME``
+       and ``TRACK_COUNT`` for frames that hold live pages, returns a frame to tracked. A walk never overlaps a copy.
+     - bench ``test=r1`` (sub-test ``review_case2``)
+   * - R12
+     - With the configuration in a register file on ``apb_clk``, a core reset alone returned the core's copy of the order delay to
+       32 while the registers still read back the 64 that software had programmed, and re-copies read lines too early.
+     - medium
+     - None in the design. The configuration registers sit in the core domain and reset with it, so a read after a core reset
+       shows the defaults that the core uses, and ``CTRL`` at 0 keeps the engine idle until software programs it again. The
+       specification and the integration notes now say so.
+     - bench ``test=regs`` (sub-test ``review_case3``)
+   * - R13
+     - A read of F during its copy left F in the recent-frame filter. After the commit the fast frame was reused and its first
+       accesses were all filtered before any sweep reached the word, so F stayed parked and its cold page was never demoted.
+     - medium
+     - The park at a commit removes the frame's filter entry while the lanes are fenced.
+     - bench ``test=r4`` (sub-test ``review_case4``)
+
+What the tests leave open
+-------------------------
+
+The directed tests of R10 to R13 were each seen to fail on a copy of the design or bench with the fault that they target put
+back (a notification changed two cycles after the handshake, a commit held while a notification is offered, no filter removal
+at the park, the old initial state, a track that changes other states, a walk accepted with a slot busy, configuration kept
+through a core reset). These remain open:
+
+* An engine that waited for offered notifications only while the lanes drain, before the final check, is not caught, because
+  the bench offers the held write one or two cycles after ready drops and the drain has ended by then.
+* Track walks are run only at 32 banks, never across a sweep, never with lane 1 traffic and never over the whole table.
+* The reference model applies a notification that was deferred during a sweep after any commit in that sweep, so a park and a
+  notification of one frame in one sweep would be ordered wrongly in the model. No test does this.
+* Because the lane model always translates a held notification again after a remap, the branch of the parked-frame test in
+  which such a frame is accessed again no longer happens.
+* Two drawn mutants survive the sign-off's mutant check and change nothing at the ports in any run: a hand's start condition
+  that matters only when a sweep starts while hand 3 is between its two beats, which never happens because the beat comes to
+  rest at one value and a core reset clears it, and the output data of lane 1's set queue, which changes only while its valid
+  is 0 and every reader also requires valid.
+

@@ -73,14 +73,22 @@ Every data port is registered at the boundary. All ports except the APB group, `
      - level interrupt, registered on ``apb_clk``
 
 A transfer takes place on a rising edge of its clock when valid and ready are both 1. A valid, once 1, stays 1 with its payload
-unchanged until the transfer, as AXI4 requires; this holds for the engine's outputs and is required of the connected blocks.
+unchanged until the transfer, as AXI4 requires. This holds for every output of the engine and is required of the connected
+blocks, except on the access lanes, where the request pipeline may withdraw or change a notification while ready is 0.
 
 Access lanes
 ------------
 
 Each lane carries one notification per transfer. ``accN_ready`` comes from a register. It is 0 while ``rst_n`` is asserted, during
 the initialization pass that follows every core reset (at least 256 cycles), while the commit fence is up, and while the lane's
-two-entry skid buffer is full. A notification whose valid is 1 in a cycle in which ready is 0 waits.
+two-entry skid buffer is full. The engine samples a lane only in the cycle of a transfer, so a notification offered while ready is 0
+may wait, change or be withdrawn.
+
+A notification is offered after the request pipeline has translated its address, so a remap commit can overtake it. Ready is 0 on
+both lanes from before the commit's final bitmap check until two cycles after the ``remap_ready`` handshake, and the engine never
+waits for an offered notification to send the commit. The request pipeline must translate again every request whose notification
+was not accepted at the handshake, and withdraw or change that notification before ready is 1 again, because a write that kept the
+old fast frame would be lost (the integration notes, section The order delay).
 
 Every accepted notification is a set of its frame, unless a recent-frame filter hit removes it from the set path or the frame is
 not tracked. A write notification is also compared with the frames being copied, and sets the line's bit in the dirty-line bitmap
@@ -108,8 +116,9 @@ of the matching frame slot. The filter never removes a notification from that di
 The recent-frame filter holds the last 16 distinct frames that went to the set path. A notification whose frame is in the filter
 is counted in ``FILTER_HITS`` and makes no set. Entries of a word are cleared in the cycle in which a hand's update of that word
 is granted, so the first notification of a frame after each sweep of its word always makes a set, except that a notification
-accepted within four cycles before that grant can be filtered. Such a frame then looks accessed before the sweep. The order of
-two notifications of one lane is kept. Two lanes are independent.
+accepted within four cycles before that grant can be filtered. Such a frame then looks accessed before the sweep. The park of a
+frame at its commit also removes that frame's entry, so the first notification of the frame after the lanes reopen makes a set and
+the frame is tracked again. The order of two notifications of one lane is kept. Two lanes are independent.
 
 Frame states
 ------------
@@ -124,9 +133,11 @@ A frame's state is a referenced bit and a three-bit age, as in the specification
      - sweep, threshold T
      - park
      - release
+     - track
    * - ref 0, age a
      - ref 1, age 0
      - ref 0, age min(a+1, 7); a victim if a+1 >= T
+     - unchanged
      - unchanged
      - unchanged
    * - ref 1, age 0
@@ -134,21 +145,29 @@ A frame's state is a referenced bit and a three-bit age, as in the specification
      - ref 0, age 0
      - unchanged
      - unchanged
+     - unchanged
    * - taken (ref 1, age 6)
      - unchanged
      - unchanged
      - parked
      - ref 1, age 0
+     - unchanged
    * - parked (ref 1, age 7)
      - ref 1, age 0
      - unchanged
      - unchanged
      - unchanged
+     - ref 0, age 0
 
 A sweep that flags a victim writes it as taken when its request carried the take bit, and queues it. A victim flagged without
 the take bit keeps ref 0 and its new age, so the next sweep flags it again. A set and a sweep of one frame that are granted in
 the same cycle give ref 1, age 0 and no victim. Note that ages 6 and 7 with ref 0 are reachable only by ageing, and that
 ref 1 with ages 1 to 5 is not reachable.
+
+Every frame is parked after a core reset, because the engine cannot tell which frames were demoted before it. A parked frame whose
+fast frame holds a live page becomes tracked at its first access, or when software names it in a track walk (section Track walk).
+A track is applied after a set or sweep of the same frame in the same cycle, so a set and a track of one parked frame give
+ref 1, age 0.
 
 Where requests meet
 -------------------
@@ -174,6 +193,15 @@ Where requests meet
      - The fence drops ready on both lanes before the final bitmap check. Every notification accepted before the fence is
        applied before that check. A line marked then makes the engine lower the fence and run another pass. Ready returns
        two cycles after the ``remap_ready`` handshake.
+   * - remap commit and a notification offered but not accepted
+     - The engine sends the commit without waiting for it. The request pipeline translates the request again and withdraws or
+       changes the notification before ready returns (section Access lanes).
+   * - park at a commit and the recent-frame filter
+     - The park removes the frame's filter entry while the lanes are fenced. The first notification of the frame after the fence
+       makes a set.
+   * - track walk and a notification of the same frame
+     - Either order gives ref 1, age 0 on a parked frame. The walk takes set lane 1 ahead of lane 1's notifications, so lane 1's
+       ready can drop during a walk.
    * - a victim accessed while queued
      - It is still copied. Its set leaves it taken; a write to it during the copy is caught by the dirty-line bitmap.
    * - destination push and pop, same cycle
@@ -199,6 +227,22 @@ from the four queues round-robin.
 The round trip of a hand's request, from the cycle in which its request register is valid to the cycle in which its response
 register holds the victim flags, is at most 6 cycles without contention. ``ROUND_TRIP`` holds the longest one seen since the
 core reset.
+
+Track walk
+----------
+
+A track walk returns parked frames to tracked, so that their pages can be aged and demoted again, typically after a core reset
+for the frames that software knows to hold live pages. Write the first frame to ``TRACK_FRAME`` and the number of frames to
+``TRACK_COUNT``. The walk issues one track operation a cycle on set lane 1 while that lane's set queue has room, on frames
+``TRACK_FRAME`` upwards, wrapping from 131,071 to 0. ``TRACK_FRAME`` itself does not advance. A track changes only a parked frame, to ref 0, age 0 (section Frame states).
+At 16 banks, frames from 65,536 up take their cycle and make no operation. ``STATUS.track_active`` is 1 and ``TRACK_COUNT`` reads the
+frames still to walk until the last operation has been granted. A whole table takes at least 131,072 cycles.
+
+A write to ``TRACK_COUNT`` takes bits 17:0 whatever ``pstrb``, as a push does. It is dropped with ``pslverr`` 1 while a walk is
+active, while ``CTRL.copy_enable`` is 1 or while a frame slot is busy, and a write of 0 starts nothing. A count above 131,072
+walks some frames twice, which changes nothing more. No frame slot starts while a walk is active. Together these keep a commit from parking a
+frame that the walk has yet to reach, which would then return to tracked while its page lives in the slow tier. Sweeps run as
+usual during a walk. A core reset ends it.
 
 Copy
 ----
@@ -339,7 +383,7 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``init_done``, bit 1 ``sweep_active``, bits 15:8 ``slots_busy``, one bit per frame slot
+     - bit 0 ``init_done``, bit 1 ``sweep_active``, bit 2 ``track_active``, bits 15:8 ``slots_busy``, one bit per frame slot
    * - 0x124
      - ``IRQ_STATUS``
      - W1C
@@ -405,6 +449,16 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
      - RO
      - 0
      - bits 3:0, longest hand round trip since the core reset
+   * - 0x158
+     - ``TRACK_FRAME``
+     - RW
+     - 0
+     - bits 16:0, first frame of the next track walk
+   * - 0x15C
+     - ``TRACK_COUNT``
+     - RW
+     - 0
+     - bits 17:0, a write of n (at most 131,072) starts a track walk over n frames; reads give the frames still to walk
 
 Counters are 32 bits and wrap. ``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1, two to three
 ``apb_clk`` cycles after the event, and 0 while either domain is in reset.
@@ -434,12 +488,15 @@ clock after it is asserted and ends two to three cycles after it is released. Bo
 While ``rst_n`` is asserted, and until the core has left reset, the engine drives ``accN_ready``, ``rd_arvalid``, ``rd_rready``,
 ``wr_awvalid``, ``wr_wvalid``, ``wr_bready`` and ``remap_valid`` to 0. The connected blocks must reset their side of the access,
 AXI and remap interfaces with ``rst_n``, as the integration notes say. After the core reset the initialization pass writes every
-frame to ref 0, age 0, and the lanes become ready when it ends. The contents of the SRAMs before that are not used. A notification
+frame as parked (section Frame states), and the lanes become ready when it ends. The contents of the SRAMs before that are not used. A notification
 offered in the first cycle in which ready is 1 is accepted.
 
 While the core domain is in reset as seen from the register domain (``APB_STATUS.core_reset``), an access to a core-domain register
 completes at once with ``pslverr`` 1. An access already waiting for the core when the core reset arrives completes with
 ``pslverr`` 1. Whether a core-domain write that was in flight took effect is free, because the core reset clears it anyway.
+Every core-domain register returns to its reset value, and a read after the core reset shows the value that the core uses.
+With ``CTRL`` at 0, no periodic sweep and no copy starts until software writes ``CTRL`` again. A write to ``COMMAND.sweep``
+still starts a sweep.
 
 While ``apb_rst_n`` is asserted, ``apb_pready`` is 0 and ``irq`` is 0. A core-domain write that was crossing when ``apb_rst_n`` arrived
 may or may not take effect. The first access after the register reset waits until any crossing in flight has completed on the

@@ -40,8 +40,11 @@ the word (the next 8 bits). The bank is taken from low bits so that a hot region
 
 The taken state exists so that a frame under copy cannot be un-parked by a set, aged and selected again (design review R1).
 A set of a taken frame is not needed, because the dirty-line tracker covers writes to it. The operations and their outcomes are
-tabled in the interface description, section Frame states. After each core reset an initialization pass writes every word to
-ref 0, age 0 in 256 cycles, with all banks in parallel.
+tabled in the interface description, section Frame states. After each core reset an initialization pass writes every frame as
+parked in 256 cycles, with all banks in parallel. The engine keeps no record of which frames it demoted before the reset, and a
+demoted frame that came back tracked would be copied again from its stale fast-tier contents. A parked frame becomes tracked at
+its next access, or by a track walk, in which software names the frames that hold live pages. The walk takes set lane 1, one frame
+a cycle.
 
 Units
 -----
@@ -54,8 +57,8 @@ Units
      - function
    * - access ingress
      - Two lanes, each a two-entry skid buffer with registered ready. A shared 16-entry recent-frame filter removes repeated
-       frames from the set path only. Write notifications go on to the dirty-line tracker. The commit unit's park and release
-       marks take set lane 0.
+       frames from the set path only, and a park removes its frame's entry. Write notifications go on to the dirty-line
+       tracker. The commit unit's park and release marks take set lane 0, and the track walk takes set lane 1.
    * - bank scheduler
      - At the centre. Each cycle it grants the four hand requests and the two set-lane requests to banks, one request a bank,
        except that requests to one word merge. A two-cycle scoreboard per bank keeps reads off the write slots. Each hand
@@ -85,8 +88,10 @@ Units
      - Fences the lanes, lets the ingress drain, checks the summary again, parks the frame through set lane 0 and sends the remap
        commit.
    * - registers
-     - APB4 register file on ``apb_clk``. Core registers are reached by a four-phase request and acknowledge. Status comes back
-       as a snapshot taken with the acknowledge.
+     - APB4 completer on ``apb_clk`` with the register-domain registers. Every access to a core register crosses to the core
+       domain by a four-phase request and acknowledge, and its read data comes back as a snapshot taken with the acknowledge.
+       The configuration registers therefore sit in the core domain, reset with it, and always read back what the core uses.
+       The core side also runs the track walk.
 
 Bank pipeline
 -------------
@@ -326,7 +331,9 @@ each has a counterexample that shows what breaks without it.
    * - A re-copy read issues only after the clear of its word has been written, and at least N cycles after that write.
      - ``cex_recopy_read_early``
    * - A pass ends only with nothing outstanding. After an error response no new read issues, and the slot is released only
-       when every beat and response has returned.
+       when every beat and response has returned. The RTL notes a read error at the last beat of its burst, so a read address
+       of the frame can still issue while the rest of the failed burst arrives. That read is waited for like any other, so the
+       rule's purpose, no release with anything outstanding, holds.
      - ``cex_commit_before_write_response``, ``cex_abort_before_responses``
    * - Inside the fence, the bitmap is checked only after both lanes' pending bitmap sets have been written.
      - ``cex_fence_skips_pending_set``
