@@ -49,12 +49,20 @@ module access_ingress
   input  logic [1:0]              mark_op,
   output logic                    mark_ready,
 
+  // track walk
+  input  logic                    track_start,
+  input  logic [FRAME_W-1:0]      track_first,
+  input  logic [FRAME_W:0]        track_count,
+  output logic                    track_active,
+  output logic [FRAME_W:0]        track_remaining,
+
   // events
   output logic [1:0]              filter_hit,
   output logic [1:0]              untracked_drop
 );
 
   localparam int SET_W = 1 + 2 + FRAME_W;
+  localparam int TRACK_SET_W = 1 + FRAME_W;
   localparam int NOTE_W = FRAME_W + LINE_W;
 
   logic                           lane_open;
@@ -71,6 +79,15 @@ module access_ingress
   logic [1:0]                     set_push;
   logic [SET_W-1:0]               set_push_data;
   logic [SET_W-1:0]               set_data;
+  logic [TRACK_SET_W-1:0]         set_data1;
+  logic [FRAME_W-1:0]             track_frame;
+  logic                           track_issue;
+  logic                           track_push;
+  logic                           track_tracked;
+  logic                           track_granted;
+  logic [1:0]                     tracks_queued;
+  logic [1:0]                     queued_next;
+  logic [FRAME_W:0]               remaining_next;
   logic [1:0]                     note_full;
   logic [1:0]                     note_push;
   logic [1:0][NOTE_W-1:0]         note_data;
@@ -124,13 +141,22 @@ module access_ingress
     .lookup_hit        (lookup_hit),
     .insert            (needs_set & head_pop),
     .sweep_clear_valid (sweep_clear_valid),
-    .sweep_clear_word  (sweep_clear_word)
+    .sweep_clear_word  (sweep_clear_word),
+    .park_clear_valid  (mark_load && mark_op == SET_PARK),
+    .park_clear_frame  (mark_frame)
   );
 
   // marks take set lane 0 ahead of lane 0 notifications
   assign mark_load = mark_valid && !mark_loaded && !set_full[0];
   assign set_room[0] = !set_full[0] && !mark_load;
-  assign set_room[1] = !set_full[1];
+
+  // track walk takes set lane 1 ahead of lane 1 notifications
+  // No commit fence can rise during a walk, because a walk starts only with every frame slot idle and no slot
+  // starts until it ends.
+  assign track_tracked = NUM_BANKS == 32 || !track_frame[FRAME_W-1];
+  assign track_issue = track_remaining != '0 && (!set_full[1] || !track_tracked);
+  assign track_push = track_issue && track_tracked;
+  assign set_room[1] = !set_full[1] && !track_push;
 
   // pop a head once both of its paths have room
   always_comb begin
@@ -143,9 +169,8 @@ module access_ingress
   end
 
   // set requests
-  // Only lane 0 carries marks, so lane 1 queues the frame alone.
   assign set_push[0] = mark_load || (head_pop[0] && needs_set[0]);
-  assign set_push[1] = head_pop[1] && needs_set[1];
+  assign set_push[1] = track_push || (head_pop[1] && needs_set[1]);
   assign set_push_data = mark_load ? {1'b1, mark_op, mark_frame} : {1'b0, SET_ACCESS, head_frame[0]};
 
   request_queue #(
@@ -162,21 +187,61 @@ module access_ingress
   );
 
   request_queue #(
-    .WIDTH (FRAME_W)
+    .WIDTH (TRACK_SET_W)
   ) u_set_queue1 (
     .clk       (clk),
     .rst       (rst),
     .push      (set_push[1]),
-    .push_data (head_frame[1]),
+    .push_data (track_push ? {1'b1, track_frame} : {1'b0, head_frame[1]}),
     .full      (set_full[1]),
     .out_valid (set_valid[1]),
-    .out_data  (set_frame[1]),
+    .out_data  (set_data1),
     .out_ready (set_ready[1])
   );
 
   assign set_frame[0] = set_data[FRAME_W-1:0];
   assign set_op[0] = set_data[FRAME_W+:2];
-  assign set_op[1] = SET_ACCESS;
+  assign set_frame[1] = set_data1[FRAME_W-1:0];
+  assign set_op[1] = set_data1[FRAME_W] ? SET_TRACK : SET_ACCESS;
+
+  // walk counters
+  always_comb begin
+    if (track_start) begin
+      remaining_next = track_count;
+    end else begin
+      remaining_next = track_remaining - (FRAME_W+1)'(track_issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      track_remaining <= '0;
+    end else begin
+      track_remaining <= remaining_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_start) begin
+      track_frame <= track_first;
+    end else if (track_issue) begin
+      track_frame <= track_frame + 1'b1;
+    end
+  end
+
+  // The walk stays active until its last operation has left the set queue.
+  assign track_granted = set_valid[1] && set_ready[1] && set_data1[FRAME_W];
+  assign queued_next = tracks_queued + 2'(track_push) - 2'(track_granted);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tracks_queued <= '0;
+      track_active <= 1'b0;
+    end else begin
+      tracks_queued <= queued_next;
+      track_active <= remaining_next != '0 || queued_next != '0;
+    end
+  end
 
   // write notifications
   for (genvar l = 0; l < 2; l++) begin : g_lane
@@ -257,6 +322,7 @@ module access_ingress
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!mark_valid || mark_op == SET_PARK || mark_op == SET_RELEASE);
+      assert (!track_start || !track_active);
     end
   end
 

@@ -33,7 +33,7 @@ module apb_interface (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h44450001;
-  localparam logic [5:0] CORE_LAST_WORD = 6'd21;
+  localparam logic [5:0] CORE_LAST_WORD = 6'd23;
 
   typedef enum logic [1:0] {
     IDLE,

@@ -31,6 +31,13 @@ module core_registers
   output logic                    dest_push,
   output logic [SLOW_FRAME_W-1:0] dest_frame,
 
+  // track walk
+  output logic                    track_start,
+  output logic [FRAME_W-1:0]      track_first,
+  output logic [FRAME_W:0]        track_count,
+  input  logic                    track_active,
+  input  logic [FRAME_W:0]        track_remaining,
+
   // status and events
   input  logic                    init_done,
   input  logic                    sweep_active,
@@ -73,6 +80,8 @@ module core_registers
   localparam logic [5:0] LAST_ABORT_DEST = 6'd19;
   localparam logic [5:0] SWEEP_CYCLES = 6'd20;
   localparam logic [5:0] ROUND_TRIP = 6'd21;
+  localparam logic [5:0] TRACK_FRAME = 6'd22;
+  localparam logic [5:0] TRACK_COUNT = 6'd23;
 
   localparam logic [31:0] DEFAULT_SWEEP_PERIOD = 32'h0001_0000;
 
@@ -81,6 +90,8 @@ module core_registers
   logic                    perform;
   logic                    write_access;
   logic                    dest_full;
+  logic                    copy_enabled;
+  logic                    track_refused;
   logic [31:0]             read_data;
   logic [3:0]              irq_status;
   logic [3:0]              irq_enable;
@@ -150,16 +161,19 @@ module core_registers
   assign write_access = perform && held_write;
   assign dest_full = dest_level == 5'(DEST_FIFO_DEPTH);
 
+  // A walk may not overlap a copy, because a commit could park a frame that the walk then tracks again.
+  assign track_refused = track_active || track_start || copy_enabled || slots_busy != '0;
+
   always_comb begin
     read_data = '0;
     case (held_address)
-      CTRL:            read_data = {30'd0, copy_enable, sweep_enable};
+      CTRL:            read_data = {30'd0, copy_enabled, sweep_enable};
       THRESHOLD:       read_data = {29'd0, threshold};
       SWEEP_PERIOD:    read_data = sweep_period;
       ORDER_DELAY:     read_data = {24'd0, order_delay};
       MAX_PASSES:      read_data = {28'd0, max_passes};
       DEST_LEVEL:      read_data = {27'd0, dest_level};
-      STATUS:          read_data = {16'd0, slots_busy, 6'd0, sweep_active, init_done};
+      STATUS:          read_data = {16'd0, slots_busy, 5'd0, track_active, sweep_active, init_done};
       IRQ_STATUS:      read_data = {28'd0, irq_status};
       IRQ_ENABLE:      read_data = {28'd0, irq_enable};
       COMMIT_COUNT:    read_data = commit_count;
@@ -173,6 +187,8 @@ module core_registers
       LAST_ABORT_DEST: read_data = last_abort_dest;
       SWEEP_CYCLES:    read_data = {12'd0, sweep_cycles};
       ROUND_TRIP:      read_data = {28'd0, round_trip_max};
+      TRACK_FRAME:     read_data = {15'd0, track_first};
+      TRACK_COUNT:     read_data = {14'd0, track_remaining};
       default:         read_data = '0;
     endcase
   end
@@ -181,7 +197,7 @@ module core_registers
   always_ff @(posedge clk) begin
     if (perform) begin
       held_read_data <= held_write ? '0 : read_data;
-      held_error <= held_write && held_address == DEST_PUSH && dest_full;
+      held_error <= held_write && ((held_address == DEST_PUSH && dest_full) || (held_address == TRACK_COUNT && track_refused));
     end
   end
 
@@ -189,7 +205,7 @@ module core_registers
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_enable <= 1'b0;
-      copy_enable <= 1'b0;
+      copy_enabled <= 1'b0;
       threshold <= DEFAULT_THRESHOLD;
       sweep_period <= DEFAULT_SWEEP_PERIOD;
       order_delay <= DEFAULT_ORDER_DELAY;
@@ -199,7 +215,7 @@ module core_registers
         CTRL: begin
           if (held_strobe[0]) begin
             sweep_enable <= held_write_data[0];
-            copy_enable <= held_write_data[1];
+            copy_enabled <= held_write_data[1];
           end
         end
         THRESHOLD: begin
@@ -226,14 +242,40 @@ module core_registers
     end
   end
 
+  // no frame slot starts during a walk
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_enable <= 1'b0;
+    end else begin
+      copy_enable <= copy_enabled && !track_active;
+    end
+  end
+
   // command pulses
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_start <= 1'b0;
       dest_push <= 1'b0;
+      track_start <= 1'b0;
     end else begin
       sweep_start <= write_access && held_address == COMMAND && held_write_data[0];
       dest_push <= write_access && held_address == DEST_PUSH && !dest_full;
+      track_start <= write_access && held_address == TRACK_COUNT && !track_refused && held_write_data[FRAME_W:0] != '0;
+    end
+  end
+
+  // track walk range
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      track_first <= '0;
+    end else if (write_access && held_address == TRACK_FRAME) begin
+      track_first <= FRAME_W'(merge_strobe(32'(track_first), held_write_data, held_strobe));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_access && held_address == TRACK_COUNT) begin
+      track_count <= held_write_data[FRAME_W:0];
     end
   end
 

@@ -17,7 +17,8 @@ package de_pkg;
   typedef enum logic [1:0] {
     SET_ACCESS = 2'd0,
     SET_PARK = 2'd1,
-    SET_RELEASE = 2'd2
+    SET_RELEASE = 2'd2,
+    SET_TRACK = 2'd3
   } set_op_t;
 
   // copy pipeline sizes

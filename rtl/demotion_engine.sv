@@ -135,6 +135,11 @@ module demotion_engine #(
   logic                      recopy_pass;
   logic [1:0]                filter_hit;
   logic [1:0]                untracked_drop;
+  logic                      track_start;
+  logic [FRAME_W-1:0]        track_first;
+  logic [FRAME_W:0]          track_count;
+  logic                      track_active;
+  logic [FRAME_W:0]          track_remaining;
 
   // reset synchronizers
   reset_sync u_core_reset_sync (
@@ -183,6 +188,11 @@ module demotion_engine #(
     .mark_frame        (mark_frame),
     .mark_op           (mark_op),
     .mark_ready        (mark_ready),
+    .track_start       (track_start),
+    .track_first       (track_first),
+    .track_count       (track_count),
+    .track_active      (track_active),
+    .track_remaining   (track_remaining),
     .filter_hit        (filter_hit),
     .untracked_drop    (untracked_drop)
   );
@@ -303,6 +313,11 @@ module demotion_engine #(
     .max_passes     (max_passes),
     .dest_push      (dest_push),
     .dest_frame     (dest_frame),
+    .track_start    (track_start),
+    .track_first    (track_first),
+    .track_count    (track_count),
+    .track_active   (track_active),
+    .track_remaining (track_remaining),
     .dest_level     (dest_level),
     .slots_busy     (slots_busy),
     .commit_done    (commit_done),

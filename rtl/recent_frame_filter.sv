@@ -16,13 +16,19 @@ module recent_frame_filter
 
   // words granted to the hands
   input  logic [3:0]              sweep_clear_valid,
-  input  logic [3:0][FRAME_W-5:0] sweep_clear_word
+  input  logic [3:0][FRAME_W-5:0] sweep_clear_word,
+
+  // frame parked by a commit
+  input  logic                    park_clear_valid,
+  input  logic [FRAME_W-1:0]      park_clear_frame
 );
 
   localparam int ENTRIES = 16;
 
   logic [3:0]                     clear_valid_q;
   logic [3:0][FRAME_W-5:0]        clear_word_q;
+  logic                           park_valid_q;
+  logic [FRAME_W-1:0]             park_frame_q;
   logic [ENTRIES-1:0]             entry_valid;
   logic [FRAME_W-1:0]             entry_frame [ENTRIES];
   logic [ENTRIES-1:0]             entry_clear;
@@ -42,19 +48,24 @@ module recent_frame_filter
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_valid_q <= '0;
+      park_valid_q <= 1'b0;
     end else begin
       clear_valid_q <= sweep_clear_valid;
+      park_valid_q <= park_clear_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     clear_word_q <= sweep_clear_word;
+    park_frame_q <= park_clear_frame;
   end
 
   // match clears against entries
+  // A parked frame leaves the filter, so that its first access after the commit makes a set and tracks it
+  // again even when no sweep of its word comes first.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_clear[i] = 1'b0;
+      entry_clear[i] = park_valid_q && entry_frame[i] == park_frame_q;
       for (int h = 0; h < 4; h++) begin
         if (clear_valid_q[h] && entry_frame[i][FRAME_W-1:4] == clear_word_q[h]) begin
           entry_clear[i] = 1'b1;

@@ -42,6 +42,13 @@ module register_block
   output logic                    dest_push,
   output logic [SLOW_FRAME_W-1:0] dest_frame,
 
+  // track walk
+  output logic                    track_start,
+  output logic [FRAME_W-1:0]      track_first,
+  output logic [FRAME_W:0]        track_count,
+  input  logic                    track_active,
+  input  logic [FRAME_W:0]        track_remaining,
+
   // status and events
   input  logic [4:0]              dest_level,
   input  logic [FRAME_SLOTS-1:0]  slots_busy,
@@ -118,6 +125,11 @@ module register_block
     .max_passes      (max_passes),
     .dest_push       (dest_push),
     .dest_frame      (dest_frame),
+    .track_start     (track_start),
+    .track_first     (track_first),
+    .track_count     (track_count),
+    .track_active    (track_active),
+    .track_remaining (track_remaining),
     .init_done       (init_done),
     .sweep_active    (sweep_active),
     .sweep_done      (sweep_done),

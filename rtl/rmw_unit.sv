@@ -60,6 +60,7 @@ module rmw_unit
   logic [15:0]             access_mask;
   logic [15:0]             park_mask;
   logic [15:0]             release_mask;
+  logic [15:0]             track_mask;
   logic [63:0]             merged_word;
   logic [15:0]             victim_flags;
 
@@ -71,7 +72,8 @@ module rmw_unit
     input logic [2:0] limit,
     input logic       access,
     input logic       park,
-    input logic       unpark
+    input logic       unpark,
+    input logic       track
   );
     logic       taken;
     logic       parked;
@@ -101,6 +103,8 @@ module rmw_unit
       result = STATE_PARKED;
     end else if (!taken && access) begin
       result = 4'b1000;
+    end else if (parked && track) begin
+      result = 4'b0000;
     end
 
     return {victim && take, result};
@@ -170,12 +174,14 @@ module rmw_unit
     access_mask = '0;
     park_mask = '0;
     release_mask = '0;
+    track_mask = '0;
     for (int lane = 0; lane < 2; lane++) begin
       if (read_set_valid[lane]) begin
         case (set_op_t'(read_set_op[lane]))
           SET_ACCESS:  access_mask[read_set_slot[lane]] = 1'b1;
           SET_PARK:    park_mask[read_set_slot[lane]] = 1'b1;
           SET_RELEASE: release_mask[read_set_slot[lane]] = 1'b1;
+          SET_TRACK:   track_mask[read_set_slot[lane]] = 1'b1;
           default:     ;
         endcase
       end
@@ -187,18 +193,19 @@ module rmw_unit
     for (int slot = 0; slot < 16; slot++) begin
       {victim_flags[slot], merged_word[4*slot +: 4]} = update_frame(
         base_word[4*slot +: 4], read_sweep, read_take, threshold_q,
-        access_mask[slot], park_mask[slot], release_mask[slot]);
+        access_mask[slot], park_mask[slot], release_mask[slot], track_mask[slot]);
     end
   end
 
-  // Write stage. After reset it writes every word to ref 0, age 0, one word a cycle, reusing the
-  // write address as the initialization counter.
+  // Write stage. After reset it writes every frame as parked, one word a cycle, reusing the write address
+  // as the initialization counter. Frames come back to tracked by an access or a track walk, so that a frame
+  // demoted before the reset is not selected again.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       init_active <= 1'b1;
       write_valid <= 1'b1;
       write_word <= '0;
-      write_data <= '0;
+      write_data <= '1;
       response_valid <= 1'b0;
       response_flags <= '0;
     end else if (init_active) begin
