@@ -14,8 +14,9 @@ BENCH_HEADERS := tb/demotion_engine_tests.svh
 BENCH_RUNS := test=workload test=sweep_sets,seed=2 test=state,seed=3 test=r1,seed=4 test=r2,seed=5 test=r3,seed=6 \
               test=r4,seed=7 test=r5,seed=8 test=r6,seed=9 test=resets,seed=10 test=regs,seed=11 test=model_cex,seed=12
 
+# Split functions as the sign-off command does, so that code the split breaks fails here too.
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-               -Wno-INITIALDLY -Wno-ZERODLY --top-module $(BENCH_TOP) -Itb
+               -Wno-INITIALDLY -Wno-ZERODLY --top-module $(BENCH_TOP) -Itb --output-split-cfuncs 1000
 
 $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADERS)
 	mkdir -p $(BENCH_DIR)
