@@ -107,9 +107,16 @@ $(VIEWS)/$(DESIGN).pin_order.txt $(VIEWS)/$(DESIGN).macro_placement.tcl &: $(BUI
 	  MACRO_PLACEMENT=$(VIEWS)/$(DESIGN).macro_placement.tcl) > $(BUILD)/handoff_files.log 2>&1
 	@tail -2 $(BUILD)/handoff_files.log
 
-# Whole sign-off of the routed layout and its GDS; from a clean checkout this builds every stage first.
+# Whole sign-off of the routed layout and its GDS, then the project's own checks; from a clean checkout this
+# builds every stage first. Both parts run whatever the first gives, and either failing fails the target.
+SIGNOFF_FLAGS ?=
+
 signoff: $(GDS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory verify || status=1; \
+	echo "own checks and sign-off: $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	exit $$status
 
 # own check of the placed layout against the floorplan targets
 check-floorplan: $(BUILD)/place.def

@@ -83,3 +83,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in by the layout flow; the RTL ties the scan outputs low"
+
+# outline frozen with the RTL: 62% starting utilization of the first synthesis at 1.2:1, 259.362 x 216.540 um
+[[goal]]
+figure = "die_width_um"
+min = 259.361
+max = 259.363
+
+[[goal]]
+figure = "die_height_um"
+min = 216.539
+max = 216.541
