@@ -12,3 +12,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 007,signoff,39.8,0,7.4,0,0,37686,98043,whole sign-off of run 006; timing and layout checks pass; figures are sign-off's
 008,route,35.2,0,10.0,0,0,,,RTL of 21:30 rebuilt with the flow of run 007; flow slacks on global-route estimates; sign-off hold +0.2 ps
 008,route,40.2,0,11.7,0,0,37940,101099,constraints read again on routed wires and repair_routed_timing; flow slacks extracted; sign-off setup +39.2 ps hold +11.5 ps
+009,signoff,39.2,0,11.5,0,0,37940,101099,whole sign-off from a clean checkout before the second review's fixes; gatesim power and ir pass; failed only on their stale pending rows and the record
+010,synth,,,,,,34360.6,78032,parked initial state and track walk; filter entry removed at a park
+010,route,25.7,0,10.2,0,0,,,flow slacks on extracted wires
+010,signoff,,,,,,,,sign-off could not build the bench (fork-join lost by split functions); every layout and timing check passed
+010,signoff,36.0,0,10.3,0,0,38644,108659,SIGNOFF PASS from a clean checkout; own checks pass; RTL frozen
