@@ -68,9 +68,8 @@ while {1} {
   set net [[$inst findITerm Y] getNet]
 }
 
-# Hang each SRAM on the register tree: a buffer of its own beside its clock pins, driven by
-# the net that drives the nearest leaf buffer of the ungated tree, so that it is clocked with
-# the registers of that leaf.
+# Hang each SRAM on the register tree: a buffer of its own beside its clock pins, driven for a
+# start by the net that drives the nearest leaf buffer of the ungated tree.
 set leaves {}
 foreach inst [tree_buffers_below [$block findNet clk]] {
   set sinks 0
@@ -116,6 +115,87 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# The SRAM inputs need 50 ps of hold at every corner, which took about five delay buffers on each
+# input while an SRAM was clocked with its registers. Move each SRAM buffer up the tree until it
+# clocks the SRAM 50 ps ahead of the registers that drive its inputs (early arrivals at the fast
+# corner), but never onto the two levels below the root. The input paths have the setup slack to
+# give, and the read paths gain the same.
+set sram_clock_lead 50
+set register_arrivals {}
+set sram_levels {}
+proc buffers_above {iterm} {
+  set count 0
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    incr count
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $count
+}
+dict for {macro pins} $macro_pins {
+  set buffer [[[lindex $pins 0] getNet] getFirstOutput]
+  set buffer [$buffer getInst]
+  set inputs {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+      lappend inputs [get_pins [$iterm getName]]
+    }
+  }
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set register [get_cells -of_objects $start]
+    set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] == 1} {
+      lappend arrivals [get_property $clock_pin arrival_min_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts: no register drives [$macro getName]"
+  }
+  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict set register_arrivals $macro $register_arrival
+  set target [expr {$register_arrival - $sram_clock_lead}]
+
+  # walk up from the leaf's input net while the SRAM would still be clocked too late
+  set macro_arrival [get_property [get_pins [[lindex $pins 0] getName]] arrival_min_rise]
+  set net [[$buffer findITerm A] getNet]
+  set own_delay [expr {$macro_arrival - [get_property [get_pins [[$buffer findITerm A] getName]] arrival_min_rise]}]
+  set level 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    if {[get_property [get_pins [$driver getName]] arrival_min_rise] + $own_delay <= $target} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} break
+
+    # Nets next to the root span half the die, and a branch to an SRAM on them slows the whole tree.
+    if {[buffers_above [[$upper_driver getInst] findITerm A]] < 2} break
+    set net $upper
+    incr level
+  }
+  if {$level} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  dict set sram_levels $macro $level
+}
+estimate_parasitics -placement
+
+# report the leads reached
+set leads {}
+dict for {macro pins} $macro_pins {
+  lappend leads [expr {[dict get $register_arrivals $macro] - [get_property [get_pins [[lindex $pins 0] getName]] arrival_min_rise]}]
+  puts [format "cts: %s clocked %d levels above its leaf, %.1f ps ahead of its registers" [$macro getName] \
+    [dict get $sram_levels $macro] [lindex $leads end]]
+}
+set leads [lsort -real $leads]
+puts [format "cts: SRAMs clocked %.1f to %.1f ps ahead of their registers (fast, early), %d of %d by %d ps or more" \
+  [lindex $leads 0] [lindex $leads end] [llength [lmap lead $leads {expr {$lead >= $sram_clock_lead ? 1 : [continue]}}]] \
+  [llength $leads] $sram_clock_lead]
+
 report_clock_skew
 report_stage_timing cts_tree
 
