@@ -261,7 +261,9 @@ macros, which block M1 to M4 only.
 Signals use M1 to M7. M8 and M9 carry the power mesh, fed from the controller's bumps on M9. The banks draw 160 of roughly 220 mW
 (5 mW a bank and 3 mW a two-port macro, estimates from the abstract models), so the mesh is densest over the ring. The static
 drop must stay within 3% on each rail. The clock enters at the south edge and runs as a trunk to the centre, then to the ring;
-SRAM clock pins hang on the register tree.
+SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own, driven from a net two to four levels above the
+leaf of its neighbouring registers, so that it is clocked up to 50 ps ahead of the registers that drive it. That meets most
+of the 50 ps of hold that its inputs need without delay cells, and its read paths gain the same time.
 
 Timing budgets
 --------------

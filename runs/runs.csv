@@ -17,3 +17,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,route,25.7,0,10.2,0,0,,,flow slacks on extracted wires
 010,signoff,,,,,,,,sign-off could not build the bench (fork-join lost by split functions); every layout and timing check passed
 010,signoff,36.0,0,10.3,0,0,38644,108659,SIGNOFF PASS from a clean checkout; own checks pass; RTL frozen
+011,route,18.5,0,10.4,0,0,,,SRAMs clocked ahead of the registers that drive them; 12531 hold buffers against 23948; flow slacks on extracted wires
+011,signoff,16.7,0,10.0,0,0,37662,97064,SIGNOFF PASS from a clean checkout; own checks pass; setup lost on north input port paths
