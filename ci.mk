@@ -2,7 +2,10 @@
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_ROUTED_CHECKS ?= sdc,constrained,exceptions,macros,grid,routing,slack
+# The routed constraint audit (sdc, constrained, exceptions) runs on one core for about an hour here,
+# so CI leaves it to make signoff. The early run audits the same constraints on the placed layout in
+# every mode and corner, and the routing changes no port, clock or exception.
+CI_ROUTED_CHECKS ?= macros,grid,routing,slack
 
 .PHONY: ci ci-function ci-layout ci-routed
 
@@ -15,6 +18,6 @@ ci-function:
 # the flow at full size, its own checks and the early sign-off on the placed layout
 ci-layout: place check-floorplan check-floorplan-case early
 
-# constraints, macros, supplies, routing and slack of the routed layout; what fails must be pending
+# macros, supplies, routing and slack of the routed layout; what fails must be pending
 ci-routed: route
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_ROUTED_CHECKS) -j $(THREADS) --out build/signoff/$(DESIGN).routed
