@@ -21,7 +21,7 @@ place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 
-.PHONY: all synth floorplan place cts route gds views signoff check-floorplan check-floorplan-case picture early clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff check-floorplan check-floorplan-case picture early hold-table clean FORCE
 .SECONDARY:
 
 all: place
@@ -139,3 +139,9 @@ early: $(BUILD)/place.def
 
 clean:
 	rm -rf $(BUILD)
+
+# hold buffers of the routed layout by the class of their loads
+hold-table: $(BUILD)/route.odb scripts/hold_buffers.tcl
+	@$(call pnr_script,scripts/hold_buffers.tcl,BUILD_DIR=$(BUILD) HOLD_TABLE=$(BUILD)/hold_buffers.txt) > $(BUILD)/hold_buffers.log 2>&1 \
+	  || { tail -5 $(BUILD)/hold_buffers.log; exit 1; }
+	@cat $(BUILD)/hold_buffers.txt
