@@ -203,6 +203,7 @@ report_stage_timing cts_tree
 # hand for the routed wires.
 repair_design
 repair_timing -setup
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

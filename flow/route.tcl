@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental

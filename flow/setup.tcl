@@ -50,6 +50,10 @@ set clock_layers M4-M7
 # and the clock gates, which only the RTL places.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*}
 
+# The kit's hold delay cells fall under the weak-cell pattern above. Hold repair frees them:
+# each gives about twice a small buffer's delay at the fast corner in less area.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Read the constraints of the main mode with the scan enable left free, so that the
 # shift paths are repaired too.
 proc read_constraints {} {
