@@ -184,6 +184,47 @@ dict for {macro pins} $macro_pins {
 }
 estimate_parasitics -placement
 
+# Banks 20 to 25 have their registers on a shallow branch, so that no net below the second level
+# clocks their SRAMs ahead. Hang each SRAM that is short of half the lead on the net one level up,
+# where that gains at least 10 ps, through one buffer beside that net's driver for all such SRAMs,
+# so that their long wires load that buffer and not the upper tree.
+set branch_delay 15
+set short_leads {}
+dict for {macro pins} $macro_pins {
+  set lead [expr {[dict get $register_arrivals $macro] - [get_property [get_pins [[lindex $pins 0] getName]] arrival_min_rise]}]
+  if {$lead >= $sram_clock_lead / 2} continue
+  set buffer [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set upper [[[$driver getInst] findITerm A] getNet]
+  set upper_driver [$upper getFirstOutput]
+  if {$upper_driver eq "NULL" || [buffers_above [[$upper_driver getInst] findITerm A]] < 1} continue
+  set gain [expr {[get_property [get_pins [$driver getName]] arrival_min_rise] \
+    - [get_property [get_pins [$upper_driver getName]] arrival_min_rise] - $branch_delay}]
+  if {$gain < 10} continue
+  dict lappend short_leads [$upper getName] $input
+  dict set sram_levels $macro [expr {[dict get $sram_levels $macro] + 1}]
+}
+
+# move them and buffer each such net's SRAM branch
+set branch 0
+dict for {net_name inputs} $short_leads {
+  set upper [$block findNet $net_name]
+  set box [[[$upper getFirstOutput] getInst] getBBox]
+  foreach input $inputs {
+    $input disconnect
+    $input connect $upper
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap input $inputs {get_pins [$input getName]}] \
+    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name clkbuf_sram_branch_$branch -net_name clk_sram_branch_$branch
+  puts "cts: SRAM branch $branch on $net_name for [llength $inputs] SRAMs short of lead"
+  incr branch
+}
+detailed_placement
+estimate_parasitics -placement
+
 # report the leads reached
 set leads {}
 dict for {macro pins} $macro_pins {
