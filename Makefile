@@ -21,7 +21,7 @@ place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 
-.PHONY: all synth floorplan place cts route gds views signoff check-floorplan check-floorplan-case picture early clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff check-floorplan check-floorplan-case picture scan-hold early clean FORCE
 .SECONDARY:
 
 all: place
@@ -132,6 +132,14 @@ check-floorplan-case:
 
 picture: $(BUILD)/place.def
 	LAYOUT_DEF=$(BUILD)/place.def LAYOUT_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# hold buffers on the scan inputs and the clock paths of chain neighbours, after the tree and routed
+scan-hold: $(BUILD)/cts.odb $(BUILD)/route.odb scripts/scan_hold.tcl
+	@for stage in cts route; do \
+	  $(call pnr_script,scripts/scan_hold.tcl,BUILD_DIR=$(BUILD) LAYOUT_STAGE=$$stage) > $(BUILD)/scan_hold_$$stage.log 2>&1 \
+	    || { tail -5 $(BUILD)/scan_hold_$$stage.log; exit 1; }; \
+	  grep "^scan_hold:" $(BUILD)/scan_hold_$$stage.log; \
+	done
 
 # constraints and taps of the placed layout, without routing
 early: $(BUILD)/place.def
