@@ -196,6 +196,9 @@ puts [format "cts: SRAMs clocked %.1f to %.1f ps ahead of their registers (fast,
   [lindex $leads 0] [lindex $leads end] [llength [lmap lead $leads {expr {$lead >= $sram_clock_lead ? 1 : [continue]}}]] \
   [llength $leads] $sram_clock_lead]
 
+# restitch scan chains by leaf
+source [file join $flow_dir scan_reorder.tcl]
+
 report_clock_skew
 report_stage_timing cts_tree
 
