@@ -42,6 +42,8 @@ module copy_control
   output logic [LINE_W-1:0]                         request_line,
   output logic [3:0]                                request_length,
   input  logic                                      request_take,
+  input  logic                                      drop_valid,
+  input  logic [SLOT_ID_W-1:0]                      drop_slot,
 
   // responses
   input  logic                                      read_error_valid,
@@ -528,7 +530,8 @@ module copy_control
           end
         end
         outstanding[s] <= outstanding[s] + 5'(request_load && pick == SLOT_ID_W'(s))
-                                         - 5'(response_valid && response_slot == SLOT_ID_W'(s));
+                                         - 5'(response_valid && response_slot == SLOT_ID_W'(s))
+                                         - 5'(drop_valid && drop_slot == SLOT_ID_W'(s));
       end
     end
   end
@@ -552,6 +555,8 @@ module copy_control
   assert property (@(posedge clk) disable iff (rst !== 1'b0) request_load && pick_main |-> slot_timer[pick] == '0);
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) response_valid |-> outstanding[response_slot] != '0);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) drop_valid |-> outstanding[drop_slot] != '0);
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) release_valid |-> phase[release_slot] == PHASE_COMMIT);
 

@@ -93,6 +93,8 @@ module copy_path
   logic [LINE_W-1:0]                    request_line;
   logic [3:0]                           request_length;
   logic                                 request_take;
+  logic                                 drop_valid;
+  logic [SLOT_ID_W-1:0]                 drop_slot;
 
   // segments
   logic                                 alloc_valid;
@@ -169,6 +171,8 @@ module copy_path
     .request_line     (request_line),
     .request_length   (request_length),
     .request_take     (request_take),
+    .drop_valid       (drop_valid),
+    .drop_slot        (drop_slot),
     .read_error_valid (read_error_valid),
     .read_error_slot  (read_error_slot),
     .response_valid   (response_valid),
@@ -201,6 +205,11 @@ module copy_path
     .request_take     (request_take),
     .staging_done     (staging_done),
     .address_done     (address_done),
+    .start_valid      (init_start),
+    .start_slot       (init_slot),
+    .response_valid   (response_valid),
+    .response_slot    (response_slot),
+    .response_error   (response_error),
     .alloc_valid      (alloc_valid),
     .alloc_slot       (alloc_slot),
     .alloc_dest       (alloc_dest),
@@ -219,7 +228,9 @@ module copy_path
     .beat_address     (beat_address),
     .beat_data        (beat_data),
     .read_error_valid (read_error_valid),
-    .read_error_slot  (read_error_slot)
+    .read_error_slot  (read_error_slot),
+    .drop_valid       (drop_valid),
+    .drop_slot        (drop_slot)
   );
 
   staging_buffer u_staging (

@@ -21,6 +21,13 @@ module read_engine
   input  logic                         staging_done,
   input  logic                         address_done,
 
+  // slot starts and write errors
+  input  logic                         start_valid,
+  input  logic [SLOT_ID_W-1:0]         start_slot,
+  input  logic                         response_valid,
+  input  logic [SLOT_ID_W-1:0]         response_slot,
+  input  logic                         response_error,
+
   // segment allocation
   output logic                         alloc_valid,
   output logic [SLOT_ID_W-1:0]         alloc_slot,
@@ -46,7 +53,11 @@ module read_engine
 
   // read errors
   output logic                         read_error_valid,
-  output logic [SLOT_ID_W-1:0]         read_error_slot
+  output logic [SLOT_ID_W-1:0]         read_error_slot,
+
+  // bursts dropped after an error
+  output logic                         drop_valid,
+  output logic [SLOT_ID_W-1:0]         drop_slot
 );
 
   logic                                datapath_clk;
@@ -62,9 +73,20 @@ module read_engine
 
   // next read address
   logic                                next_valid;
-  logic [32:0]                         next_address;
+  logic [SLOT_ID_W-1:0]                next_slot;
+  logic [FRAME_W-1:0]                  next_frame;
+  logic [SLOW_FRAME_W-1:0]             next_dest;
+  logic [LINE_W-1:0]                   next_line;
   logic [3:0]                          next_length;
+  logic                                next_stop;
   logic                                address_load;
+  logic                                address_issue;
+
+  // failed slots
+  logic [FRAME_SLOTS-1:0]              slot_failed;
+  logic [1:0]                          receive_segment;
+  logic [SLOT_ID_W-1:0]                receive_slot;
+  logic                                receive_error;
 
   // read beat register
   logic                                beat_last;
@@ -101,36 +123,52 @@ module read_engine
     end
   end
 
-  // take a request only into a free segment
+  // take a request while a segment is free
   assign request_take = request_valid && !next_valid && 3'(alloc_count - free_count) != 3'(SEGMENTS);
+
+  // next read address
+  always_ff @(posedge clk) begin
+    if (request_take) begin
+      next_slot <= request_slot;
+      next_frame <= request_frame;
+      next_dest <= request_dest;
+      next_line <= request_line;
+      next_length <= request_length;
+    end
+  end
+
+  // A segment is allocated only when its read address is offered, so that a burst of a failed slot can be dropped
+  // without one. A take never falls in the cycle of an offer, so the next registers still hold the burst while
+  // alloc_valid is 1.
+  assign alloc_slot = next_slot;
+  assign alloc_dest = next_dest;
+  assign alloc_line = next_line;
+  assign alloc_length = next_length;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_count <= '0;
       alloc_valid <= 1'b0;
     end else begin
-      if (request_take) begin
+      if (address_issue) begin
         alloc_count <= alloc_count + 3'd1;
       end
-      alloc_valid <= request_take;
+      alloc_valid <= address_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_take) begin
-      segment_slot[alloc_count[1:0]] <= request_slot;
-      segment_length[alloc_count[1:0]] <= request_length;
-      alloc_slot <= request_slot;
-      alloc_dest <= request_dest;
-      alloc_line <= request_line;
-      alloc_length <= request_length;
-      next_address <= {request_frame, request_line, 6'd0};
-      next_length <= request_length;
+    if (address_issue) begin
+      segment_slot[alloc_count[1:0]] <= next_slot;
+      segment_length[alloc_count[1:0]] <= next_length;
     end
   end
 
-  // read address output; arready loads the register directly
+  // Read address output; arready loads the register directly. A burst of a failed slot is dropped from the next
+  // register without an address, also while the port stalls.
+  assign next_stop = slot_failed[next_slot];
   assign address_load = !rd_arvalid || rd_arready;
+  assign address_issue = address_load && next_valid && !next_stop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,20 +177,33 @@ module read_engine
     end else begin
       if (request_take) begin
         next_valid <= 1'b1;
-      end else if (address_load) begin
+      end else if (address_load || next_stop) begin
         next_valid <= 1'b0;
       end
       if (address_load) begin
-        rd_arvalid <= next_valid;
+        rd_arvalid <= next_valid && !next_stop;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (address_load) begin
-      rd_araddr <= next_address;
+      rd_araddr <= {next_frame, next_line, 6'd0};
       rd_arlen <= {4'd0, next_length};
     end
+  end
+
+  // return dropped bursts to the copy control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= next_valid && next_stop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_slot <= next_slot;
   end
 
   // capture read beats
@@ -206,8 +257,29 @@ module read_engine
     read_error_slot <= segment_slot[beat_segment];
   end
 
+  // Bursts return in address order, so the slot of a beat on the port follows from the beat register. A read error
+  // sets the flag on the edge that takes its beat, a write error one edge after its response, from the registered
+  // response. From the next edge on the slot offers no new read address.
+  assign receive_segment = beat_valid && beat_end ? beat_segment + 2'd1 : beat_segment;
+  assign receive_slot = segment_slot[receive_segment];
+  assign receive_error = rd_rvalid && rd_rready && rd_rresp != 2'b00;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < FRAME_SLOTS; s++) begin
+      if (rst || (start_valid && start_slot == SLOT_ID_W'(s))) begin
+        slot_failed[s] <= 1'b0;
+      end else if (receive_error && receive_slot == SLOT_ID_W'(s)) begin
+        slot_failed[s] <= 1'b1;
+      end else if (response_valid && response_error && response_slot == SLOT_ID_W'(s)) begin
+        slot_failed[s] <= 1'b1;
+      end
+    end
+  end
+
   // checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0) request_take |-> 3'(alloc_count - free_count) < 3'(SEGMENTS));
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) address_issue |-> 3'(alloc_count - free_count) < 3'(SEGMENTS));
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> beat_last == beat_end);
 
