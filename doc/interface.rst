@@ -304,6 +304,27 @@ have returned, or when a pass ends with a non-empty bitmap after ``MAX_PASSES`` 
 ``LAST_ABORT``. Its destination is not used again; software may push it again. Write beats of a burst whose read failed still go
 out, with the data that arrived.
 
+An error response stops the frame's read addresses within one or two cycles, as the table below gives, counted from the cycle t
+in which the response is transferred. A burst of the frame whose read address has not been offered by then is dropped, and it
+gets neither a read nor a write address. A read address that is already valid stays valid with its payload until ``rd_arready``
+takes it, like every valid of the engine, and its burst is read and written as usual.
+
+.. list-table:: Read addresses after an error response
+   :header-rows: 1
+
+   * - error response in cycle t
+     - a new read address of the frame can still be offered in
+     - no new read address of the frame from
+   * - read beat with ``rd_rresp`` not OKAY
+     - cycle t+1
+     - cycle t+2
+   * - write response with ``wr_bresp`` not OKAY
+     - cycles t+1 and t+2
+     - cycle t+3
+
+A read address offered in cycle t+1 was loaded on the edge that took the error beat. The write response is registered before it
+stops the reads, which adds one cycle.
+
 Registers
 ---------
 

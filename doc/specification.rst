@@ -76,6 +76,8 @@ Units
        16-entry FIFO that software fills.
    * - read engine
      - 16-line read bursts. A read address issues only when a 16-line staging segment is free, so ``rd_rready`` never drops.
+       The segment is allocated when the address is offered. After an error response of a slot, a failed flag drops that
+       slot's bursts that are not yet offered.
    * - staging buffer
      - Eight 64x64 two-port macros side by side: 64 lines of 512 bits in four segments.
    * - write engine
@@ -146,13 +148,24 @@ earlier than N cycles after that clear. It repeats for at most ``MAX_PASSES`` re
 When a pass ends with the bitmap empty, the commit unit drops ready on both lanes, lets the ingress drain, checks the summary
 again, parks the frame and sends the remap commit. Ready returns two cycles after the ``remap_ready`` handshake.
 
-An AXI error response aborts the frame the same way, once its outstanding beats and responses have returned. The staging buffer
-sustains one line per cycle each way while read data arrives within 40 cycles of the address and the write port does not stall:
-four 16-line segments cover 64 lines, and a segment is busy for about 50 cycles from its read address to its last write beat.
+An AXI error response aborts the frame the same way, once its outstanding beats and responses have returned. The read engine keeps
+a failed flag per slot, which stops the frame's read addresses. A read beat that is not OKAY sets it on the clock edge that takes
+the beat. A write response that is not OKAY sets it one edge after the response, from the registered response, because the
+response arrives at the east end and the flag sits at the west end. From the next edge on, a burst of that slot that waits for its
+read address is dropped. It gets no staging segment, no write address and no write beat, and the copy control no longer counts it
+as outstanding. So for an error transferred in cycle t, a new read address of the frame can still be offered in cycle t+1 after a
+read error, or in cycle t+1 or t+2 after a write error, and never later. The flag is a register so that no path runs from
+``rd_rresp`` to ``rd_arvalid`` within one cycle. A read address that is already valid stays valid until it is accepted, as AXI4
+requires, and its burst is read and written like any other, with the data that arrives.
+
+The staging buffer sustains one line per cycle each way while read data arrives within 40 cycles of the address and the write
+port does not stall: four 16-line segments cover 64 lines, and a segment is busy for about 50 cycles from its read address to
+its last write beat.
 
 Where the engine sends (read and write addresses, write data, remap commit), the incoming ready drives the hold enable of the
 output registers directly, so a beat can go every cycle (R8). That path has 893 - 400 - 27 = 466 ps after the port budget and
 the setup uncertainty on the AXI ports, and 893 - 360 - 27 = 506 ps on the remap port, enough for a buffer tree to 513 enables.
+On the read address port the same ready also allocates the staging segment.
 On the access lanes the engine receives, so ready comes from a register and the two-entry skid buffer takes the beat in flight.
 The 65% budget leaves 893 - 580 - 27 = 286 ps inside the block on either side.
 
@@ -333,9 +346,9 @@ each has a counterexample that shows what breaks without it.
    * - A re-copy read issues only after the clear of its word has been written, and at least N cycles after that write.
      - ``cex_recopy_read_early``
    * - A pass ends only with nothing outstanding. After an error response no new read issues, and the slot is released only
-       when every beat and response has returned. The RTL notes a read error at the last beat of its burst, so a read address
-       of the frame can still issue while the rest of the failed burst arrives. That read is waited for like any other, so the
-       rule's purpose, no release with anything outstanding, holds.
+       when every beat and response has returned. The RTL marks the slot failed on the edge that takes a read error beat, or
+       one edge after a write error response, and from the next edge on no new read address of the frame is offered. One that
+       is valid by then stays valid until accepted, as AXI4 requires, and is waited for like any other.
      - ``cex_commit_before_write_response``, ``cex_abort_before_responses``
    * - Inside the fence, the bitmap is checked only after both lanes' pending bitmap sets have been written.
      - ``cex_fence_skips_pending_set``
