@@ -14,6 +14,11 @@ read_stage route
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
+# Hand the extraction to the timer through SPEF: extracting alone left the timer on no wires,
+# which read the earliest sink 68 ps early at the slow corner.
+write_spef $reports/route.spef
+read_spef $reports/route.spef
+
 # latency and skew of each clock at both corners
 foreach corner {slow fast} {
   file delete $reports/latency.$corner.txt $reports/skew.$corner.txt
