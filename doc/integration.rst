@@ -157,6 +157,89 @@ the slow-tier write port of the engine on the west and the DDR5 read port of the
      - R0
      - R0
 
+Macros and keep-outs
+--------------------
+
+The 32 state banks ring the core in pairs, clockwise from the north-west corner, so that the eight banks of each hand lie
+together. A bank has its pins on its left edge, so the left macro of a pair stands in MY and the right one in R0, and their pin
+edges face a shared channel that holds both read-merge-write units. The core is too narrow for six pairs in a row, so the north
+and south rows hold five pairs each and one pair from each stands inside the ring, beside the corridor. The copy corridor crosses
+the block at mid-height between the side columns and carries the 512-bit copy path from the read engine at its west end to the
+write engine at its east end. The eight staging macros and the dirty-line tracker stand in its middle. The hand-off views hold
+the placement of every macro as placement commands.
+
+.. list-table:: Macro placement (``make views`` on run 011's layout)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - group
+     - macros
+     - x (um)
+     - y (um)
+   * - north row
+     - banks 0 to 9
+     - 20.736 to 238.498
+     - 173.424 to 215.424
+   * - inside, north
+     - banks 10 and 11
+     - 171.126 to 214.576
+     - 126.000 to 168.000
+   * - east column
+     - banks 12 and 13, banks 14 and 15
+     - 214.704 to 258.154
+     - 126.000 to 168.000, 48.528 to 90.528
+   * - south row
+     - banks 16 to 25, from east to west
+     - 20.736 to 238.498
+     - 1.104 to 43.104
+   * - inside, south
+     - banks 26 and 27
+     - 44.658 to 88.108
+     - 48.528 to 90.528
+   * - west column
+     - banks 28 and 29, banks 30 and 31
+     - 1.080 to 44.530
+     - 48.528 to 90.528, 126.000 to 168.000
+   * - staging buffer
+     - eight ``fakeregfile_64x64`` in two rows of two pairs
+     - 98.712 to 152.270
+     - 80.208 to 136.336
+   * - dirty-line tracker
+     - one ``fakeregfile_128x64`` in MY, back to back with the staging block
+     - 152.388 to 160.748
+     - 91.440 to 125.040
+
+Keep-outs around the macros were set in the floorplan and hold in the routed layout. The channels and the corridor are measured
+between macro edges in the placement above.
+
+.. list-table:: Keep-outs (floorplan of run 011's layout)
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - keep-out
+     - size
+     - purpose
+   * - channel between the pin edges of a pair
+     - 10 um
+     - the read-merge-write units of both banks, and pin access
+   * - macros back to back
+     - 0.118 to 0.128 um
+     - clears the spacing of their M1 to M4 obstructions
+   * - gap between the bank rows and the side columns
+     - 5.424 um
+     - lets the channels open into the core
+   * - copy corridor, between the side columns
+     - 35.472 um tall, y = 90.528 to 126.000 um
+     - the copy path and its cells
+   * - standard-cell rows from a macro
+     - 1.08 um at its sides, 0.54 um at its top and bottom
+     - rows and taps stay clear of the macro
+   * - power grid halo of a macro
+     - 0.5 um at its sides, 0.27 um at its top and bottom
+     - the rails beside a macro keep their vias
+
+Signals cross the bank rows on M5 to M7 above the macros, which block M1 to M4 only.
+
 Clocks and resets
 -----------------
 
