@@ -240,15 +240,95 @@ between macro edges in the placement above.
 
 Signals cross the bank rows on M5 to M7 above the macros, which block M1 to M4 only.
 
-Clocks and resets
------------------
+Clocks
+------
 
-Connect ``clk`` to the channel's 1.12 GHz core clock and ``apb_clk`` to the 100 MHz register clock. The two are asynchronous; the
-block synchronizes everything that crosses. Keep both clocks running while either reset is asserted.
+Connect ``clk`` to the channel's core clock at 1.12 GHz and ``apb_clk`` to the 100 MHz register clock. The two are asynchronous,
+and the engine synchronizes everything that crosses between them. The engines share no path, so their clocks need not be
+balanced against each other.
+
+``clk`` enters at the middle of the south edge and runs as a trunk to a buffer at the centre, from which it branches to the ring.
+Each SRAM is clocked up to 50 ps ahead of the registers that drive it (the specification, section Floorplan), so the insertion
+delay spreads from the earliest clock pin inside the block to the latest register. The Liberty view of each corner gives both
+against the transition at the pin.
+
+The port budgets count from the mean arrival of each clock at the engine's registers. At every corner the functional constraints
+take as reference the register whose clock arrives nearest that mean (the sign-off command's ``at_mean_arrival``), and each port
+delay is counted from that register's clock edge. The arrival is measured from an ideal edge driven into the clock pin by the
+``BUFx4`` that the constraints assume at every input.
+
+Balance the controller's tree so that the registers that talk to an engine are clocked at the engine's mean arrival, with your
+last clock buffer in place of that ``BUFx4``. The engine's own port registers lie within the port-register skew of the table
+around the mean, and that spread is paid for inside the block. Skew that the top leaves between its registers and the mean
+arrival is the top's own:
+
+* For setup, a launch at the top later than the mean arrival, or a capture earlier, takes from the top's share of the budget.
+* For hold, the ports were closed with no minimum delay outside the block. A register of the top that launches ahead of the mean
+  arrival, or captures after it, has only its own clock-to-output and wire delay and the block's worst hold slack of the table to
+  cover that skew.
+
+Time the top against the Liberty views, which hold the block's real port paths, to check both. The views were written without
+the ``BUFx4`` drive, so your own drivers count once. They leave out the exceptions on paths between ``clk`` and ``apb_clk``, so
+an APB input that reaches a core register can show a setup check at the top that the block does not have. Such a path is
+bounded by one core period, as in the block's constraints.
+
+.. list-table:: Clock insertion and arrival, rising edge
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - figure
+     - slow (SS)
+     - typical (TT)
+     - fast (FF)
+     - source
+   * - ``clk`` insertion delay, earliest to latest sink, 40 ps at the pin
+     - 164.0 to 305.9 ps
+     - 126.4 to 233.5 ps
+     - 104.0 to 194.9 ps
+     - ``make views``
+   * - ``clk`` mean arrival at the registers
+     - 269.2 ps
+     - 204.5 ps
+     - 168.4 ps
+     - runs/011
+   * - ``apb_clk`` insertion delay, earliest to latest sink, 40 ps at the pin
+     - 80.2 to 87.0 ps
+     - 60.9 to 66.1 ps
+     - 49.3 to 53.7 ps
+     - ``make views``
+   * - ``apb_clk`` mean arrival at the registers
+     - 96.6 ps
+     - 70.8 ps
+     - 56.3 ps
+     - runs/011
+
+.. list-table:: Clock and port timing of the block (runs/011)
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - value
+     - limit
+   * - port-register skew, registers on port paths from the mean arrival
+     - 24.4 ps
+     - 44.65 ps
+   * - worst hold slack, every path and port (FF)
+     - +10.0 ps
+     - 0
+   * - worst setup slack (SS), on the north input paths
+     - +16.7 ps
+     - 0
+   * - clock slew at the registers (TT)
+     - 37.6 ps
+     - 60 ps
+
+Resets
+------
 
 Assert ``rst_n`` for at least 32 ``clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles. Either can be asserted alone.
-You must reset your side of the access lanes, both AXI4 ports and the remap port with ``rst_n``: a burst cut by the reset is not
-finished by the engine afterwards, and AXI4 requires both sides of an interface to reset together.
+Keep both clocks running while either reset is asserted. You must reset your side of the access lanes, both AXI4 ports and the
+remap port with ``rst_n``: a burst cut by the reset is not finished by the engine afterwards, and AXI4 requires both sides of an
+interface to reset together.
 
 The order delay
 ---------------
