@@ -322,6 +322,67 @@ bounded by one core period, as in the block's constraints.
      - 37.6 ps
      - 60 ps
 
+Port budgets
+------------
+
+Every data port is registered at the boundary (the interface description, section Ports). A port's budget is the delay outside
+the engine, counted from the mean arrival, that the block was closed against, in and out alike. Meet it on your side, with each
+input driven at least as strongly as a ``BUFx4`` and each output loaded with no more than 8 fF, as the constraints assume. The
+minimum delay is 0 at every port. The setup uncertainty and the derates are given in the specification, section Timing budgets.
+
+In shift mode both clocks run at 100 MHz (10 ns) and ``scan_en`` is held at 1. In the functional mode it is held at 0. Neither
+mode times the paths of ``scan_en`` itself, so the test program must let it settle between shift and capture.
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+   :widths: 30 8 10 30 22
+
+   * - ports
+     - edge
+     - clock
+     - functional mode
+     - shift mode
+   * - ``acc0_*``, ``acc1_*``
+     - north
+     - ``clk``
+     - 580 ps (65% of the period)
+     - 4.5 ns
+   * - ``rd_*``
+     - west
+     - ``clk``
+     - 400 ps
+     - 4.5 ns
+   * - ``wr_*``
+     - east
+     - ``clk``
+     - 400 ps
+     - 4.5 ns
+   * - ``remap_*``
+     - south
+     - ``clk``
+     - 360 ps
+     - 4.5 ns
+   * - ``apb_p*``, ``irq``
+     - south
+     - ``apb_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - south
+     - ``clk``
+     - 45% of the period (402 ps)
+     - 4.5 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - south
+     - ``apb_clk``
+     - 45% of the period (4.5 ns)
+     - 4.5 ns
+   * - ``rst_n``, ``apb_rst_n``
+     - south
+     - none
+     - one core period from the pin to the synchronizer, no hold check
+     - as functional
+
 Resets
 ------
 
