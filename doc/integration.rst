@@ -386,10 +386,29 @@ mode times the paths of ``scan_en`` itself, so the test program must let it sett
 Resets
 ------
 
-Assert ``rst_n`` for at least 32 ``clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles. Either can be asserted alone.
-Keep both clocks running while either reset is asserted. You must reset your side of the access lanes, both AXI4 ports and the
-remap port with ``rst_n``: a burst cut by the reset is not finished by the engine afterwards, and AXI4 requires both sides of an
-interface to reset together.
+Both resets are active low and asynchronous at the pins. Each goes to a two-flip-flop synchronizer in its own domain, so it takes
+effect, and ends, two to three cycles of its clock after the pin changes. Either can be asserted alone. Keep both clocks running
+while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - reset
+     - minimum assertion
+     - clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - the core domain, its registers and the engine's side of the access, AXI4 and remap interfaces
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - the APB completer, the register-domain registers and ``irq``
+
+The core reset must last long enough for the register domain to see it, and the register reset must reach both stages of its
+synchronizer (the specification, section Clocks, resets and test). Reset your side of the access lanes, both AXI4 ports and the
+remap port with ``rst_n``. A burst cut by the reset is not finished by the engine afterwards, and AXI4 requires both sides of an
+interface to reset together. What the ports do during and after each reset is given in the interface description, section
+Resets.
 
 The order delay
 ---------------
