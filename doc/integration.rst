@@ -410,6 +410,118 @@ remap port with ``rst_n``. A burst cut by the reset is not finished by the engin
 interface to reset together. What the ports do during and after each reset is given in the interface description, section
 Resets.
 
+Power
+-----
+
+The engine has one supply pair, ``VDD`` and ``VSS``, and no power domains. Its grid runs from rails on M1 and M2 along the rows
+through straps on M5 to M9. M8 and M9 carry power alone and take most of the current sideways. The straps on M5 to M7 stay
+narrow, because signals cross the bank rows on those layers. Each SRAM has its supply pins on M4, crossed by M5 straps of its
+own that join the M6 mesh.
+
+The M9 straps are the block's supply pins, and nothing else of its grid can be reached from above. Join every strap of both rails
+to the controller's bumps, with vias onto the straps or with M9 straps of the controller's own laid over them.
+
+.. list-table:: Power grid (floorplan of run 011's layout)
+   :header-rows: 1
+   :widths: 16 14 12 16 14 28
+
+   * - layer
+     - direction
+     - width
+     - spacing, ``VSS`` to ``VDD``
+     - pitch of a rail
+     - first ``VSS`` centre from the die's west or south edge
+   * - M1, M2
+     - along the rows
+     - 0.018 um
+     -
+     - 0.54 um
+     - on the row boundaries
+   * - M5
+     - vertical
+     - 0.12 um
+     - 0.072 um
+     - 5.4 um
+     - 1.380 um
+   * - M5, over each SRAM
+     - vertical
+     - 0.12 um
+     - 0.072 um
+     - 2.7 um
+     - 1.0 um from the macro's west edge
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - 1.593 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 0.48 um
+     - 10.8 um
+     - 3.080 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 1.6 um
+     - 10.8 um
+     - 3.080 um
+   * - M9
+     - vertical
+     - 1.6 um
+     - 1.6 um
+     - 10.8 um
+     - 3.080 um
+
+.. list-table:: Supply pins (``make views`` on run 011's layout)
+   :header-rows: 1
+   :widths: 10 10 12 40 28
+
+   * - pin
+     - layer
+     - straps
+     - centres, x
+     - extent, y
+   * - ``VSS``
+     - M9
+     - 24
+     - 3.08 um to 251.48 um, every 10.8 um
+     - 1.071 um to 215.469 um
+   * - ``VDD``
+     - M9
+     - 24
+     - 6.28 um to 254.68 um, every 10.8 um
+     - 1.071 um to 215.469 um
+
+The specification holds the static drop within 3% on each rail, from the controller's bumps to the cells. That limit is shared
+between the levels. Sign-off computes the block's share with ideal supplies at its M9 straps, and the top's grid from the bumps
+to the straps may take only what is left. The power is an estimate from a workload run, and the SRAMs, whose power rests on their
+abstract models, draw most of it.
+
+.. list-table:: Current and static drop
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - source
+   * - power, workload run
+     - 368.8 mW
+     - runs/011
+   * - mean current in each rail, at the 0.7 V of the drop analysis
+     - 527 mA
+     - runs/011, power over 0.7 V
+   * - mean current in one M9 strap
+     - 22 mA
+     - runs/011, over 24 straps
+   * - static drop in the block, worse rail
+     - 2.59% (18.1 mV)
+     - runs/011
+   * - left for the top, bumps to the block's straps
+     - 0.41% (2.9 mV)
+     - 3% less runs/011
+
 The order delay
 ---------------
 
