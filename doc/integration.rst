@@ -526,28 +526,29 @@ The order delay
 ---------------
 
 The engine copies a frame while the host may still write it. Its correctness rests on one bound that the request pipeline and
-the DDR5 controller must keep, the order delay N: a write whose notification the engine accepted at cycle a must reach the DDR5
-controller's ordering point, so that a later read returns its data, by cycle a + N. The request pipeline must perform a
-fast-tier access only after the engine has accepted its notification. Program ``ORDER_DELAY`` with N in ``clk`` cycles (the
-default is 32, the largest is 255).
+the DDR5 controller must keep together, the order delay N. A write whose notification the engine accepted at cycle a must reach
+the DDR5 controller's ordering point by cycle a + N, so that a later read returns its data. The request pipeline must perform a
+fast-tier access only after the engine has accepted its notification. Program ``ORDER_DELAY`` with N in ``clk`` cycles. Its
+default is 32 and its largest value 255, so the queues between the lanes and the ordering point must stay within that bound.
 
-A request can be translated to a fast frame and then wait for the engine to accept its notification while that frame's remap
-commit goes out. The request pipeline must translate every such request again after the ``remap_ready`` handshake and withdraw or
-change its notification before the lane's ready returns, two cycles after the handshake. It must not hold ``remap_ready`` low
-until those requests drain, because the engine accepts no notification until the commit has gone, so that would deadlock. A
-request that kept the old fast frame would write a frame whose copy is finished, and the write would be lost.
+A request can be translated to a fast frame and then wait for its notification to be accepted while that frame's remap commit
+goes out. The request pipeline must translate every such request again after the ``remap_ready`` handshake, and withdraw or
+change its notification before the lane's ready returns, two cycles after the handshake. A request that kept the old fast frame
+would write a frame whose copy is finished, and the write would be lost. Do not hold ``remap_ready`` low until those requests
+drain. The engine accepts no notification until the commit has gone, so that would deadlock.
 
 Software
 --------
 
 After a core reset, wait for ``STATUS.init_done``, program ``THRESHOLD``, ``SWEEP_PERIOD``, ``ORDER_DELAY`` and ``MAX_PASSES``, push
 free slow-tier frames into ``DEST_PUSH`` (at most 16 are held), and set ``CTRL``. A core reset returns every core register to its
-reset value, ``CTRL`` included, so the engine stays idle until you program it again. It also leaves every frame parked. Frames
-become tracked at their next access. For fast frames that hold live pages, run track walks (``TRACK_FRAME``, ``TRACK_COUNT``) before
-you set ``CTRL.copy_enable``, and never include a frame whose page has been demoted. Each remap commit names the fast and slow frames;
-the translation block applies it, and software returns the freed fast frame to its pool. Keep ``DEST_LEVEL`` topped up, using the
-``dest_empty`` interrupt. An aborted frame's destination is reported in ``LAST_ABORT_DEST`` and is not used again by the engine, so
-push it again if it is still free.
+reset value, ``CTRL`` included, so the engine stays idle until you program it again. It also leaves every frame parked, and a
+parked frame becomes tracked at its next access. For fast frames that hold live pages, run track walks (``TRACK_FRAME``,
+``TRACK_COUNT``) before you set ``CTRL.copy_enable``, and never include a frame whose page has been demoted.
+
+Each remap commit names the fast and the slow frame. The translation block applies it, and software returns the freed fast frame
+to its pool. Keep ``DEST_LEVEL`` topped up with the help of the ``dest_empty`` interrupt. An aborted frame's destination is
+reported in ``LAST_ABORT_DEST`` and is not used again by the engine, so push it again if it is still free.
 
 Scan
 ----
