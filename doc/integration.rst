@@ -550,6 +550,36 @@ Each remap commit names the fast and the slow frame. The translation block appli
 to its pool. Keep ``DEST_LEVEL`` topped up with the help of the ``dest_empty`` interrupt. An aborted frame's destination is
 reported in ``LAST_ABORT_DEST`` and is not used again by the engine, so push it again if it is still free.
 
+Measured rates
+--------------
+
+The testbench measures the rates that the neighbours see, on the RTL, and sign-off records them. The copy rate holds while the
+DDR5 controller returns read data within 40 cycles of the address and the slow-tier controller does not stall the write data
+(the specification, section Copy, dirty lines and the commit fence). The bench copies with read data 32 cycles after the address
+and write responses 8 to 24 cycles after the last beat, while the lanes carry notifications. The sweep is measured while the
+lanes set frames.
+
+.. list-table:: Rates from the testbench (recorded by runs/011)
+   :header-rows: 1
+   :widths: 34 16 18 32
+
+   * - figure
+     - measured
+     - required
+     - bench run
+   * - round trip of a hand to the farthest bank, without contention
+     - 5 cycles
+     - at most 6
+     - ``test=workload``
+   * - full sweep of 32 banks under set traffic
+     - 4,102 cycles
+     - at most 4,112
+     - ``test=workload``, ``test=sweep_sets``
+   * - sustained copy
+     - 981 lines per 1,000 cycles
+     - at least 950
+     - ``test=workload``
+
 Scan
 ----
 
