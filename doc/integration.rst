@@ -583,5 +583,34 @@ lanes set frames.
 Scan
 ----
 
-The block has 16 scan chains: chains 0 to 14 on ``clk`` and chain 15 on ``apb_clk``. ``scan_en`` puts every scan flip-flop in shift
-and enables every clock gate. Shift runs at 100 MHz on both clocks with 4.5 ns of input and output delay on every port.
+Every flip-flop of the block is a scan flip-flop, stitched by location into 16 chains after a first placement. Chains 0 to 14 run
+on ``clk`` and chain 15 on ``apb_clk``, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift in
+every scan flip-flop and enables every clock gate. Both clocks shift at 100 MHz with the budgets of the shift mode (section Port
+budgets), and a full load takes as many shift cycles as the longest chain has flip-flops. Each flip-flop passes its stored bit on
+inverted, so a chain of an odd length inverts the data between its ports, and the test patterns must allow for it. The chain
+list that placement writes names every flip-flop of each chain in order.
+
+.. list-table:: Scan chains (``make place`` on run 011's layout)
+   :header-rows: 1
+   :widths: 34 14 20 32
+
+   * - chains
+     - clock
+     - flip-flops each
+     - data at ``scan_out``
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+     - ``clk``
+     - 1,005
+     - inverted
+   * - 2, 4, 7, 9, 12, 14
+     - ``clk``
+     - 1,006
+     - as shifted in
+   * - 15
+     - ``apb_clk``
+     - 122
+     - as shifted in
+   * - all 16
+     -
+     - 15,203 in total
+     -
