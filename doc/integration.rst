@@ -614,3 +614,13 @@ list that placement writes names every flip-flop of each chain in order.
      -
      - 15,203 in total
      -
+
+Spare cells
+-----------
+
+The block carries spare gates and spare scan flip-flops for metal-only changes. They stand in clusters spread over the core,
+with their inputs tied, and their instance names begin with ``spare_``. Their count and kinds are given in the specification,
+section Floorplan. A change takes the spares of the right kinds nearest the logic that it alters, frees the inputs that it uses
+from their ties and connects them in metal, so the cells and the base layers stay as they are. The pins and the supply straps do
+not move, so the controller's wiring to the engine stays the same, but the hand-off views are written again from the changed
+layout and the controller takes the new netlist and timing views.
