@@ -2,10 +2,10 @@ Demotion engine integration notes
 =================================
 
 The controller holds four demotion engines, one for each DDR5 channel. Each is a copy of ``demotion_engine``, a flat hard block in
-ASAP7 at 1.12 GHz with 41 SRAM macros around a central scheduler and crossbar. It stands between the four blocks that it talks to:
-the CXL.mem request pipeline on its north edge, the channel's DDR5 controller on the west, the slow-tier controller on the east
-and the address-translation block on the south. Its ports and registers are described in the interface description, and its
-structure in the specification.
+ASAP7 with 41 SRAM macros around a central scheduler and crossbar. It stands between the four blocks that it talks to: the CXL.mem
+request pipeline on its north edge, the channel's DDR5 controller on the west, the slow-tier controller on the east and the
+address-translation block on the south. Its ports and registers are described in the interface description, and its structure in
+the specification.
 
 Every measured figure below names the run that gave it. A ``make`` target given as the source was run on the layout of run 011,
 the frozen and signed-off design.
@@ -34,8 +34,9 @@ synthesis and the macros fill 62% of the core, with an equal margin between core
 
 Place every engine at R0. Each edge carries a different interface and faces a different neighbour, so a mirrored or rotated
 engine would turn its ports away from the blocks they serve. Mirrored about the vertical axis (MY), for example, it would offer
-the fast-tier read port to the slow-tier controller and the slow-tier write port to the DDR5 controller. The abstract blocks every layer from M1 to M9 over the whole outline, so no wire of the controller crosses an engine. The
-controller reaches it only at the signal pins on its edges and at the supply straps on M9.
+the fast-tier read port to the slow-tier controller and the slow-tier write port to the DDR5 controller. The abstract blocks
+every layer from M1 to M9 over the whole outline, so no wire of the controller crosses an engine. The controller reaches it only
+at the signal pins on its edges and at the supply straps on M9.
 
 Pins
 ----
@@ -281,7 +282,7 @@ bounded by one core period, as in the block's constraints.
      - typical (TT)
      - fast (FF)
      - source
-   * - ``clk`` insertion delay, earliest to latest sink, 40 ps at the pin
+   * - ``clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
      - 164.0 to 305.9 ps
      - 126.4 to 233.5 ps
      - 104.0 to 194.9 ps
@@ -291,7 +292,7 @@ bounded by one core period, as in the block's constraints.
      - 204.5 ps
      - 168.4 ps
      - runs/011
-   * - ``apb_clk`` insertion delay, earliest to latest sink, 40 ps at the pin
+   * - ``apb_clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
      - 80.2 to 87.0 ps
      - 60.9 to 66.1 ps
      - 49.3 to 53.7 ps
@@ -309,7 +310,7 @@ bounded by one core period, as in the block's constraints.
    * - figure
      - value
      - limit
-   * - port-register skew, registers on port paths from the mean arrival
+   * - port-register skew, farthest register on a port path from the mean arrival
      - 24.4 ps
      - 44.65 ps
    * - worst hold slack, every path and port (FF)
@@ -495,9 +496,9 @@ to the controller's bumps, with vias onto the straps or with M9 straps of the co
      - 1.071 um to 215.469 um
 
 The specification holds the static drop within 3% on each rail, from the controller's bumps to the cells. That limit is shared
-between the levels. Sign-off computes the block's share with ideal supplies at its M9 straps, and the top's grid from the bumps
-to the straps may take only what is left. The power is an estimate from a workload run, and the SRAMs, whose power rests on their
-abstract models, draw most of it.
+between the levels. Sign-off computes the block's share at a supply of 0.7 V with ideal supplies at its M9 straps, and the top's
+grid from the bumps to the straps may take only what is left. The power is an estimate from a workload run, and the SRAMs, whose
+power rests on their abstract models, draw most of it.
 
 .. list-table:: Current and static drop
    :header-rows: 1
@@ -509,9 +510,9 @@ abstract models, draw most of it.
    * - power, workload run
      - 368.8 mW
      - runs/011
-   * - mean current in each rail, at the 0.7 V of the drop analysis
+   * - mean current in each rail
      - 527 mA
-     - runs/011, power over 0.7 V
+     - runs/011, power over the supply
    * - mean current in one M9 strap
      - 22 mA
      - runs/011, over 24 straps
@@ -520,7 +521,7 @@ abstract models, draw most of it.
      - runs/011
    * - left for the top, bumps to the block's straps
      - 0.41% (2.9 mV)
-     - 3% less runs/011
+     - the limit less runs/011
 
 The order delay
 ---------------
@@ -585,10 +586,10 @@ Scan
 
 Every flip-flop of the block is a scan flip-flop, stitched by location into 16 chains after a first placement. Chains 0 to 14 run
 on ``clk`` and chain 15 on ``apb_clk``, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift in
-every scan flip-flop and enables every clock gate. Both clocks shift at 100 MHz with the budgets of the shift mode (section Port
-budgets), and a full load takes as many shift cycles as the longest chain has flip-flops. Each flip-flop passes its stored bit on
-inverted, so a chain of an odd length inverts the data between its ports, and the test patterns must allow for it. The chain
-list that placement writes names every flip-flop of each chain in order.
+every scan flip-flop and enables every clock gate. Both clocks shift at the rate and with the budgets of the shift mode (section
+Port budgets), and a full load takes as many shift cycles as the longest chain has flip-flops. Each flip-flop passes its stored
+bit on inverted, so a chain of an odd length inverts the data between its ports, and the test patterns must allow for it. The
+chain list that placement writes names every flip-flop of each chain in order.
 
 .. list-table:: Scan chains (``make place`` on run 011's layout)
    :header-rows: 1
