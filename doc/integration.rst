@@ -143,10 +143,10 @@ the slow-tier write port of the engine on the west and the DDR5 read port of the
      - slow-tier controller, write port of engine 2
      - slow-tier controller, write port of engine 3
    * - south
-     - translation block, remap commit and APB of channel 0
-     - translation block, remap commit and APB of channel 1
-     - translation block, remap commit and APB of channel 2
-     - translation block, remap commit and APB of channel 3
+     - address-translation block, with the APB, ``irq``, resets and scan of channel 0
+     - address-translation block, with the APB, ``irq``, resets and scan of channel 1
+     - address-translation block, with the APB, ``irq``, resets and scan of channel 2
+     - address-translation block, with the APB, ``irq``, resets and scan of channel 3
    * - ``clk``
      - core clock of channel 0
      - core clock of channel 1
