@@ -1,48 +1,627 @@
 Demotion engine integration notes
 =================================
 
-These notes are for you if you place ``demotion_engine`` in the memory-expansion controller. The block is flat, with its pins on
-fixed edges (see the specification, section Floorplan) and its power taken from the controller's M9 bumps.
+The controller holds four demotion engines, one for each DDR5 channel. Each is a copy of ``demotion_engine``, a flat hard block in
+ASAP7 with 41 SRAM macros around a central scheduler and crossbar. It stands between the four blocks that it talks to: the CXL.mem
+request pipeline on its north edge, the channel's DDR5 controller on the west, the slow-tier controller on the east and the
+address-translation block on the south. Its ports and registers are described in the interface description, and its structure in
+the specification.
 
-Clocks and resets
------------------
+Every measured figure below names the run that gave it. A ``make`` target given as the source was run on the layout of run 011,
+the frozen and signed-off design.
 
-Connect ``clk`` to the channel's 1.12 GHz core clock and ``apb_clk`` to the 100 MHz register clock. The two are asynchronous; the
-block synchronizes everything that crosses. Keep both clocks running while either reset is asserted.
+Outline and orientation
+-----------------------
 
-Assert ``rst_n`` for at least 32 ``clk`` cycles and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles. Either can be asserted alone.
-You must reset your side of the access lanes, both AXI4 ports and the remap port with ``rst_n``: a burst cut by the reset is not
-finished by the engine afterwards, and AXI4 requires both sides of an interface to reset together.
+The outline was frozen with the RTL. It is a rectangle 1.2 times as wide as it is tall, sized so that the cells of the first
+synthesis and the macros fill 62% of the core, with an equal margin between core and die on every side.
+
+.. list-table:: Outline (runs/010)
+   :header-rows: 1
+
+   * - figure
+     - width x height
+     - area
+   * - die
+     - 259.362 x 216.540 um
+     - 56,162.2 um2
+   * - core
+     - 257.202 x 214.380 um
+     - 55,139.0 um2
+   * - margin, core to die
+     - 1.08 um on each side
+     -
+
+Place every engine at R0. Each edge carries a different interface and faces a different neighbour, so a mirrored or rotated
+engine would turn its ports away from the blocks they serve. Mirrored about the vertical axis (MY), for example, it would offer
+the fast-tier read port to the slow-tier controller and the slow-tier write port to the DDR5 controller. The abstract blocks
+every layer from M1 to M9 over the whole outline, so no wire of the controller crosses an engine. The controller reaches it only
+at the signal pins on its edges and at the supply straps on M9.
+
+Pins
+----
+
+Every signal pin stands on the edge that faces its neighbour. The layout tool placed the pins of each interface along their edge
+by the wires inside the block, so a bus is not in bit order. The pin order file of the hand-off views (``make views``) lists
+every pin with its edge, its place in order along the edge, its layer and its centre. Place the neighbours' ports in the same
+order to avoid wires that cross. The table below is counted from that file, with places in um from the die's south-west corner.
+
+.. list-table:: Pins by edge (``make views`` on run 011's layout)
+   :header-rows: 1
+   :widths: 9 17 24 7 7 11 25
+
+   * - edge
+     - neighbour
+     - ports
+     - pins
+     - layer
+     - closest pitch
+     - extent along the edge
+   * - north
+     - CXL.mem request pipeline
+     - ``acc0_*``, ``acc1_*``
+     - 60
+     - M5
+     - 0.096 um
+     - x = 122.892 to 146.028
+   * - west
+     - DDR5 controller
+     - ``rd_*``
+     - 560
+     - M6
+     - 0.128 um
+     - y = 68.880 to 140.304, and ``rd_rlast`` alone at 2.064
+   * - east
+     - slow-tier controller
+     - ``wr_*``
+     - 577
+     - M6
+     - 0.128 um
+     - y = 44.944 to 134.544
+   * - south
+     - address-translation block
+     - ``remap_*``, ``apb_p*``, ``irq``, clocks, resets, scan
+     - 192
+     - M5
+     - 0.096 um
+     - x = 2.028 to 257.292, in the groups below
+
+Pins on M5 are 0.024 um wide and reach 0.084 um into the die, and pins on M6 are 0.032 um wide and reach 0.069 um. The south edge
+carries several interfaces, and their pins lie in groups.
+
+.. list-table:: South edge (``make views`` on run 011's layout)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - x (um)
+     - pins
+   * - 2.028 to 3.084
+     - ``apb_paddr[1:0]``, ``apb_pprot[1:0]``, ``scan_in[0]``, ``scan_in[1]``, ``scan_in[10]`` to ``scan_in[15]``
+   * - 24.876
+     - ``scan_en``
+   * - 82.380
+     - ``rst_n``
+   * - 110.028
+     - ``apb_clk``
+   * - 123.948 to 142.476
+     - ``clk`` (at 128.940), ``apb_rst_n``, the other APB ports, ``irq``, ``remap_*`` and ``scan_out``
+   * - 256.524 to 257.292
+     - ``scan_in[2]`` to ``scan_in[9]``, ``apb_pprot[2]``
+
+``rd_rlast``, ``apb_paddr[1:0]`` and ``apb_pprot`` are not read by the engine (the interface description, sections Copy and
+Registers). With no load inside, they were placed at the corners. Drive them all the same, as AXI4 and APB require.
+
+Four engines in the controller
+------------------------------
+
+The four engines share no signal. Each connects only to the blocks of its own channel, and each is placed at R0 with the same
+neighbours on the same edges. Engines that stand side by side in a row face each other across the gap between them, which holds
+the slow-tier write port of the engine on the west and the DDR5 read port of the engine on the east.
+
+.. list-table:: Four engines side by side
+   :header-rows: 1
+   :stub-columns: 1
+
+   * -
+     - engine 0
+     - engine 1
+     - engine 2
+     - engine 3
+   * - north
+     - request pipeline, lanes of channel 0
+     - request pipeline, lanes of channel 1
+     - request pipeline, lanes of channel 2
+     - request pipeline, lanes of channel 3
+   * - west
+     - DDR5 controller 0
+     - DDR5 controller 1
+     - DDR5 controller 2
+     - DDR5 controller 3
+   * - east
+     - slow-tier controller, write port of engine 0
+     - slow-tier controller, write port of engine 1
+     - slow-tier controller, write port of engine 2
+     - slow-tier controller, write port of engine 3
+   * - south
+     - address-translation block, with the APB, ``irq``, resets and scan of channel 0
+     - address-translation block, with the APB, ``irq``, resets and scan of channel 1
+     - address-translation block, with the APB, ``irq``, resets and scan of channel 2
+     - address-translation block, with the APB, ``irq``, resets and scan of channel 3
+   * - ``clk``
+     - core clock of channel 0
+     - core clock of channel 1
+     - core clock of channel 2
+     - core clock of channel 3
+   * - orientation
+     - R0
+     - R0
+     - R0
+     - R0
+
+Macros and keep-outs
+--------------------
+
+The 32 state banks ring the core in pairs, clockwise from the north-west corner, so that the eight banks of each hand lie
+together. A bank has its pins on its left edge, so the left macro of a pair stands in MY and the right one in R0, and their pin
+edges face a shared channel that holds both read-merge-write units. The core is too narrow for six pairs in a row, so the north
+and south rows hold five pairs each and one pair from each stands inside the ring, beside the corridor. The copy corridor crosses
+the block at mid-height between the side columns and carries the 512-bit copy path from the read engine at its west end to the
+write engine at its east end. The eight staging macros and the dirty-line tracker stand in its middle. The hand-off views hold
+the placement of every macro as placement commands.
+
+.. list-table:: Macro placement (``make views`` on run 011's layout)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - group
+     - macros
+     - x (um)
+     - y (um)
+   * - north row
+     - banks 0 to 9
+     - 20.736 to 238.498
+     - 173.424 to 215.424
+   * - inside, north
+     - banks 10 and 11
+     - 171.126 to 214.576
+     - 126.000 to 168.000
+   * - east column
+     - banks 12 and 13, banks 14 and 15
+     - 214.704 to 258.154
+     - 126.000 to 168.000, 48.528 to 90.528
+   * - south row
+     - banks 16 to 25, from east to west
+     - 20.736 to 238.498
+     - 1.104 to 43.104
+   * - inside, south
+     - banks 26 and 27
+     - 44.658 to 88.108
+     - 48.528 to 90.528
+   * - west column
+     - banks 28 and 29, banks 30 and 31
+     - 1.080 to 44.530
+     - 48.528 to 90.528, 126.000 to 168.000
+   * - staging buffer
+     - eight ``fakeregfile_64x64`` in two rows of two pairs
+     - 98.712 to 152.270
+     - 80.208 to 136.336
+   * - dirty-line tracker
+     - one ``fakeregfile_128x64`` in MY, back to back with the staging block
+     - 152.388 to 160.748
+     - 91.440 to 125.040
+
+Keep-outs around the macros were set in the floorplan and hold in the routed layout. The channels and the corridor are measured
+between macro edges in the placement above.
+
+.. list-table:: Keep-outs (floorplan of run 011's layout)
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - keep-out
+     - size
+     - purpose
+   * - channel between the pin edges of a pair
+     - 10 um
+     - the read-merge-write units of both banks, and pin access
+   * - macros back to back
+     - 0.118 to 0.128 um
+     - clears the spacing of their M1 to M4 obstructions
+   * - gap between the bank rows and the side columns
+     - 5.424 um
+     - lets the channels open into the core
+   * - copy corridor, between the side columns
+     - 35.472 um tall, y = 90.528 to 126.000 um
+     - the copy path and its cells
+   * - standard-cell rows from a macro
+     - 1.08 um at its sides, 0.54 um at its top and bottom
+     - rows and taps stay clear of the macro
+   * - power grid halo of a macro
+     - 0.5 um at its sides, 0.27 um at its top and bottom
+     - the rails beside a macro keep their vias
+
+Signals cross the bank rows on M5 to M7 above the macros, which block M1 to M4 only.
+
+Clocks
+------
+
+Connect ``clk`` to the channel's core clock at 1.12 GHz and ``apb_clk`` to the 100 MHz register clock. The two are asynchronous,
+and the engine synchronizes everything that crosses between them. The engines share no path, so their clocks need not be
+balanced against each other.
+
+``clk`` enters at the middle of the south edge and runs as a trunk to a buffer at the centre, from which it branches to the ring.
+Each SRAM is clocked up to 50 ps ahead of the registers that drive it (the specification, section Floorplan), so the insertion
+delay spreads from the earliest clock pin inside the block to the latest register. The Liberty view of each corner gives both
+against the transition at the pin.
+
+The port budgets count from the mean arrival of each clock at the engine's registers. At every corner the functional constraints
+take as reference the register whose clock arrives nearest that mean (the sign-off command's ``at_mean_arrival``), and each port
+delay is counted from that register's clock edge. The arrival is measured from an ideal edge driven into the clock pin by the
+``BUFx4`` that the constraints assume at every input.
+
+Balance the controller's tree so that the registers that talk to an engine are clocked at the engine's mean arrival, with your
+last clock buffer in place of that ``BUFx4``. The engine's own port registers lie within the port-register skew of the table
+around the mean, and that spread is paid for inside the block. Skew that the top leaves between its registers and the mean
+arrival is the top's own:
+
+* For setup, a launch at the top later than the mean arrival, or a capture earlier, takes from the top's share of the budget.
+* For hold, the ports were closed with no minimum delay outside the block. A register of the top that launches ahead of the mean
+  arrival, or captures after it, has only its own clock-to-output and wire delay and the block's worst hold slack of the table to
+  cover that skew.
+
+Time the top against the Liberty views, which hold the block's real port paths, to check both. The views were written without
+the ``BUFx4`` drive, so your own drivers count once. They leave out the exceptions on paths between ``clk`` and ``apb_clk``, so
+an APB input that reaches a core register can show a setup check at the top that the block does not have. Such a path is
+bounded by one core period, as in the block's constraints.
+
+.. list-table:: Clock insertion and arrival, rising edge
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - figure
+     - slow (SS)
+     - typical (TT)
+     - fast (FF)
+     - source
+   * - ``clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
+     - 164.0 to 305.9 ps
+     - 126.4 to 233.5 ps
+     - 104.0 to 194.9 ps
+     - ``make views``
+   * - ``clk`` mean arrival at the registers
+     - 269.2 ps
+     - 204.5 ps
+     - 168.4 ps
+     - runs/011
+   * - ``apb_clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
+     - 80.2 to 87.0 ps
+     - 60.9 to 66.1 ps
+     - 49.3 to 53.7 ps
+     - ``make views``
+   * - ``apb_clk`` mean arrival at the registers
+     - 96.6 ps
+     - 70.8 ps
+     - 56.3 ps
+     - runs/011
+
+.. list-table:: Clock and port timing of the block (runs/011)
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - value
+     - limit
+   * - port-register skew, farthest register on a port path from the mean arrival
+     - 24.4 ps
+     - 44.65 ps
+   * - worst hold slack, every path and port (FF)
+     - +10.0 ps
+     - 0
+   * - worst setup slack (SS), on the north input paths
+     - +16.7 ps
+     - 0
+   * - clock slew at the registers (TT)
+     - 37.6 ps
+     - 60 ps
+
+Port budgets
+------------
+
+Every data port is registered at the boundary (the interface description, section Ports). A port's budget is the delay outside
+the engine, counted from the mean arrival, that the block was closed against, in and out alike. Meet it on your side, with each
+input driven at least as strongly as a ``BUFx4`` and each output loaded with no more than 8 fF, as the constraints assume. The
+minimum delay is 0 at every port. The setup uncertainty and the derates are given in the specification, section Timing budgets.
+
+In shift mode both clocks run at 100 MHz (10 ns) and ``scan_en`` is held at 1. In the functional mode it is held at 0. Neither
+mode times the paths of ``scan_en`` itself, so the test program must let it settle between shift and capture.
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+   :widths: 30 8 10 30 22
+
+   * - ports
+     - edge
+     - clock
+     - functional mode
+     - shift mode
+   * - ``acc0_*``, ``acc1_*``
+     - north
+     - ``clk``
+     - 580 ps (65% of the period)
+     - 4.5 ns
+   * - ``rd_*``
+     - west
+     - ``clk``
+     - 400 ps
+     - 4.5 ns
+   * - ``wr_*``
+     - east
+     - ``clk``
+     - 400 ps
+     - 4.5 ns
+   * - ``remap_*``
+     - south
+     - ``clk``
+     - 360 ps
+     - 4.5 ns
+   * - ``apb_p*``, ``irq``
+     - south
+     - ``apb_clk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - south
+     - ``clk``
+     - 45% of the period (402 ps)
+     - 4.5 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - south
+     - ``apb_clk``
+     - 45% of the period (4.5 ns)
+     - 4.5 ns
+   * - ``rst_n``, ``apb_rst_n``
+     - south
+     - none
+     - one core period from the pin to the synchronizer, no hold check
+     - as functional
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each goes to a two-flip-flop synchronizer in its own domain, so it takes
+effect, and ends, two to three cycles of its clock after the pin changes. Either can be asserted alone. Keep both clocks running
+while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - reset
+     - minimum assertion
+     - clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - the core domain, its registers and the engine's side of the access, AXI4 and remap interfaces
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - the APB completer, the register-domain registers and ``irq``
+
+The core reset must last long enough for the register domain to see it, and the register reset must reach both stages of its
+synchronizer (the specification, section Clocks, resets and test). Reset your side of the access lanes, both AXI4 ports and the
+remap port with ``rst_n``. A burst cut by the reset is not finished by the engine afterwards, and AXI4 requires both sides of an
+interface to reset together. What the ports do during and after each reset is given in the interface description, section
+Resets.
+
+Power
+-----
+
+The engine has one supply pair, ``VDD`` and ``VSS``, and no power domains. Its grid runs from rails on M1 and M2 along the rows
+through straps on M5 to M9. M8 and M9 carry power alone and take most of the current sideways. The straps on M5 to M7 stay
+narrow, because signals cross the bank rows on those layers. Each SRAM has its supply pins on M4, crossed by M5 straps of its
+own that join the M6 mesh.
+
+The M9 straps are the block's supply pins, and nothing else of its grid can be reached from above. Join every strap of both rails
+to the controller's bumps, with vias onto the straps or with M9 straps of the controller's own laid over them.
+
+.. list-table:: Power grid (floorplan of run 011's layout)
+   :header-rows: 1
+   :widths: 16 14 12 16 14 28
+
+   * - layer
+     - direction
+     - width
+     - spacing, ``VSS`` to ``VDD``
+     - pitch of a rail
+     - first ``VSS`` centre from the die's west or south edge
+   * - M1, M2
+     - along the rows
+     - 0.018 um
+     -
+     - 0.54 um
+     - on the row boundaries
+   * - M5
+     - vertical
+     - 0.12 um
+     - 0.072 um
+     - 5.4 um
+     - 1.380 um
+   * - M5, over each SRAM
+     - vertical
+     - 0.12 um
+     - 0.072 um
+     - 2.7 um
+     - 1.0 um from the macro's west edge
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - 1.593 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 0.48 um
+     - 10.8 um
+     - 3.080 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 1.6 um
+     - 10.8 um
+     - 3.080 um
+   * - M9
+     - vertical
+     - 1.6 um
+     - 1.6 um
+     - 10.8 um
+     - 3.080 um
+
+.. list-table:: Supply pins (``make views`` on run 011's layout)
+   :header-rows: 1
+   :widths: 10 10 12 40 28
+
+   * - pin
+     - layer
+     - straps
+     - centres, x
+     - extent, y
+   * - ``VSS``
+     - M9
+     - 24
+     - 3.08 um to 251.48 um, every 10.8 um
+     - 1.071 um to 215.469 um
+   * - ``VDD``
+     - M9
+     - 24
+     - 6.28 um to 254.68 um, every 10.8 um
+     - 1.071 um to 215.469 um
+
+The specification holds the static drop within 3% on each rail, from the controller's bumps to the cells. That limit is shared
+between the levels. Sign-off computes the block's share at a supply of 0.7 V with ideal supplies at its M9 straps, and the top's
+grid from the bumps to the straps may take only what is left. The power is an estimate from a workload run, and the SRAMs, whose
+power rests on their abstract models, draw most of it.
+
+.. list-table:: Current and static drop
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - source
+   * - power, workload run
+     - 368.8 mW
+     - runs/011
+   * - mean current in each rail
+     - 527 mA
+     - runs/011, power over the supply
+   * - mean current in one M9 strap
+     - 22 mA
+     - runs/011, over 24 straps
+   * - static drop in the block, worse rail
+     - 2.59% (18.1 mV)
+     - runs/011
+   * - left for the top, bumps to the block's straps
+     - 0.41% (2.9 mV)
+     - the limit less runs/011
 
 The order delay
 ---------------
 
 The engine copies a frame while the host may still write it. Its correctness rests on one bound that the request pipeline and
-the DDR5 controller must keep, the order delay N: a write whose notification the engine accepted at cycle a must reach the DDR5
-controller's ordering point, so that a later read returns its data, by cycle a + N. The request pipeline must perform a
-fast-tier access only after the engine has accepted its notification. Program ``ORDER_DELAY`` with N in ``clk`` cycles (the
-default is 32, the largest is 255).
+the DDR5 controller must keep together, the order delay N. A write whose notification the engine accepted at cycle a must reach
+the DDR5 controller's ordering point by cycle a + N, so that a later read returns its data. The request pipeline must perform a
+fast-tier access only after the engine has accepted its notification. Program ``ORDER_DELAY`` with N in ``clk`` cycles. Its
+default is 32 and its largest value 255, so the queues between the lanes and the ordering point must stay within that bound.
 
-A request can be translated to a fast frame and then wait for the engine to accept its notification while that frame's remap
-commit goes out. The request pipeline must translate every such request again after the ``remap_ready`` handshake and withdraw or
-change its notification before the lane's ready returns, two cycles after the handshake. It must not hold ``remap_ready`` low
-until those requests drain, because the engine accepts no notification until the commit has gone, so that would deadlock. A
-request that kept the old fast frame would write a frame whose copy is finished, and the write would be lost.
+A request can be translated to a fast frame and then wait for its notification to be accepted while that frame's remap commit
+goes out. The request pipeline must translate every such request again after the ``remap_ready`` handshake, and withdraw or
+change its notification before the lane's ready returns, two cycles after the handshake. A request that kept the old fast frame
+would write a frame whose copy is finished, and the write would be lost. Do not hold ``remap_ready`` low until those requests
+drain. The engine accepts no notification until the commit has gone, so that would deadlock.
 
 Software
 --------
 
 After a core reset, wait for ``STATUS.init_done``, program ``THRESHOLD``, ``SWEEP_PERIOD``, ``ORDER_DELAY`` and ``MAX_PASSES``, push
 free slow-tier frames into ``DEST_PUSH`` (at most 16 are held), and set ``CTRL``. A core reset returns every core register to its
-reset value, ``CTRL`` included, so the engine stays idle until you program it again. It also leaves every frame parked. Frames
-become tracked at their next access. For fast frames that hold live pages, run track walks (``TRACK_FRAME``, ``TRACK_COUNT``) before
-you set ``CTRL.copy_enable``, and never include a frame whose page has been demoted. Each remap commit names the fast and slow frames;
-the translation block applies it, and software returns the freed fast frame to its pool. Keep ``DEST_LEVEL`` topped up, using the
-``dest_empty`` interrupt. An aborted frame's destination is reported in ``LAST_ABORT_DEST`` and is not used again by the engine, so
-push it again if it is still free.
+reset value, ``CTRL`` included, so the engine stays idle until you program it again. It also leaves every frame parked, and a
+parked frame becomes tracked at its next access. For fast frames that hold live pages, run track walks (``TRACK_FRAME``,
+``TRACK_COUNT``) before you set ``CTRL.copy_enable``, and never include a frame whose page has been demoted.
+
+Each remap commit names the fast and the slow frame. The translation block applies it, and software returns the freed fast frame
+to its pool. Keep ``DEST_LEVEL`` topped up with the help of the ``dest_empty`` interrupt. An aborted frame's destination is
+reported in ``LAST_ABORT_DEST`` and is not used again by the engine, so push it again if it is still free.
+
+Measured rates
+--------------
+
+The testbench measures the rates that the neighbours see, on the RTL, and sign-off records them. The copy rate holds while the
+DDR5 controller returns read data within 40 cycles of the address and the slow-tier controller does not stall the write data
+(the specification, section Copy, dirty lines and the commit fence). The bench copies with read data 32 cycles after the address
+and write responses 8 to 24 cycles after the last beat, while the lanes carry notifications. The sweep is measured while the
+lanes set frames.
+
+.. list-table:: Rates from the testbench (recorded by runs/011)
+   :header-rows: 1
+   :widths: 34 16 18 32
+
+   * - figure
+     - measured
+     - required
+     - bench run
+   * - round trip of a hand to the farthest bank, without contention
+     - 5 cycles
+     - at most 6
+     - ``test=workload``
+   * - full sweep of 32 banks under set traffic
+     - 4,102 cycles
+     - at most 4,112
+     - ``test=workload``, ``test=sweep_sets``
+   * - sustained copy
+     - 981 lines per 1,000 cycles
+     - at least 950
+     - ``test=workload``
 
 Scan
 ----
 
-The block has 16 scan chains: chains 0 to 14 on ``clk`` and chain 15 on ``apb_clk``. ``scan_en`` puts every scan flip-flop in shift
-and enables every clock gate. Shift runs at 100 MHz on both clocks with 4.5 ns of input and output delay on every port.
+Every flip-flop of the block is a scan flip-flop, stitched by location into 16 chains after a first placement. Chains 0 to 14 run
+on ``clk`` and chain 15 on ``apb_clk``, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift in
+every scan flip-flop and enables every clock gate. Both clocks shift at the rate and with the budgets of the shift mode (section
+Port budgets), and a full load takes as many shift cycles as the longest chain has flip-flops. Each flip-flop passes its stored
+bit on inverted, so a chain of an odd length inverts the data between its ports, and the test patterns must allow for it. The
+chain list that placement writes names every flip-flop of each chain in order.
+
+.. list-table:: Scan chains (``make place`` on run 011's layout)
+   :header-rows: 1
+   :widths: 34 14 20 32
+
+   * - chains
+     - clock
+     - flip-flops each
+     - data at ``scan_out``
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+     - ``clk``
+     - 1,005
+     - inverted
+   * - 2, 4, 7, 9, 12, 14
+     - ``clk``
+     - 1,006
+     - as shifted in
+   * - 15
+     - ``apb_clk``
+     - 122
+     - as shifted in
+   * - all 16
+     -
+     - 15,203 in total
+     -
+
+Spare cells
+-----------
+
+The block carries spare gates and spare scan flip-flops for metal-only changes. They stand in clusters spread over the core,
+with their inputs tied, and their instance names begin with ``spare_``. Their count and kinds are given in the specification,
+section Floorplan. A change takes the spares of the right kinds nearest the logic that it alters, frees the inputs that it uses
+from their ties and connects them in metal, so the cells and the base layers stay as they are. The pins and the supply straps do
+not move, so the controller's wiring to the engine stays the same, but the hand-off views are written again from the changed
+layout and the controller takes the new netlist and timing views.
