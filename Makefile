@@ -21,7 +21,7 @@ place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 
-.PHONY: all synth floorplan place cts route gds views signoff check-floorplan check-floorplan-case picture early clean FORCE
+.PHONY: all synth floorplan place cts route gds views handoff signoff check-floorplan check-floorplan-case picture early clean FORCE
 .SECONDARY:
 
 all: place
@@ -107,11 +107,23 @@ $(VIEWS)/$(DESIGN).pin_order.txt $(VIEWS)/$(DESIGN).macro_placement.tcl &: $(BUI
 	  MACRO_PLACEMENT=$(VIEWS)/$(DESIGN).macro_placement.tcl) > $(BUILD)/handoff_files.log 2>&1
 	@tail -2 $(BUILD)/handoff_files.log
 
-# Whole sign-off of the routed layout and its GDS, then the project's own checks; from a clean checkout this
-# builds every stage first. Both parts run whatever the first gives, and either failing fails the target.
+# The hand-off files that the controller's top builds on are committed under handoff/, and sign-off
+# holds each equal to the view just built ([[rebuilt]]). After a layout change, make handoff renews them.
+HANDOFF := handoff
+HANDOFF_VIEWS := $(addprefix $(DESIGN),.lef .pin_order.txt .macro_placement.tcl) \
+  $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib)
+HANDOFF_BUILT := $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS))
+
+handoff: $(HANDOFF_BUILT)
+	@mkdir -p $(HANDOFF)
+	@for view in $(HANDOFF_VIEWS); do cp $(VIEWS)/$$view $(HANDOFF)/$$view; echo "handoff: $(HANDOFF)/$$view"; done
+
+# Whole sign-off of the routed layout, its GDS and the hand-off views, then the project's own checks; from a
+# clean checkout this builds every stage first. Both parts run whatever the first gives, and either failing
+# fails the target.
 SIGNOFF_FLAGS ?=
 
-signoff: $(GDS)
+signoff: $(GDS) $(HANDOFF_BUILT)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory verify || status=1; \

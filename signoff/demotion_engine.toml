@@ -94,3 +94,20 @@ max = 259.363
 figure = "die_height_um"
 min = 216.539
 max = 216.541
+
+# hand-off files that the controller's top builds on, committed under handoff/ and renewed by make handoff
+[[rebuilt]]
+committed = "handoff/demotion_engine.lef"
+built = "build/demotion_engine/views/demotion_engine.lef"
+
+[[rebuilt]]
+committed = "handoff/demotion_engine.pin_order.txt"
+built = "build/demotion_engine/views/demotion_engine.pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/demotion_engine.macro_placement.tcl"
+built = "build/demotion_engine/views/demotion_engine.macro_placement.tcl"
+
+[[rebuilt]]
+committed = "handoff/demotion_engine_*.lib"
+built = "build/demotion_engine/views/demotion_engine_*.lib"
