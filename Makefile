@@ -21,7 +21,8 @@ place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 
-.PHONY: all synth floorplan place cts route gds views handoff signoff check-floorplan check-floorplan-case picture early clean FORCE
+.PHONY: all synth floorplan place cts route gds views handoff signoff check-floorplan check-floorplan-case \
+  check-integration check-integration-case picture early clean FORCE
 .SECONDARY:
 
 all: place
@@ -141,6 +142,30 @@ check-floorplan-case:
 	else \
 	  grep "check_floorplan: FAIL" $(BUILD)/check_floorplan_case.log; echo "check_floorplan fails the bad case, as it must"; \
 	fi
+
+# Own check of the committed abstract and pin order in the top's arrangement of four engines. It reads
+# the committed files alone, so it runs without a build.
+check_integration = $(call pnr_script,scripts/check_integration.tcl,HANDOFF_LEF=$(1) PIN_ORDER=$(HANDOFF)/$(DESIGN).pin_order.txt)
+
+check-integration:
+	@mkdir -p $(BUILD)
+	@$(call check_integration,$(HANDOFF)/$(DESIGN).lef) > $(BUILD)/check_integration.log 2>&1; status=$$?; \
+	  grep "^check_integration:" $(BUILD)/check_integration.log; exit $$status
+
+# $(call integration_case,CASE,FINDING) passes when the check fails on the abstract that the case's sed
+# script makes from the committed one, with the finding that the case plants.
+integration_case = sed -f tests/cases/integration_$(1).sed $(HANDOFF)/$(DESIGN).lef > $(BUILD)/integration_case/$(1).lef; \
+  if cmp -s $(HANDOFF)/$(DESIGN).lef $(BUILD)/integration_case/$(1).lef; then echo "tests/cases/integration_$(1).sed changed nothing"; exit 1; fi; \
+  $(call check_integration,$(BUILD)/integration_case/$(1).lef) > $(BUILD)/integration_case/$(1).log 2>&1; status=$$?; \
+  grep -F "$(2)" $(BUILD)/integration_case/$(1).log; \
+  if [ $$status -eq 0 ] || ! grep -qF "$(2)" $(BUILD)/integration_case/$(1).log; then \
+    echo "check_integration did not fail tests/cases/integration_$(1).sed as it must"; exit 1; fi
+
+check-integration-case:
+	@mkdir -p $(BUILD)/integration_case
+	@$(call integration_case,pin_off_track,FAIL pin u_engine0/acc0_frame[0] lies off the M5 tracks)
+	@$(call integration_case,pin_wrong_edge,FAIL pin u_engine0/wr_wvalid lies on the west edge)
+	@echo "check_integration fails both deliberately bad cases, as it must"
 
 picture: $(BUILD)/place.def
 	LAYOUT_DEF=$(BUILD)/place.def LAYOUT_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
