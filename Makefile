@@ -22,7 +22,7 @@ cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 
 .PHONY: all synth floorplan place cts route gds views handoff signoff check-floorplan check-floorplan-case \
-  check-integration check-integration-case picture early clean FORCE
+  check-integration check-integration-case check-liberty check-liberty-case picture early clean FORCE
 .SECONDARY:
 
 all: place
@@ -166,6 +166,25 @@ check-integration-case:
 	@$(call integration_case,pin_off_track,FAIL pin u_engine0/acc0_frame[0] lies off the M5 tracks)
 	@$(call integration_case,pin_wrong_edge,FAIL pin u_engine0/wr_wvalid lies on the west edge)
 	@echo "check_integration fails both deliberately bad cases, as it must"
+
+# Own check of the committed timing models against the routed block's timing, one corner a session
+check_liberty = $(call pnr_script,scripts/check_liberty.tcl,BUILD_DIR=$(BUILD) PNR_HOOKS=$(PNR_HOOKS) FLOW_CORNER=$(1) HANDOFF_LIB=$(2))
+
+check-liberty: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+	@status=0; for corner in $(CORNERS); do \
+	  $(call check_liberty,$$corner,$(HANDOFF)/$(DESIGN)_$$corner.lib) > $(BUILD)/check_liberty_$$corner.log 2>&1 || status=1; \
+	  grep "^check_liberty:" $(BUILD)/check_liberty_$$corner.log; \
+	done; exit $$status
+
+# the check must fail on a slow model with one setup value tampered
+check-liberty-case: $(BUILD)/route.odb $(VIEWS)/$(DESIGN)_slow.spef
+	@mkdir -p $(BUILD)/liberty_case
+	@sed -f tests/cases/liberty_setup_tampered.sed $(HANDOFF)/$(DESIGN)_slow.lib > $(BUILD)/liberty_case/$(DESIGN)_slow.lib
+	@$(call check_liberty,slow,$(BUILD)/liberty_case/$(DESIGN)_slow.lib) > $(BUILD)/liberty_case/run.log 2>&1; status=$$?; \
+	  grep "check_liberty: FAIL" $(BUILD)/liberty_case/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "check_liberty: FAIL  acc0_frame\[3\] rise setup to clk" $(BUILD)/liberty_case/run.log; then \
+	    echo "check_liberty did not fail tests/cases/liberty_setup_tampered.sed as it must"; exit 1; fi; \
+	  echo "check_liberty fails its deliberately bad case, as it must"
 
 picture: $(BUILD)/place.def
 	LAYOUT_DEF=$(BUILD)/place.def LAYOUT_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl

@@ -47,6 +47,37 @@ Scan
 The block has 16 scan chains: chains 0 to 14 on ``clk`` and chain 15 on ``apb_clk``. ``scan_en`` puts every scan flip-flop in shift
 and enables every clock gate. Shift runs at 100 MHz on both clocks with 4.5 ns of input and output delay on every port.
 
+Hand-off files
+--------------
+
+The controller's top builds on the files under ``handoff/``. They are generated files. Each begins with a comment that names its
+generator and says that it comes from the routed layout of the commit that holds it.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - file
+     - contents and generator
+     - size
+   * - ``handoff/demotion_engine.lef``
+     - abstract, ``flow/views.tcl``
+     - 219 kB
+   * - ``handoff/demotion_engine.pin_order.txt``
+     - edge, order, layer and centre of each signal pin, ``scripts/handoff_files.tcl``
+     - 56 kB
+   * - ``handoff/demotion_engine.macro_placement.tcl``
+     - places of the 41 SRAM macros, ``scripts/handoff_files.tcl``
+     - 5 kB
+   * - ``handoff/demotion_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at the three corners, ``flow/views.tcl``
+     - 3.7 to 3.8 MB each
+
+Sign-off holds each of them equal to the view that ``make views`` has just built from the routed layout (its rebuilt check, with
+the Liberty figures allowed to differ by 1% or 0.5 ps), and ``make signoff`` builds the views before it runs. A layout change that
+moves a pin or changes a delay therefore fails sign-off until you run ``make handoff``, which builds the views and copies them
+over the committed ones, and commit the result with the change.
+
 Placing four engines
 --------------------
 
@@ -133,3 +164,73 @@ a top of its own with the platform's routing tracks, and checks every pin. It ne
 ``make check-integration-case`` passes only when the check fails on two abstracts made from the committed one by the sed scripts
 in ``tests/cases/``: ``integration_pin_off_track.sed`` moves ``acc0_frame[0]`` along the north edge to half an M5 track off, and
 ``integration_pin_wrong_edge.sed`` moves ``wr_wvalid`` to the west edge.
+
+Timing models
+-------------
+
+``make check-liberty`` compares each committed timing model with the routed block's own timing at the same corner, one corner a
+session. It times the routed database with that corner's SPEF and the functional constraints read without the ports' driving
+cells, as the models are written, and looks up 20 arcs of the model at the block's clock and input slews and output loads: the
+setup of one input on each edge to its clock and the delay from the clock to one output on each edge, rising and falling. On the
+south edge it takes one input and one output of the remap port on ``clk`` and of the APB on ``apb_clk``.
+
+A model's setup arc is the worst, over the paths from the port, of the data arrival after the port less the capture clock's
+latency, plus the setup time, and it includes the on-chip variation derates of the constraints. Its delay arcs leave those
+derates out, because your timer applies them to the model's arcs as to every other cell, so the check times the outputs without
+them. The load of a delay arc includes the block's own wire to the pin, which the model gives as the pin's capacitance, so the
+check looks the arc up at the total capacitance of the port's net.
+
+Model and block must agree within 2 ps. On the committed models the setup arcs agree within 0.01 ps and the delay arcs within
+0.52 ps at the slow corner, 0.23 ps at the typical one and 0.19 ps at the fast one. The check writes the block's paths to
+``build/demotion_engine/check_liberty_CORNER.txt``. Since it reads the build, it fails after a layout change until the models are
+renewed with ``make handoff``. ``make check-liberty-case`` passes only when the check fails on a slow model in which
+``tests/cases/liberty_setup_tampered.sed`` has turned the rising setup of ``acc0_frame[3]`` at zero slew from -91.73 ps into
+-991.73 ps.
+
+.. list-table:: Arcs at the slow corner, model against block, in ps
+   :header-rows: 1
+
+   * - arc
+     - edge
+     - model
+     - block
+   * - ``acc0_frame[3]`` setup to ``clk``, rise and fall
+     - north
+     - -91.73, -77.68
+     - -91.73, -77.68
+   * - ``clk`` to ``acc0_ready``, rise and fall
+     - north
+     - 447.94, 432.34
+     - 447.64, 431.83
+   * - ``rd_rvalid`` setup to ``clk``, rise and fall
+     - west
+     - -96.85, -100.41
+     - -96.85, -100.41
+   * - ``clk`` to ``rd_arvalid``, rise and fall
+     - west
+     - 405.19, 399.06
+     - 404.75, 398.82
+   * - ``wr_wready`` setup to ``clk``, rise and fall
+     - east
+     - 60.28, 69.88
+     - 60.28, 69.88
+   * - ``clk`` to ``wr_wvalid``, rise and fall
+     - east
+     - 505.57, 492.49
+     - 505.10, 492.16
+   * - ``remap_ready`` setup to ``clk``, rise and fall
+     - south
+     - 107.74, 123.27
+     - 107.74, 123.27
+   * - ``clk`` to ``remap_valid``, rise and fall
+     - south
+     - 472.23, 461.43
+     - 471.89, 461.19
+   * - ``apb_pwdata[5]`` setup to ``apb_clk``, rise and fall
+     - south
+     - 28.29, 27.07
+     - 28.29, 27.07
+   * - ``apb_clk`` to ``apb_pready``, rise and fall
+     - south
+     - 224.30, 214.35
+     - 224.44, 214.59
