@@ -1,4 +1,4 @@
-# Own checks: equivalence, reset, scan shift and layout targets
+# Own checks: equivalence, reset, scan shift, layout targets, and the hand-off files in the top
 
 SIM := poppy
 VERIFY := $(BUILD)/verify
@@ -24,8 +24,8 @@ SIM_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv rtl/m
 
 .PHONY: verify verify-cases equivalence equivalence-case reset-x reset-x-case scan-shift scan-shift-case targets targets-case
 
-verify: equivalence reset-x scan-shift targets
-verify-cases: equivalence-case reset-x-case scan-shift-case targets-case
+verify: equivalence reset-x scan-shift targets check-integration check-liberty
+verify-cases: equivalence-case reset-x-case scan-shift-case targets-case check-integration-case check-liberty-case
 
 # $(call simulate,BENCH,FILE_LIST,LOG,OPTIONS) passes when the simulator ends well and the bench's last line is a pass.
 simulate = $(SIM) sim -f $(2) --top $(1)_tb --threads $(VERIFY_THREADS) $(4) > $(3) 2>&1; status=$$?; \
