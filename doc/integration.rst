@@ -180,14 +180,15 @@ derates out, because your timer applies them to the model's arcs as to every oth
 them. The load of a delay arc includes the block's own wire to the pin, which the model gives as the pin's capacitance, so the
 check looks the arc up at the total capacitance of the port's net.
 
-Model and block must agree within 2 ps. On the committed models the setup arcs agree within 0.01 ps and the delay arcs within
-0.52 ps at the slow corner, 0.23 ps at the typical one and 0.19 ps at the fast one. The check writes the block's paths to
+Model and block must agree within 2 ps. When the check was added, in the commit "Check the committed timing models against the
+routed block at each corner", the setup arcs agreed within 0.01 ps and the delay arcs within 0.52 ps at the slow corner, 0.23 ps
+at the typical one and 0.19 ps at the fast one. The check writes the block's paths to
 ``build/demotion_engine/check_liberty_CORNER.txt``. Since it reads the build, it fails after a layout change until the models are
 renewed with ``make handoff``. ``make check-liberty-case`` passes only when the check fails on a slow model in which
 ``tests/cases/liberty_setup_tampered.sed`` has turned the rising setup of ``acc0_frame[3]`` at zero slew from -91.73 ps into
 -991.73 ps.
 
-.. list-table:: Arcs at the slow corner, model against block, in ps
+.. list-table:: Arcs at the slow corner when the check was added, model against block, in ps
    :header-rows: 1
 
    * - arc
