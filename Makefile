@@ -150,7 +150,8 @@ check_integration = $(call pnr_script,scripts/check_integration.tcl,HANDOFF_LEF=
 check-integration:
 	@mkdir -p $(BUILD)
 	@$(call check_integration,$(HANDOFF)/$(DESIGN).lef) > $(BUILD)/check_integration.log 2>&1; status=$$?; \
-	  grep "^check_integration:" $(BUILD)/check_integration.log; exit $$status
+	  grep "^check_integration:" $(BUILD)/check_integration.log; \
+	  [ $$status -eq 0 ] || tail -3 $(BUILD)/check_integration.log; exit $$status
 
 # $(call integration_case,CASE,FINDING) passes when the check fails on the abstract that the case's sed
 # script makes from the committed one, with the finding that the case plants.
@@ -172,7 +173,8 @@ check_liberty = $(call pnr_script,scripts/check_liberty.tcl,BUILD_DIR=$(BUILD) P
 
 check-liberty: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 	@status=0; for corner in $(CORNERS); do \
-	  $(call check_liberty,$$corner,$(HANDOFF)/$(DESIGN)_$$corner.lib) > $(BUILD)/check_liberty_$$corner.log 2>&1 || status=1; \
+	  $(call check_liberty,$$corner,$(HANDOFF)/$(DESIGN)_$$corner.lib) > $(BUILD)/check_liberty_$$corner.log 2>&1 \
+	    || { status=1; tail -3 $(BUILD)/check_liberty_$$corner.log; }; \
 	  grep "^check_liberty:" $(BUILD)/check_liberty_$$corner.log; \
 	done; exit $$status
 

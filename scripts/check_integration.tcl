@@ -387,7 +387,7 @@ foreach layer_name {M8 M9} {
 }
 
 if {$failures} {
-  puts "check_integration: FAIL, $failures findings"
+  puts "check_integration: FAIL, $failures [expr {$failures == 1 ? "finding" : "findings"}]"
   exit 1
 }
 puts "check_integration: PASS"

@@ -271,7 +271,7 @@ foreach figure $figures {
 }
 puts "check_liberty: $corner corner, [llength $figures] arcs, tolerance $tolerance ps, paths in $report"
 if {$failures} {
-  puts "check_liberty: FAIL, $failures findings"
+  puts "check_liberty: FAIL, $failures [expr {$failures == 1 ? "finding" : "findings"}]"
   exit 1
 }
 puts "check_liberty: PASS"
