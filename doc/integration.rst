@@ -101,8 +101,8 @@ origins put every pin on a track of the top.
      - 27 times the 10.8 um pitch of the M9 supply straps, so that the straps of all four engines lie on one grid
    * - channel between engines
      - 32.238 um
-     - takes the write port of one engine and the read port of the next, 1,137 wires that leave on M6, across 2,069
-       vertical tracks on M3, M5 and M7
+     - takes the write port of one engine and the read port of the next, 1,137 wires that leave on M6, across 2,070
+       vertical tracks (895 on M3, 671 on M5 and 504 on M7)
    * - origin x
      - multiple of 10.8 um
      - puts the north and south pins on the M5 tracks at 0.012 + n x 0.048 um and keeps the M9 grid
@@ -137,8 +137,9 @@ north and south edges and on M6 on the west and east edges, and each leaves its 
      - 192
      - M5
 
-The engine takes its supply on M9 only, through the straps of its power grid: 24 VSS straps centred at 3.08 + n x 10.8 um and 24
-VDD straps centred at 6.28 + n x 10.8 um from its west edge, each 1.6 um wide and as tall as the core. Its M8 straps carry no pin.
+The engine takes its supply on M9 only, through the straps of its power grid. It has 24 VSS straps centred at 3.08 + n x 10.8 um
+and 24 VDD straps centred at 6.28 + n x 10.8 um from its west edge, each 1.6 um wide and as tall as the core. Its M8 straps carry
+no pin.
 Run the top's M9 straps over these places, at x0 + 3.08 + n x 10.8 um for VSS and x0 + 6.28 + n x 10.8 um for VDD.
 
 ``make check-integration`` tries the committed abstract and pin order as the top uses them. It reads the technology, cell and SRAM
@@ -162,7 +163,7 @@ a top of its own with the platform's routing tracks, and checks every pin. It ne
      - 24 VSS and 24 VDD straps, no supply pin on M8
 
 ``make check-integration-case`` passes only when the check fails on two abstracts made from the committed one by the sed scripts
-in ``tests/cases/``: ``integration_pin_off_track.sed`` moves ``acc0_frame[0]`` along the north edge to half an M5 track off, and
+in ``tests/cases/``. ``integration_pin_off_track.sed`` moves ``acc0_frame[0]`` along the north edge to half an M5 track off, and
 ``integration_pin_wrong_edge.sed`` moves ``wr_wvalid`` to the west edge.
 
 Timing models
@@ -170,15 +171,19 @@ Timing models
 
 ``make check-liberty`` compares each committed timing model with the routed block's own timing at the same corner, one corner a
 session. It times the routed database with that corner's SPEF and the functional constraints read without the ports' driving
-cells, as the models are written, and looks up 20 arcs of the model at the block's clock and input slews and output loads: the
-setup of one input on each edge to its clock and the delay from the clock to one output on each edge, rising and falling. On the
-south edge it takes one input and one output of the remap port on ``clk`` and of the APB on ``apb_clk``.
+cells, as the models are written, and looks up 20 arcs of the model at the block's clock and input slews and output loads. They
+are the setup of one input on each edge to its clock and the delay from the clock to one output on each edge, rising and falling.
+On the south edge it takes one input and one output of the remap port on ``clk`` and of the APB on ``apb_clk``.
 
 A model's setup arc is the worst, over the paths from the port, of the data arrival after the port less the capture clock's
 latency, plus the setup time, and it includes the on-chip variation derates of the constraints. Its delay arcs leave those
 derates out, because your timer applies them to the model's arcs as to every other cell, so the check times the outputs without
 them. The load of a delay arc includes the block's own wire to the pin, which the model gives as the pin's capacitance, so the
 check looks the arc up at the total capacitance of the port's net.
+
+Time the engines with propagated clocks. A model's clock-to-output arcs include the engine's clock insertion delay, which the
+model also gives as the clock tree path of its clock pin, and with an ideal clock OpenROAD's timer took that delay out of the
+arc (152.13 ps from ``clk`` to a rising ``acc0_ready`` at the slow corner, where the model gives 447.94 ps).
 
 Model and block must agree within 2 ps. When the check was added, in the commit "Check the committed timing models against the
 routed block at each corner", the setup arcs agreed within 0.01 ps and the delay arcs within 0.52 ps at the slow corner, 0.23 ps
