@@ -182,6 +182,8 @@ check-liberty: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)
 check-liberty-case: $(BUILD)/route.odb $(VIEWS)/$(DESIGN)_slow.spef
 	@mkdir -p $(BUILD)/liberty_case
 	@sed -f tests/cases/liberty_setup_tampered.sed $(HANDOFF)/$(DESIGN)_slow.lib > $(BUILD)/liberty_case/$(DESIGN)_slow.lib
+	@! cmp -s $(HANDOFF)/$(DESIGN)_slow.lib $(BUILD)/liberty_case/$(DESIGN)_slow.lib \
+	  || { echo "tests/cases/liberty_setup_tampered.sed changed nothing"; exit 1; }
 	@$(call check_liberty,slow,$(BUILD)/liberty_case/$(DESIGN)_slow.lib) > $(BUILD)/liberty_case/run.log 2>&1; status=$$?; \
 	  grep "check_liberty: FAIL" $(BUILD)/liberty_case/run.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "check_liberty: FAIL  acc0_frame\[3\] rise setup to clk" $(BUILD)/liberty_case/run.log; then \
