@@ -21,7 +21,8 @@ place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl flow/scan_reorder.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 
-.PHONY: all synth floorplan place cts route gds views signoff check-floorplan check-floorplan-case picture scan-hold early hold-table clean FORCE
+.PHONY: all synth floorplan place cts route gds views handoff signoff check-floorplan check-floorplan-case \
+  check-integration check-integration-case check-liberty check-liberty-case picture scan-hold early hold-table clean FORCE
 .SECONDARY:
 
 all: place
@@ -107,11 +108,23 @@ $(VIEWS)/$(DESIGN).pin_order.txt $(VIEWS)/$(DESIGN).macro_placement.tcl &: $(BUI
 	  MACRO_PLACEMENT=$(VIEWS)/$(DESIGN).macro_placement.tcl) > $(BUILD)/handoff_files.log 2>&1
 	@tail -2 $(BUILD)/handoff_files.log
 
-# Whole sign-off of the routed layout and its GDS, then the project's own checks; from a clean checkout this
-# builds every stage first. Both parts run whatever the first gives, and either failing fails the target.
+# The hand-off files that the controller's top builds on are committed under handoff/, and sign-off
+# holds each equal to the view just built ([[rebuilt]]). After a layout change, make handoff renews them.
+HANDOFF := handoff
+HANDOFF_VIEWS := $(addprefix $(DESIGN),.lef .pin_order.txt .macro_placement.tcl) \
+  $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib)
+HANDOFF_BUILT := $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS))
+
+handoff: $(HANDOFF_BUILT)
+	@mkdir -p $(HANDOFF)
+	@for view in $(HANDOFF_VIEWS); do cp $(VIEWS)/$$view $(HANDOFF)/$$view; echo "handoff: $(HANDOFF)/$$view"; done
+
+# Whole sign-off of the routed layout, its GDS and the hand-off views, then the project's own checks; from a
+# clean checkout this builds every stage first. Both parts run whatever the first gives, and either failing
+# fails the target.
 SIGNOFF_FLAGS ?=
 
-signoff: $(GDS)
+signoff: $(GDS) $(HANDOFF_BUILT)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory verify || status=1; \
@@ -129,6 +142,53 @@ check-floorplan-case:
 	else \
 	  grep "check_floorplan: FAIL" $(BUILD)/check_floorplan_case.log; echo "check_floorplan fails the bad case, as it must"; \
 	fi
+
+# Own check of the committed abstract and pin order in the top's arrangement of four engines. It reads
+# the committed files alone, so it runs without a build.
+check_integration = $(call pnr_script,scripts/check_integration.tcl,HANDOFF_LEF=$(1) PIN_ORDER=$(HANDOFF)/$(DESIGN).pin_order.txt)
+
+check-integration:
+	@mkdir -p $(BUILD)
+	@$(call check_integration,$(HANDOFF)/$(DESIGN).lef) > $(BUILD)/check_integration.log 2>&1; status=$$?; \
+	  grep "^check_integration:" $(BUILD)/check_integration.log; \
+	  [ $$status -eq 0 ] || tail -3 $(BUILD)/check_integration.log; exit $$status
+
+# $(call integration_case,CASE,FINDING) passes when the check fails on the abstract that the case's sed
+# script makes from the committed one, with the finding that the case plants.
+integration_case = sed -f tests/cases/integration_$(1).sed $(HANDOFF)/$(DESIGN).lef > $(BUILD)/integration_case/$(1).lef; \
+  if cmp -s $(HANDOFF)/$(DESIGN).lef $(BUILD)/integration_case/$(1).lef; then echo "tests/cases/integration_$(1).sed changed nothing"; exit 1; fi; \
+  $(call check_integration,$(BUILD)/integration_case/$(1).lef) > $(BUILD)/integration_case/$(1).log 2>&1; status=$$?; \
+  grep -F "$(2)" $(BUILD)/integration_case/$(1).log; \
+  if [ $$status -eq 0 ] || ! grep -qF "$(2)" $(BUILD)/integration_case/$(1).log; then \
+    echo "check_integration did not fail tests/cases/integration_$(1).sed as it must"; exit 1; fi
+
+check-integration-case:
+	@mkdir -p $(BUILD)/integration_case
+	@$(call integration_case,pin_off_track,FAIL pin u_engine0/acc0_frame[0] lies off the M5 tracks)
+	@$(call integration_case,pin_wrong_edge,FAIL pin u_engine0/wr_wvalid lies on the west edge)
+	@echo "check_integration fails both deliberately bad cases, as it must"
+
+# Own check of the committed timing models against the routed block's timing, one corner a session
+check_liberty = $(call pnr_script,scripts/check_liberty.tcl,BUILD_DIR=$(BUILD) PNR_HOOKS=$(PNR_HOOKS) FLOW_CORNER=$(1) HANDOFF_LIB=$(2))
+
+check-liberty: $(BUILD)/route.odb $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+	@status=0; for corner in $(CORNERS); do \
+	  $(call check_liberty,$$corner,$(HANDOFF)/$(DESIGN)_$$corner.lib) > $(BUILD)/check_liberty_$$corner.log 2>&1 \
+	    || { status=1; tail -3 $(BUILD)/check_liberty_$$corner.log; }; \
+	  grep "^check_liberty:" $(BUILD)/check_liberty_$$corner.log; \
+	done; exit $$status
+
+# the check must fail on a slow model with one setup value tampered
+check-liberty-case: $(BUILD)/route.odb $(VIEWS)/$(DESIGN)_slow.spef
+	@mkdir -p $(BUILD)/liberty_case
+	@sed -f tests/cases/liberty_setup_tampered.sed $(HANDOFF)/$(DESIGN)_slow.lib > $(BUILD)/liberty_case/$(DESIGN)_slow.lib
+	@! cmp -s $(HANDOFF)/$(DESIGN)_slow.lib $(BUILD)/liberty_case/$(DESIGN)_slow.lib \
+	  || { echo "tests/cases/liberty_setup_tampered.sed changed nothing"; exit 1; }
+	@$(call check_liberty,slow,$(BUILD)/liberty_case/$(DESIGN)_slow.lib) > $(BUILD)/liberty_case/run.log 2>&1; status=$$?; \
+	  grep "check_liberty: FAIL" $(BUILD)/liberty_case/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "check_liberty: FAIL  acc0_frame\[3\] rise setup to clk" $(BUILD)/liberty_case/run.log; then \
+	    echo "check_liberty did not fail tests/cases/liberty_setup_tampered.sed as it must"; exit 1; fi; \
+	  echo "check_liberty fails its deliberately bad case, as it must"
 
 picture: $(BUILD)/place.def
 	LAYOUT_DEF=$(BUILD)/place.def LAYOUT_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
