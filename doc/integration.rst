@@ -158,6 +158,64 @@ the slow-tier write port of the engine on the west and the DDR5 read port of the
      - R0
      - R0
 
+Give engine k its origin at
+(x0 + k x 291.6 um, y0) in the top, with x0 a multiple of 10.8 um and y0 a multiple of 0.064 um. The top's routing tracks are the
+platform's, counted from the top's origin, and the engine's pins lie on the same tracks counted from its own origin, so these
+origins put every pin on a track of the top.
+
+.. list-table:: Arrangement of four engines
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - what
+     - value
+     - reason
+   * - engine
+     - 259.362 x 216.540 um
+     - the frozen outline
+   * - pitch
+     - 291.6 um
+     - 27 times the 10.8 um pitch of the M9 supply straps, so that the straps of all four engines lie on one grid
+   * - channel between engines
+     - 32.238 um
+     - takes the write port of one engine and the read port of the next, 1,137 wires that leave on M6, across 2,070
+       vertical tracks (895 on M3, 671 on M5 and 504 on M7)
+   * - origin x
+     - multiple of 10.8 um
+     - puts the north and south pins on the M5 tracks at 0.012 + n x 0.048 um and keeps the M9 grid
+   * - origin y
+     - multiple of 0.064 um
+     - puts the west and east pins on the M6 tracks at 0.016 + n x 0.064 um
+
+The engine takes its supply on M9 only, through the straps of its power grid. It has 24 VSS straps centred at 3.08 + n x 10.8 um
+and 24 VDD straps centred at 6.28 + n x 10.8 um from its west edge, each 1.6 um wide and as tall as the core. Its M8 straps carry
+no pin.
+Run the top's M9 straps over these places, at x0 + 3.08 + n x 10.8 um for VSS and x0 + 6.28 + n x 10.8 um for VDD.
+
+``make check-integration`` tries the committed abstract and pin order as the top uses them. It reads the technology, cell and SRAM
+LEFs and ``handoff/demotion_engine.lef`` into a fresh database, places four engines from (32.4 um, 43.2 um) at the pitch above in
+a top of its own with the platform's routing tracks, and checks every pin. It needs no build.
+
+.. list-table:: What the integration check shows
+   :header-rows: 1
+   :widths: 60 40
+
+   * - check
+     - result
+   * - channels between the engines at least 32 um
+     - 32.238 um
+   * - each signal pin on the edge of its interface, on a layer that leaves that edge straight, on a track of the top, at least
+       the layer's pitch from its neighbour, clear of the other engines
+     - all 1,389 pins of each of the four engines
+   * - the pin order gives the places of the abstract
+     - 1,389 pins at the same places
+   * - supply pins on M9 only, at the places of the power grid, and on one 10.8 um grid across the four engines
+     - 24 VSS and 24 VDD straps, no supply pin on M8
+
+``make check-integration-case`` passes only when the check fails on two abstracts made from the committed one by the sed scripts
+in ``tests/cases/``. ``integration_pin_off_track.sed`` moves ``acc0_frame[0]`` along the north edge to half an M5 track off, and
+``integration_pin_wrong_edge.sed`` moves ``wr_wvalid`` to the west edge.
+
 Macros and keep-outs
 --------------------
 
@@ -656,94 +714,6 @@ Sign-off holds each of them equal to the view that ``make views`` has just built
 the Liberty figures allowed to differ by 1% or 0.5 ps), and ``make signoff`` builds the views before it runs. A layout change that
 moves a pin or changes a delay therefore fails sign-off until you run ``make handoff``, which builds the views and copies them
 over the committed ones, and commit the result with the change.
-
-Placing four engines
---------------------
-
-The controller's top places four engines side by side, one for each DDR5 channel, all at R0. Give engine k its origin at
-(x0 + k x 291.6 um, y0) in the top, with x0 a multiple of 10.8 um and y0 a multiple of 0.064 um. The top's routing tracks are the
-platform's, counted from the top's origin, and the engine's pins lie on the same tracks counted from its own origin, so these
-origins put every pin on a track of the top.
-
-.. list-table:: Arrangement of four engines
-   :header-rows: 1
-   :widths: 24 22 54
-
-   * - what
-     - value
-     - reason
-   * - engine
-     - 259.362 x 216.540 um
-     - the frozen outline
-   * - pitch
-     - 291.6 um
-     - 27 times the 10.8 um pitch of the M9 supply straps, so that the straps of all four engines lie on one grid
-   * - channel between engines
-     - 32.238 um
-     - takes the write port of one engine and the read port of the next, 1,137 wires that leave on M6, across 2,070
-       vertical tracks (895 on M3, 671 on M5 and 504 on M7)
-   * - origin x
-     - multiple of 10.8 um
-     - puts the north and south pins on the M5 tracks at 0.012 + n x 0.048 um and keeps the M9 grid
-   * - origin y
-     - multiple of 0.064 um
-     - puts the west and east pins on the M6 tracks at 0.016 + n x 0.064 um
-
-The abstract obstructs M1 to M9 over the whole engine, so nothing of the top crosses it. Its 1,389 signal pins are on M5 on the
-north and south edges and on M6 on the west and east edges, and each leaves its edge straight on its own track.
-
-.. list-table:: Pins by edge
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - pins
-     - layer
-   * - north
-     - ``acc0_*``, ``acc1_*``
-     - 60
-     - M5
-   * - west
-     - ``rd_*``
-     - 560
-     - M6
-   * - east
-     - ``wr_*``
-     - 577
-     - M6
-   * - south
-     - ``remap_*``, ``apb_*``, ``irq``, clocks, resets, scan
-     - 192
-     - M5
-
-The engine takes its supply on M9 only, through the straps of its power grid. It has 24 VSS straps centred at 3.08 + n x 10.8 um
-and 24 VDD straps centred at 6.28 + n x 10.8 um from its west edge, each 1.6 um wide and as tall as the core. Its M8 straps carry
-no pin.
-Run the top's M9 straps over these places, at x0 + 3.08 + n x 10.8 um for VSS and x0 + 6.28 + n x 10.8 um for VDD.
-
-``make check-integration`` tries the committed abstract and pin order as the top uses them. It reads the technology, cell and SRAM
-LEFs and ``handoff/demotion_engine.lef`` into a fresh database, places four engines from (32.4 um, 43.2 um) at the pitch above in
-a top of its own with the platform's routing tracks, and checks every pin. It needs no build.
-
-.. list-table:: What the integration check shows
-   :header-rows: 1
-   :widths: 60 40
-
-   * - check
-     - result
-   * - channels between the engines at least 32 um
-     - 32.238 um
-   * - each signal pin on the edge of its interface, on a layer that leaves that edge straight, on a track of the top, at least
-       the layer's pitch from its neighbour, clear of the other engines
-     - all 1,389 pins of each of the four engines
-   * - the pin order gives the places of the abstract
-     - 1,389 pins at the same places
-   * - supply pins on M9 only, at the places of the power grid, and on one 10.8 um grid across the four engines
-     - 24 VSS and 24 VDD straps, no supply pin on M8
-
-``make check-integration-case`` passes only when the check fails on two abstracts made from the committed one by the sed scripts
-in ``tests/cases/``. ``integration_pin_off_track.sed`` moves ``acc0_frame[0]`` along the north edge to half an M5 track off, and
-``integration_pin_wrong_edge.sed`` moves ``wr_wvalid`` to the west edge.
 
 Timing models
 -------------
