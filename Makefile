@@ -190,8 +190,10 @@ check-liberty-case: $(BUILD)/route.odb $(VIEWS)/$(DESIGN)_slow.spef
 	    echo "check_liberty did not fail tests/cases/liberty_setup_tampered.sed as it must"; exit 1; fi; \
 	  echo "check_liberty fails its deliberately bad case, as it must"
 
-picture: $(BUILD)/place.def
+picture: $(BUILD)/place.def $(BUILD)/route.def
 	LAYOUT_DEF=$(BUILD)/place.def LAYOUT_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	LAYOUT_DEF=$(BUILD)/route.def LAYOUT_PNG=$(BUILD)/route.png LAYOUT_PNG_KIND=routing QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
 
 # hold buffers on the scan inputs and the clock paths of chain neighbours, after the tree and routed
 scan-hold: $(BUILD)/cts.odb $(BUILD)/route.odb scripts/scan_hold.tcl

@@ -35,7 +35,27 @@ set options {}
 foreach control {"Layers/M8" "Layers/M9" "Layers/V7" "Layers/V8" "Layers/Pad" "Nets/Power" "Nets/Ground"} {
   lappend options -display_option [list $control false]
 }
-lappend options -display_option [list "Heat Maps/Placement Density" true]
+
+# Colour the placement density of a placed layout. A routed one shows its signal wires instead,
+# whose colours per layer show where the routing is dense.
+set kind placement
+if {[info exists ::env(LAYOUT_PNG_KIND)]} {
+  set kind $::env(LAYOUT_PNG_KIND)
+}
+switch $kind {
+  placement {
+    lappend options -display_option [list "Heat Maps/Placement Density" true]
+  }
+  routing {
+    foreach control {"Instances/Physical/Fill cell" "Layers/M1" "Layers/V1"} {
+      lappend options -display_option [list $control false]
+    }
+  }
+  default {
+    puts stderr "layout_picture: LAYOUT_PNG_KIND is placement or routing, not $kind"
+    exit 2
+  }
+}
 file delete -force $png_file
 save_image -width $width {*}$options $png_file
 if {![file exists $png_file] || [file size $png_file] == 0} {
