@@ -23,14 +23,24 @@ $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADE
 	verilator $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj -j 4 -o bench $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
-.PHONY: bench
-bench: $(BENCH_DIR)/obj/bench
-	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+# The bench at 16 banks, in a folder of its own. test=r2 (every bank) and test=regs (filter, untracked count) build
+# frame numbers for 32 banks, so they stay out.
+BENCH16_DIR := build/bench-16
+BENCH16_RUNS := test=workload test=sweep_sets,seed=2 test=state,seed=3 test=r1,seed=4 test=r3,seed=6 test=r4,seed=7 \
+               test=r5,seed=8 test=r6,seed=9 test=resets,seed=10 test=model_cex,seed=12
+
+$(BENCH16_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADERS)
+	mkdir -p $(BENCH16_DIR)
+	verilator $(BENCH_FLAGS) -GNUM_BANKS=16 -Mdir $(BENCH16_DIR)/obj -j 4 -o bench $(BENCH_RTL) $(BENCH_CELLS) \
+	  $(BENCH_FILES) > $(BENCH16_DIR)/build.log 2>&1 || (tail -40 $(BENCH16_DIR)/build.log; exit 1)
+
+# $(call bench_runs,FOLDER,RUNS): each run with its time and figures; fails when any run fails
+bench_runs = failed=0; \
+	for run in $(2); do \
 	  args=$$(echo $$run | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	  log=$(1)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(1)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  seconds=$$(printf "%.1f" $$(echo "$$end - $$start" | bc)); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
@@ -39,5 +49,13 @@ bench: $(BENCH_DIR)/obj/bench
 	  else \
 	    echo "FAIL $$run ($$seconds s), see $$log"; failed=$$((failed + 1)); \
 	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/  /'; \
 	done; \
 	test $$failed -eq 0
+
+.PHONY: bench bench-16
+bench: $(BENCH_DIR)/obj/bench
+	@$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS))
+
+bench-16: $(BENCH16_DIR)/obj/bench
+	@$(call bench_runs,$(BENCH16_DIR),$(BENCH16_RUNS))
