@@ -6,7 +6,8 @@ CI_ROUTED_CHECKS ?= sdc,constrained,exceptions,macros,grid,routing,slack
 
 .PHONY: ci ci-function ci-layout ci-routed
 
-ci: ci-function ci-layout ci-routed verify verify-cases
+# bench-16 runs the testbench at 16 banks beside the sign-off command's bench at 32
+ci: ci-function bench-16 ci-layout ci-routed verify verify-cases
 
 # lock, design rules, the testbench, coverage and mutants on the RTL
 ci-function:
