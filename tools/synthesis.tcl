@@ -8,7 +8,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
 set lefs $platform/lef
 
-set_thread_count 8
+# THREADS of tools.mk, 8 by default
+if {[info exists ::env(SYNTH_THREADS)] && $::env(SYNTH_THREADS) ne ""} {
+  set_thread_count $::env(SYNTH_THREADS)
+} else {
+  set_thread_count 8
+}
 
 # read LVT first, then SLVT, then the macros, whose views are in other units
 foreach vt {LVT SLVT} {
@@ -38,7 +43,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$sources
+# top parameters, NAME=VALUE words in SYNTH_PARAMETERS
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $setting
+  }
+}
+read_rtl -top $top {*}$parameters {*}$sources
 
 read_sdc -read_dir /opt/signoff [file normalize [file dirname [info script]]/../constraints/${top}_func.sdc]
 
