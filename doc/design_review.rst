@@ -118,7 +118,11 @@ through a core reset). These remain open:
 
 * An engine that waited for offered notifications only while the lanes drain, before the final check, is not caught, because
   the bench offers the held write one or two cycles after ready drops and the drain has ended by then.
-* Track walks are run only at 32 banks, never across a sweep, never with lane 1 traffic and never over the whole table.
+* Track walks run at both bank counts, since ``make bench-16`` runs ``test=r1`` at 16 banks, where the walk of 8,000 frames
+  from 65,536 up meets only untracked frames. They never run across a sweep, never with lane 1 traffic and never over the
+  whole table.
+* At 16 banks ``test=r2`` and ``test=regs`` are not run, because their every-bank and filter cases build frame numbers for 32
+  banks. No run checks a non-zero ``UNTRACKED_COUNT``.
 * The reference model applies a notification that was deferred during a sweep after any commit in that sweep, so a park and a
   notification of one frame in one sweep would be ordered wrongly in the model. No test does this.
 * Because the lane model always translates a held notification again after a remap, the branch of the parked-frame test in
