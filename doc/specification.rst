@@ -46,6 +46,36 @@ demoted frame that came back tracked would be copied again from its stale fast-t
 its next access, or by a track walk, in which software names the frames that hold live pages. The walk takes set lane 1, one frame
 a cycle.
 
+Bank count
+~~~~~~~~~~
+
+``NUM_BANKS`` sets how many frames the engine tracks and how long a full sweep takes. At 16 banks each hand owns 4 banks, so
+each bank sees a hand every 8 cycles. The copy pipeline does not change with the bank count, so neither the copy rate nor the
+hand round trip does. The testbench holds ``SWEEP_CYCLES`` to the full sweep plus 16 cycles for the pipeline at either size.
+Both sizes synthesize, with the counts below from the run record Sixteen banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_BANKS``
+     - tracked frames
+     - full sweep
+     - ``SWEEP_CYCLES``
+     - state SRAMs
+     - synthesis
+   * - 32
+     - 131,072 (8 GiB)
+     - 4,096 cycles
+     - at most 4,112
+     - 32
+     - 78,081 cells, 15,203 registers, 34,367 um2
+   * - 16
+     - 65,536 (4 GiB)
+     - 2,048 cycles
+     - at most 2,064
+     - 16
+     - 59,232 cells, 12,357 registers, 20,987 um2
+
 Units
 -----
 
