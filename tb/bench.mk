@@ -31,7 +31,7 @@ BENCH16_RUNS := test=workload test=sweep_sets,seed=2 test=state,seed=3 test=r1,s
 
 $(BENCH16_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADERS)
 	mkdir -p $(BENCH16_DIR)
-	verilator $(BENCH_FLAGS) -GNUM_BANKS=16 -Mdir $(BENCH16_DIR)/obj -j 4 -o bench $(BENCH_RTL) $(BENCH_CELLS) \
+	verilator $(BENCH_FLAGS) -DBENCH_NUM_BANKS=16 -Mdir $(BENCH16_DIR)/obj -j 4 -o bench $(BENCH_RTL) $(BENCH_CELLS) \
 	  $(BENCH_FILES) > $(BENCH16_DIR)/build.log 2>&1 || (tail -40 $(BENCH16_DIR)/build.log; exit 1)
 
 # $(call bench_runs,FOLDER,RUNS): each run with its time and figures; fails when any run fails
