@@ -185,43 +185,52 @@ dict for {macro pins} $macro_pins {
 estimate_parasitics -placement
 
 # Banks 20 to 25 have their registers on a shallow branch, so that no net below the second level
-# clocks their SRAMs ahead. Hang each SRAM that is short of half the lead on the net one level up,
-# where that gains at least 10 ps, through one buffer beside that net's driver for all such SRAMs,
-# so that their long wires load that buffer and not the upper tree.
-set branch_delay 15
-set short_leads {}
+# clocks their SRAMs ahead. Try each SRAM that is short of half the lead on the tree net one level
+# up, through a buffer of its own beside that net's driver, so that its long wire loads that buffer
+# and not the upper tree. Keep the move only where it gains 5 ps of lead or more.
+proc sram_lead {macro pins} {
+  global register_arrivals
+  estimate_parasitics -placement
+  return [expr {[dict get $register_arrivals $macro] - [get_property [get_pins [[lindex $pins 0] getName]] arrival_min_rise]}]
+}
+set branch 0
 dict for {macro pins} $macro_pins {
-  set lead [expr {[dict get $register_arrivals $macro] - [get_property [get_pins [[lindex $pins 0] getName]] arrival_min_rise]}]
+  set lead [sram_lead $macro $pins]
   if {$lead >= $sram_clock_lead / 2} continue
-  set buffer [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
-  set input [$buffer findITerm A]
-  set driver [[$input getNet] getFirstOutput]
+  set input [[[[[lindex $pins 0] getNet] getFirstOutput] getInst] findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set upper [[[$driver getInst] findITerm A] getNet]
   set upper_driver [$upper getFirstOutput]
-  if {$upper_driver eq "NULL" || [buffers_above [[$upper_driver getInst] findITerm A]] < 1} continue
-  set gain [expr {[get_property [get_pins [$driver getName]] arrival_min_rise] \
-    - [get_property [get_pins [$upper_driver getName]] arrival_min_rise] - $branch_delay}]
-  if {$gain < 10} continue
-  dict lappend short_leads [$upper getName] $input
-  dict set sram_levels $macro [expr {[dict get $sram_levels $macro] + 1}]
-}
+  if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} continue
+  if {[buffers_above [[$upper_driver getInst] findITerm A]] < 1} continue
 
-# move them and buffer each such net's SRAM branch
-set branch 0
-dict for {net_name inputs} $short_leads {
-  set upper [$block findNet $net_name]
-  set box [[[$upper getFirstOutput] getInst] getBBox]
-  foreach input $inputs {
-    $input disconnect
-    $input connect $upper
-  }
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap input $inputs {get_pins [$input getName]}] \
+  # move the SRAM's buffer behind a new one beside the upper driver
+  set box [[$upper_driver getInst] getBBox]
+  $input disconnect
+  $input connect $upper
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list [get_pins [$input getName]]] \
     -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
     -buffer_name clkbuf_sram_branch_$branch -net_name clk_sram_branch_$branch
-  puts "cts: SRAM branch $branch on $net_name for [llength $inputs] SRAMs short of lead"
-  incr branch
+  set moved [sram_lead $macro $pins]
+  if {$moved >= $lead + 5} {
+    puts [format "cts: %s moved to a branch on %s, lead %.1f to %.1f ps" [$macro getName] [$upper getName] $lead $moved]
+    dict set sram_levels $macro [expr {[dict get $sram_levels $macro] + 1}]
+    incr branch
+    continue
+  }
+
+  # take the move back
+  set branch_buffer [$block findInst clkbuf_sram_branch_$branch]
+  set branch_net [[$branch_buffer findITerm Y] getNet]
+  $input disconnect
+  [$branch_buffer findITerm A] disconnect
+  odb::dbInst_destroy $branch_buffer
+  odb::dbNet_destroy $branch_net
+  $input connect $net
 }
+puts "cts: $branch SRAMs moved to branches of their own"
 detailed_placement
 estimate_parasitics -placement
 
