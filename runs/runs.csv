@@ -20,3 +20,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,route,18.5,0,10.4,0,0,,,SRAMs clocked ahead of the registers that drive them; 12531 hold buffers against 23948; flow slacks on extracted wires
 011,signoff,16.7,0,10.0,0,0,37662,97064,SIGNOFF PASS from a clean checkout; own checks pass; setup lost on north input port paths
 013,route,39.6,0,12.3,,0,,,scan chains restitched by clock leaf after the tree; 7487 hold buffers against 12531; 168 end on scan inputs against 5643
+014,route,26.8,0,12.2,21,0,,88579,hold delay cells + scan chains by clock leaf + SRAM branch buffers on the RTL with the copy error rule; 4723 hold cells against 12531; overflow is the global route's before detailed routing
