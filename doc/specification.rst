@@ -268,8 +268,10 @@ request low before it takes a new one, and after a register reset the register s
 neither side acts on a half-finished handshake. ``rst_n`` also resets the engine's side of the access, AXI and remap interfaces,
 and the connected blocks must reset their side with it (R6).
 
-Full scan uses 16 chains, 15 on ``clk`` and one on ``apb_clk``, stitched by location after a first global placement, none ending
-on a synchronizer's first stage. Scan ports stand in the RTL, with ``scan_out`` at 0 until the chains are stitched.
+Full scan uses 16 chains, 15 on ``clk`` and one on ``apb_clk``, none ending on a synchronizer's first stage. They are stitched by
+location after a first global placement, and stitched again once the clock tree is built, in the order of the tree's leaves, so
+that neighbours on a chain share a leaf and need no hold delay. The 15 core chains differ in length by one flop at most. Scan ports
+stand in the RTL, with ``scan_out`` at 0 until the chains are stitched.
 
 Floorplan
 ---------
@@ -306,7 +308,10 @@ Signals use M1 to M7. M8 and M9 carry the power mesh, fed from the controller's 
 drop must stay within 3% on each rail. The clock enters at the south edge and runs as a trunk to the centre, then to the ring;
 SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own, driven from a net two to four levels above the
 leaf of its neighbouring registers, so that it is clocked up to 50 ps ahead of the registers that drive it. That meets most
-of the 50 ps of hold that its inputs need without delay cells, and its read paths gain the same time.
+of the 50 ps of hold that its inputs need without delay cells, and its read paths gain the same time. An SRAM that stays short of
+half that lead, such as those of banks 20 to 25 whose registers sit on a shallow branch, is driven one level higher through a
+buffer of its own placed beside that level's driver, so that its long wire does not load the upper tree. Hold repair uses the
+kit's hold delay cells (HB1xp67 to HB4xp67) for what remains.
 
 Timing budgets
 --------------
