@@ -4,16 +4,24 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Place the cells with the pins free, stitch the scan chains by that placement, then place the
-# pins by the cells and the cells again by timing.
+# Place the cells with the pins free, add the spare cells, stitch the scan chains by that
+# placement, then place the pins by the cells and the cells again by timing.
 set density 0.60
 global_placement -skip_io -density $density
+source [file join $flow_dir spares.tcl]
 source [file join $flow_dir scan_stitch.tcl]
 
 # buffer the ports, whose drivers and loads lie outside
 buffer_ports -inputs -outputs
 place_ports
 global_placement -timing_driven -routability_driven -density $density
+
+# free the spare cells for legalization
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # repair slew, load and fanout, then legalize
 estimate_parasitics -placement
