@@ -21,7 +21,8 @@ place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl flow/scan_reorder.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 
-.PHONY: all synth floorplan place cts route gds views signoff check-floorplan check-floorplan-case picture scan-hold early hold-table clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff check-floorplan check-floorplan-case check-spares \
+  check-spares-case picture scan-hold early hold-table clean FORCE
 .SECONDARY:
 
 all: place
@@ -129,6 +130,20 @@ check-floorplan-case:
 	else \
 	  grep "check_floorplan: FAIL" $(BUILD)/check_floorplan_case.log; echo "check_floorplan fails the bad case, as it must"; \
 	fi
+
+# own check of the spare cells in the routed layout, and how far they moved after placement
+check-spares: $(BUILD)/route.def $(BUILD)/place.def
+	@python3 scripts/check_spares.py --def $(BUILD)/route.def --placed $(BUILD)/place.def --lef $(LAYOUT_LEFS)
+
+# the check must fail on a spare input cut from its tie
+check-spares-case: $(BUILD)/route.def
+	@sed -f tests/cases/spares_floating_input.sed $(BUILD)/route.def > $(BUILD)/check_spares_case.def
+	@if python3 scripts/check_spares.py --def $(BUILD)/check_spares_case.def --lef $(LAYOUT_LEFS) > $(BUILD)/check_spares_case.log; then \
+	  echo "check_spares passed its deliberately bad case"; rm -f $(BUILD)/check_spares_case.def; exit 1; \
+	else \
+	  grep "check_spares: FAIL" $(BUILD)/check_spares_case.log; echo "check_spares fails its deliberately bad case, as it must"; \
+	fi
+	@rm -f $(BUILD)/check_spares_case.def
 
 picture: $(BUILD)/place.def
 	LAYOUT_DEF=$(BUILD)/place.def LAYOUT_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl

@@ -9,7 +9,7 @@ CI_ROUTED_CHECKS ?= macros,grid,routing,slack
 
 .PHONY: ci ci-function ci-layout ci-routed
 
-ci: ci-function ci-layout ci-routed verify verify-cases
+ci: ci-function ci-layout ci-routed check-spares check-spares-case verify verify-cases
 
 # lock, design rules, the testbench, coverage and mutants on the RTL
 ci-function:
