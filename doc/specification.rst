@@ -265,6 +265,106 @@ SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own, dr
 leaf of its neighbouring registers, so that it is clocked up to 50 ps ahead of the registers that drive it. That meets most
 of the 50 ps of hold that its inputs need without delay cells, and its read paths gain the same time.
 
+Spare cells
+~~~~~~~~~~~
+
+A released block takes metal-only fixes, so the layout carries 686 spare cells in 49 clusters of 14. The place stage lays a
+grid of 12 by 5 windows over the core and puts one cluster in each window that has free rows, as near its centre as the rows
+allow. The window rows fall on the south bank row, the lower side columns, the corridor, the upper side columns and the north
+bank row. A window is narrower than two bank pairs, so each of the 16 bank channels and both staging channels holds a cluster.
+Every free row lies within 37 um of a cluster's centre, counted along x and y, and half of the row area within 15 um.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - inputs tied high
+     - inputs tied low
+   * - ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``
+     - one each
+     - 
+     - ``A``
+   * - ``NAND2x1``
+     - 1
+     - ``A``, ``B``
+     - 
+   * - ``NOR2x1``
+     - 1
+     - 
+     - ``A``, ``B``
+   * - ``AOI21x1``
+     - 1
+     - ``A1``, ``A2``
+     - ``B``
+   * - ``OAI21x1``
+     - 1
+     - ``B``
+     - ``A1``, ``A2``
+   * - ``AO32x1``
+     - 1
+     - ``A1``, ``A2``, ``A3``
+     - ``B1``, ``B2``
+   * - ``XOR2x2``
+     - 1
+     - 
+     - ``A``, ``B``
+   * - ``SDFHx1``
+     - 2
+     - 
+     - ``D``
+   * - ``TIEHIx1``, ``TIELOx1``
+     - one each
+     - 
+     - 
+
+The kinds are common ones of the netlist (``AO32x1`` is its most used gate after ``INVx1``), with the inverter and the buffer in
+two drive strengths each. Each gate's inputs are tied so that the gate passes its first input, inverted or not, once you
+reconnect that pin alone. A cluster ties its inputs to its own ``TIEHIx1`` and ``TIELOx1``, on the nets ``spare_N_high`` and
+``spare_N_low``. Its cells are named ``spare_N_CELL``, such as ``spare_12_NAND2x1``, and the second flop ends in ``_2``. The
+ties and gates are dont_touch, so that repair neither sizes, copies nor removes them.
+
+The flops tie only ``D`` low. They are not dont_touch, because the tree builder must connect their clocks. The two of the
+cluster next to the register block hang on the ``apb_clk`` tree, and all others on the ``clk`` tree. They take ``scan_en`` and
+sit on the scan chains. When you use one in a fix, you rewire only its ``D`` and ``QN``, and it is already clocked and tested by
+the shift. A flop with a tied clock would be an unclocked register, which the sign-off's check ``constrained`` rejects. Repair
+sizes the spare flops like any other scan flop.
+
+.. list-table:: Spare cells by region
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - of them in channels
+     - cells
+   * - south bank row and the gap above it
+     - 11
+     - 5
+     - 154
+   * - lower side columns
+     - 9
+     - 3
+     - 126
+   * - corridor
+     - 12
+     - 2
+     - 168
+   * - upper side columns and the gap above them
+     - 10
+     - 3
+     - 140
+   * - north bank row
+     - 7
+     - 5
+     - 98
+   * - all
+     - 49
+     - 18
+     - 686
+
+``make check-spares`` checks that every cluster in the routed layout is whole, that each gate and tie keeps its cell, that
+each input is on its own cluster's ties, and that the flops are on a clock, the scan enable and a chain.
+
 Timing budgets
 --------------
 
