@@ -17,12 +17,13 @@ FLOW_SETUP := flow/setup.tcl $(PNR_HOOKS)
 # inputs of each stage, by content
 synth_inputs := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
 floorplan_inputs := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
-place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl flow/scan_stitch.tcl
+place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl flow/scan_reorder.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 
 .PHONY: all synth floorplan place cts route gds views handoff signoff check-floorplan check-floorplan-case \
-  check-integration check-integration-case check-liberty check-liberty-case picture scan-hold early hold-table clean FORCE
+  check-integration check-integration-case check-liberty check-liberty-case check-spares check-spares-case picture scan-hold \
+  early hold-table clean FORCE
 .SECONDARY:
 
 all: place
@@ -191,6 +192,22 @@ check-liberty-case: $(BUILD)/route.odb $(VIEWS)/$(DESIGN)_slow.spef
 	  echo "check_liberty fails its deliberately bad case, as it must"
 
 picture: $(BUILD)/place.def $(BUILD)/route.def
+
+# own check of the spare cells in the routed layout, and how far they moved after placement
+check-spares: $(BUILD)/route.def $(BUILD)/place.def
+	@python3 scripts/check_spares.py --def $(BUILD)/route.def --placed $(BUILD)/place.def --lef $(LAYOUT_LEFS)
+
+# the check must fail on a spare input cut from its tie
+check-spares-case: $(BUILD)/route.def
+	@sed -f tests/cases/spares_floating_input.sed $(BUILD)/route.def > $(BUILD)/check_spares_case.def
+	@if python3 scripts/check_spares.py --def $(BUILD)/check_spares_case.def --lef $(LAYOUT_LEFS) > $(BUILD)/check_spares_case.log; then \
+	  echo "check_spares passed its deliberately bad case"; rm -f $(BUILD)/check_spares_case.def; exit 1; \
+	else \
+	  grep "check_spares: FAIL" $(BUILD)/check_spares_case.log; echo "check_spares fails its deliberately bad case, as it must"; \
+	fi
+	@rm -f $(BUILD)/check_spares_case.def
+
+picture: $(BUILD)/place.def
 	LAYOUT_DEF=$(BUILD)/place.def LAYOUT_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 	LAYOUT_DEF=$(BUILD)/route.def LAYOUT_PNG=$(BUILD)/route.png LAYOUT_PNG_KIND=routing QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl

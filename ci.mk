@@ -10,7 +10,7 @@ CI_ROUTED_CHECKS ?= macros,grid,routing,slack
 .PHONY: ci ci-function ci-layout ci-routed
 
 # bench-16 runs the testbench at 16 banks beside the sign-off command's bench at 32
-ci: ci-function bench-16 ci-layout ci-routed verify verify-cases
+ci: ci-function bench-16 ci-layout ci-routed check-spares check-spares-case verify verify-cases
 
 # lock, design rules, the testbench, coverage and mutants on the RTL
 ci-function:
