@@ -13,6 +13,15 @@ source [file join $flow_dir scan_stitch.tcl]
 
 # buffer the ports, whose drivers and loads lie outside
 buffer_ports -inputs -outputs
+
+# Keep each port net as it is now, port and buffer alone. Setup repair at the clock tree stage
+# otherwise moved a gate onto rd_rresp[0], and hold repair then pads the buffer's side instead.
+# The clock nets stay free for the tree.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getName] in {clk apb_clk}} continue
+  $net setDoNotTouch 1
+}
 place_ports
 global_placement -timing_driven -routability_driven -density $density
 
