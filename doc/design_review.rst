@@ -114,17 +114,51 @@ What the tests leave open
 The directed tests of R10 to R13 were each seen to fail on a copy of the design or bench with the fault that they target put
 back (a notification changed two cycles after the handshake, a commit held while a notification is offered, no filter removal
 at the park, the old initial state, a track that changes other states, a walk accepted with a slot busy, configuration kept
-through a core reset). These remain open:
+through a core reset).
 
-* An engine that waited for offered notifications only while the lanes drain, before the final check, is not caught, because
-  the bench offers the held write one or two cycles after ready drops and the drain has ended by then.
+The cases in the table below were open after that review and now have tests. Each test was seen to fail on the fault in its
+last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - case
+     - test
+     - seen to fail on
+   * - After an error response no new read address of the frame is offered (specification, section Rules from the protocol
+       models). The monitor of every run fails a read address that is first offered two or more cycles after a read beat of
+       its frame that is not OKAY, or three or more cycles after such a write response. An address that was already valid
+       may stay until it is accepted.
+     - every run; bench ``test=r4`` (sub-test ``read_error_stops``: read and write errors of a lone frame, with and without
+       read address stalls, and a read error beside another frame)
+     - the RTL before the read engine's per-slot failed flag, in 10 of the 12 runs. A read address that waited for a
+       staging segment went out up to 25 cycles after the stop.
+   * - An engine that waits for offered notifications while the lanes drain. Both lanes offer reads of other frames every
+       cycle, and one lane changes its read to a write to the frame in the first cycle in which the fence holds ready at 0,
+       so notifications stay offered through the drain and the final check.
+     - bench ``test=r1`` (sub-test ``review_case1``, the two copies offered through the drain)
+     - a copy whose drain waits while a notification of the fence's frame is offered: no remap commit followed. That copy
+       also fails ``test=model_cex`` when the random writes of ``cex_pass_end_races`` meet the fence.
+   * - The reference model applied a notification deferred during a sweep after a commit of the same frame in that sweep.
+       The commit check now applies the frame's deferred notifications before the park.
+     - bench ``test=r2`` (sub-test ``park_in_sweep``: one frame read and written before its park, another read after its
+       park, in one sweep)
+     - the old model ordering, and a copy of the design in which a set takes a taken frame to accessed
+
+These remain open:
+
 * Track walks are run only at 32 banks, never across a sweep, never with lane 1 traffic and never over the whole table.
-* The reference model applies a notification that was deferred during a sweep after any commit in that sweep, so a park and a
-  notification of one frame in one sweep would be ordered wrongly in the model. No test does this.
 * Because the lane model always translates a held notification again after a remap, the branch of the parked-frame test in
   which such a frame is accessed again no longer happens.
-* Two drawn mutants survive the sign-off's mutant check and change nothing at the ports in any run: a hand's start condition
-  that matters only when a sweep starts while hand 3 is between its two beats, which never happens because the beat comes to
-  rest at one value and a core reset clears it, and the output data of lane 1's set queue, which changes only while its valid
-  is 0 and every reader also requires valid.
+* The release of an aborted frame reaches the reference model only when the test settles the copy, after the frame slots go
+  idle. A release during a sweep would reach the model after that sweep, so no test aborts a tracked frame while a sweep runs.
+* Two drawn mutants survive the sign-off's mutant check, in the draw of the current RTL and in the draw with the read engine's
+  failed flag. Neither can change a port in any cycle, so no test can catch them.
 
+  * Hand 3's request word with the start condition stuck at 0 also loads on a start that falls on a beat. A start writes the
+    request valid to 0, and the valid rises again only on the edge that loads the word from position 0. The scheduler, the
+    banks and the filter clear read the word only with that valid.
+  * The output data of lane 1's set queue with its load condition stuck at 1 also loads in a cycle with neither a push nor a
+    spare entry. In that cycle the queue writes its output valid to 0, and the next rise of the valid loads the data again.
+    The scheduler and the track walk read the data only with the valid.
