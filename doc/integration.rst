@@ -7,8 +7,8 @@ request pipeline on its north edge, the channel's DDR5 controller on the west, t
 address-translation block on the south. Its ports and registers are described in the interface description, and its structure in
 the specification.
 
-Every measured figure below names the run that gave it. A ``make`` target given as the source was run on the layout of run 011,
-the frozen and signed-off design.
+Every measured figure below names the run that gave it. A ``make`` target given as the source was run on the layout of release
+1.0, whose sign-off runs/016 records.
 
 Outline and orientation
 -----------------------
@@ -227,7 +227,7 @@ the block at mid-height between the side columns and carries the 512-bit copy pa
 write engine at its east end. The eight staging macros and the dirty-line tracker stand in its middle. The hand-off views hold
 the placement of every macro as placement commands.
 
-.. list-table:: Macro placement (``make views`` on run 011's layout)
+.. list-table:: Macro placement (``make views`` on the layout of runs/016)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -271,7 +271,7 @@ the placement of every macro as placement commands.
 Keep-outs around the macros were set in the floorplan and hold in the routed layout. The channels and the corridor are measured
 between macro edges in the placement above.
 
-.. list-table:: Keep-outs (floorplan of run 011's layout)
+.. list-table:: Keep-outs (floorplan of the layout of release 1.0, runs/016)
    :header-rows: 1
    :widths: 45 25 30
 
@@ -480,7 +480,7 @@ own that join the M6 mesh.
 The M9 straps are the block's supply pins, and nothing else of its grid can be reached from above. Join every strap of both rails
 to the controller's bumps, with vias onto the straps or with M9 straps of the controller's own laid over them.
 
-.. list-table:: Power grid (floorplan of run 011's layout)
+.. list-table:: Power grid (floorplan of the layout of release 1.0, runs/016)
    :header-rows: 1
    :widths: 16 14 12 16 14 28
 
@@ -533,7 +533,7 @@ to the controller's bumps, with vias onto the straps or with M9 straps of the co
      - 10.8 um
      - 3.080 um
 
-.. list-table:: Supply pins (``make views`` on run 011's layout)
+.. list-table:: Supply pins (``make views`` on the layout of runs/016)
    :header-rows: 1
    :widths: 10 10 12 40 28
 
