@@ -46,7 +46,7 @@ by the wires inside the block, so a bus is not in bit order. The pin order file 
 every pin with its edge, its place in order along the edge, its layer and its centre. Place the neighbours' ports in the same
 order to avoid wires that cross. The table below is counted from that file, with places in um from the die's south-west corner.
 
-.. list-table:: Pins by edge (``make views`` on run 011's layout)
+.. list-table:: Pins by edge (``make views`` on the layout of runs/016)
    :header-rows: 1
    :widths: 9 17 24 7 7 11 25
 
@@ -63,21 +63,21 @@ order to avoid wires that cross. The table below is counted from that file, with
      - 60
      - M5
      - 0.096 um
-     - x = 122.892 to 146.028
+     - x = 108.876 to 144.396
    * - west
      - DDR5 controller
      - ``rd_*``
      - 560
      - M6
      - 0.128 um
-     - y = 68.880 to 140.304, and ``rd_rlast`` alone at 2.064
+     - y = 68.752 to 140.688, and ``rd_rlast`` alone at 2.064
    * - east
      - slow-tier controller
      - ``wr_*``
      - 577
      - M6
      - 0.128 um
-     - y = 44.944 to 134.544
+     - y = 43.280 to 133.904
    * - south
      - address-translation block
      - ``remap_*``, ``apb_p*``, ``irq``, clocks, resets, scan
@@ -89,7 +89,7 @@ order to avoid wires that cross. The table below is counted from that file, with
 Pins on M5 are 0.024 um wide and reach 0.084 um into the die, and pins on M6 are 0.032 um wide and reach 0.069 um. The south edge
 carries several interfaces, and their pins lie in groups.
 
-.. list-table:: South edge (``make views`` on run 011's layout)
+.. list-table:: South edge (``make views`` on the layout of runs/016)
    :header-rows: 1
    :widths: 25 75
 
@@ -97,14 +97,11 @@ carries several interfaces, and their pins lie in groups.
      - pins
    * - 2.028 to 3.084
      - ``apb_paddr[1:0]``, ``apb_pprot[1:0]``, ``scan_in[0]``, ``scan_in[1]``, ``scan_in[10]`` to ``scan_in[15]``
-   * - 24.876
-     - ``scan_en``
-   * - 82.380
+   * - 113.868 to 152.844
+     - ``apb_clk`` (at 113.868), the other APB ports, ``scan_en``, ``apb_rst_n``, ``irq``, ``clk`` (at 128.076), ``remap_*``
+       and ``scan_out``
+   * - 187.308
      - ``rst_n``
-   * - 110.028
-     - ``apb_clk``
-   * - 123.948 to 142.476
-     - ``clk`` (at 128.940), ``apb_rst_n``, the other APB ports, ``irq``, ``remap_*`` and ``scan_out``
    * - 256.524 to 257.292
      - ``scan_in[2]`` to ``scan_in[9]``, ``apb_pprot[2]``
 
