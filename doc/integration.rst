@@ -338,20 +338,20 @@ bounded by one core period, as in the block's constraints.
      - fast (FF)
      - source
    * - ``clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
-     - 164.0 to 305.9 ps
-     - 126.4 to 233.5 ps
-     - 104.0 to 194.9 ps
-     - ``make views``
+     - 177.7 to 337.3 ps
+     - 136.8 to 255.6 ps
+     - 112.8 to 209.9 ps
+     - ``make views`` on the layout of runs/016
    * - ``clk`` mean arrival at the registers
      - 269.2 ps
      - 204.5 ps
      - 168.4 ps
      - runs/011
    * - ``apb_clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
-     - 80.2 to 87.0 ps
-     - 60.9 to 66.1 ps
-     - 49.3 to 53.7 ps
-     - ``make views``
+     - 82.0 to 88.0 ps
+     - 62.4 to 66.8 ps
+     - 50.6 to 54.1 ps
+     - ``make views`` on the layout of runs/016
    * - ``apb_clk`` mean arrival at the registers
      - 96.6 ps
      - 70.8 ps
