@@ -639,14 +639,16 @@ lanes set frames.
 Scan
 ----
 
-Every flip-flop of the block is a scan flip-flop, stitched by location into 16 chains after a first placement. Chains 0 to 14 run
-on ``clk`` and chain 15 on ``apb_clk``, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift in
-every scan flip-flop and enables every clock gate. Both clocks shift at the rate and with the budgets of the shift mode (section
-Port budgets), and a full load takes as many shift cycles as the longest chain has flip-flops. Each flip-flop passes its stored
-bit on inverted, so a chain of an odd length inverts the data between its ports, and the test patterns must allow for it. The
-chain list that placement writes names every flip-flop of each chain in order.
+Every flip-flop of the block is a scan flip-flop, the 98 spare flip-flops included (section Spare cells). The flip-flops are
+stitched by location into 16 chains after a first placement and stitched again in the order of the clock tree's leaves once the
+tree is built (the specification, section Clocks, resets and test). Chains 0 to 14 run on ``clk`` and chain 15 on ``apb_clk``, and
+chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift in every scan flip-flop and enables every clock
+gate. Both clocks shift at the rate and with the budgets of the shift mode (section Port budgets), and a full load takes as many
+shift cycles as the longest chain has flip-flops. Each flip-flop passes its stored bit on inverted, so a chain of an odd length
+inverts the data between its ports, and the test patterns must allow for it. The chain list that the clock tree stage writes names
+every flip-flop of each chain in order.
 
-.. list-table:: Scan chains (``make place`` on run 011's layout)
+.. list-table:: Scan chains (``make cts`` on the layout of runs/016)
    :header-rows: 1
    :widths: 34 14 20 32
 
@@ -654,21 +656,21 @@ chain list that placement writes names every flip-flop of each chain in order.
      - clock
      - flip-flops each
      - data at ``scan_out``
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13
      - ``clk``
-     - 1,005
+     - 1,011
      - inverted
-   * - 2, 4, 7, 9, 12, 14
+   * - 1, 4, 9, 14
      - ``clk``
-     - 1,006
+     - 1,012
      - as shifted in
    * - 15
      - ``apb_clk``
-     - 122
+     - 124
      - as shifted in
    * - all 16
      -
-     - 15,203 in total
+     - 15,293 in total
      -
 
 Spare cells
