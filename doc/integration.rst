@@ -676,12 +676,40 @@ every flip-flop of each chain in order.
 Spare cells
 -----------
 
-The block carries spare gates and spare scan flip-flops for metal-only changes. They stand in clusters spread over the core,
-with their inputs tied, and their instance names begin with ``spare_``. Their count and kinds are given in the specification,
-section Floorplan. A change takes the spares of the right kinds nearest the logic that it alters, frees the inputs that it uses
-from their ties and connects them in metal, so the cells and the base layers stay as they are. The pins and the supply straps do
-not move, so the controller's wiring to the engine stays the same, but the hand-off views are written again from the changed
-layout and the controller takes the new netlist and timing views.
+The block carries 686 spare cells for metal-only changes, in 49 clusters of 14 spread over the core (the specification, section
+Spare cells). Each cluster holds ten gates and two scan flip-flops, with the gates' inputs and the flip-flops' data inputs tied to
+the cluster's own high and low tie cells. Every instance name begins with ``spare_``. The spare flip-flops are clocked and stand
+on the scan chains, the two of the cluster next to the register block on ``apb_clk`` and all others on ``clk``.
+
+.. list-table:: Spare cells (``make check-spares`` on the layout of runs/016)
+   :header-rows: 1
+   :widths: 18 52 14 16
+
+   * - kind
+     - cells
+     - in a cluster
+     - in the block
+   * - gates
+     - ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO32x1``, ``XOR2x2``
+     - 10, one each
+     - 490
+   * - scan flip-flops
+     - ``SDFHx1``
+     - 2
+     - 98
+   * - ties
+     - ``TIEHIx1``, ``TIELOx1``
+     - 2, one each
+     - 98
+   * - all
+     -
+     - 14
+     - 686
+
+A change takes the spares of the right kinds nearest the logic that it alters, frees the inputs that it uses from their ties and
+connects them in metal, so the cells and the base layers stay as they are. The pins and the supply straps do not move, so the
+controller's wiring to the engine stays the same, but the hand-off views are written again from the changed layout and the
+controller takes the new netlist and timing views.
 
 Hand-off files
 --------------
