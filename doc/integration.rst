@@ -735,7 +735,7 @@ generator and says that it comes from the routed layout of the commit that holds
      - 5 kB
    * - ``handoff/demotion_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at the three corners, ``flow/views.tcl``
-     - 3.7 to 3.8 MB each
+     - 3.6 to 3.7 MB each
 
 Sign-off holds each of them equal to the view that ``make views`` has just built from the routed layout (its rebuilt check, with
 the Liberty figures allowed to differ by 1% or 0.5 ps), and ``make signoff`` builds the views before it runs. A layout change that
