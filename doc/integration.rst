@@ -759,17 +759,16 @@ check looks the arc up at the total capacitance of the port's net.
 
 Time the engines with propagated clocks. A model's clock-to-output arcs include the engine's clock insertion delay, which the
 model also gives as the clock tree path of its clock pin, and with an ideal clock OpenROAD's timer took that delay out of the
-arc (152.13 ps from ``clk`` to a rising ``acc0_ready`` at the slow corner, where the model gives 447.94 ps).
+arc (152.11 ps from ``clk`` to a rising ``acc0_ready`` at the slow corner, where the model of runs/016 gives 479.32 ps).
 
-Model and block must agree within 2 ps. When the check was added, in the commit "Check the committed timing models against the
-routed block at each corner", the setup arcs agreed within 0.01 ps and the delay arcs within 0.52 ps at the slow corner, 0.23 ps
-at the typical one and 0.19 ps at the fast one. The check writes the block's paths to
+Model and block must agree within 2 ps. On the layout of runs/016 the setup arcs agree within 0.01 ps and the delay arcs within
+0.57 ps at the slow corner, 0.41 ps at the typical one and 0.53 ps at the fast one. The check writes the block's paths to
 ``build/demotion_engine/check_liberty_CORNER.txt``. Since it reads the build, it fails after a layout change until the models are
 renewed with ``make handoff``. ``make check-liberty-case`` passes only when the check fails on a slow model in which
-``tests/cases/liberty_setup_tampered.sed`` has turned the rising setup of ``acc0_frame[3]`` at zero slew from -91.73 ps into
--991.73 ps.
+``tests/cases/liberty_setup_tampered.sed`` has turned the rising setup of ``acc0_frame[3]`` at zero slew from -132.69 ps into
+-9132.69 ps.
 
-.. list-table:: Arcs at the slow corner when the check was added, model against block, in ps
+.. list-table:: Arcs at the slow corner (``make check-liberty`` on the layout of runs/016), model against block, in ps
    :header-rows: 1
 
    * - arc
@@ -778,41 +777,41 @@ renewed with ``make handoff``. ``make check-liberty-case`` passes only when the 
      - block
    * - ``acc0_frame[3]`` setup to ``clk``, rise and fall
      - north
-     - -91.73, -77.68
-     - -91.73, -77.68
+     - -132.69, -114.24
+     - -132.69, -114.24
    * - ``clk`` to ``acc0_ready``, rise and fall
      - north
-     - 447.94, 432.34
-     - 447.64, 431.83
+     - 479.32, 472.82
+     - 478.99, 472.78
    * - ``rd_rvalid`` setup to ``clk``, rise and fall
      - west
-     - -96.85, -100.41
-     - -96.85, -100.41
+     - -34.02, -21.05
+     - -34.02, -21.05
    * - ``clk`` to ``rd_arvalid``, rise and fall
      - west
-     - 405.19, 399.06
-     - 404.75, 398.82
+     - 582.50, 565.54
+     - 582.30, 565.22
    * - ``wr_wready`` setup to ``clk``, rise and fall
      - east
-     - 60.28, 69.88
-     - 60.28, 69.88
+     - 59.09, 67.38
+     - 59.09, 67.38
    * - ``clk`` to ``wr_wvalid``, rise and fall
      - east
-     - 505.57, 492.49
-     - 505.10, 492.16
+     - 474.98, 457.37
+     - 474.78, 457.03
    * - ``remap_ready`` setup to ``clk``, rise and fall
      - south
-     - 107.74, 123.27
-     - 107.74, 123.27
+     - 79.99, 51.69
+     - 79.99, 51.69
    * - ``clk`` to ``remap_valid``, rise and fall
      - south
-     - 472.23, 461.43
-     - 471.89, 461.19
+     - 477.83, 464.15
+     - 477.26, 463.83
    * - ``apb_pwdata[5]`` setup to ``apb_clk``, rise and fall
      - south
-     - 28.29, 27.07
-     - 28.29, 27.07
+     - 21.25, 21.23
+     - 21.25, 21.23
    * - ``apb_clk`` to ``apb_pready``, rise and fall
      - south
-     - 224.30, 214.35
-     - 224.44, 214.59
+     - 238.21, 226.52
+     - 238.44, 226.81
