@@ -343,22 +343,22 @@ bounded by one core period, as in the block's constraints.
      - 112.8 to 209.9 ps
      - ``make views`` on the layout of runs/016
    * - ``clk`` mean arrival at the registers
-     - 269.2 ps
-     - 204.5 ps
-     - 168.4 ps
-     - runs/011
+     - 269.2 ps RUN016
+     - 204.5 ps RUN016
+     - 168.4 ps RUN016
+     - runs/016
    * - ``apb_clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
      - 82.0 to 88.0 ps
      - 62.4 to 66.8 ps
      - 50.6 to 54.1 ps
      - ``make views`` on the layout of runs/016
    * - ``apb_clk`` mean arrival at the registers
-     - 96.6 ps
-     - 70.8 ps
-     - 56.3 ps
-     - runs/011
+     - 96.6 ps RUN016
+     - 70.8 ps RUN016
+     - 56.3 ps RUN016
+     - runs/016
 
-.. list-table:: Clock and port timing of the block (runs/011)
+.. list-table:: Clock and port timing of the block (runs/016)
    :header-rows: 1
    :widths: 50 30 20
 
@@ -366,16 +366,16 @@ bounded by one core period, as in the block's constraints.
      - value
      - limit
    * - port-register skew, farthest register on a port path from the mean arrival
-     - 24.4 ps
+     - 24.4 ps RUN016
      - 44.65 ps
    * - worst hold slack, every path and port (FF)
-     - +10.0 ps
+     - +10.0 ps RUN016
      - 0
    * - worst setup slack (SS), on the north input paths
-     - +16.7 ps
+     - +16.7 ps RUN016
      - 0
    * - clock slew at the registers (TT)
-     - 37.6 ps
+     - 37.6 ps RUN016
      - 60 ps
 
 Port budgets
@@ -563,20 +563,20 @@ power rests on their abstract models, draw most of it.
      - value
      - source
    * - power, workload run
-     - 368.8 mW
-     - runs/011
+     - 368.8 mW RUN016
+     - runs/016
    * - mean current in each rail
-     - 527 mA
-     - runs/011, power over the supply
+     - 527 mA RUN016
+     - runs/016, power over the supply
    * - mean current in one M9 strap
-     - 22 mA
-     - runs/011, over 24 straps
+     - 22 mA RUN016
+     - runs/016, over 24 straps
    * - static drop in the block, worse rail
-     - 2.59% (18.1 mV)
-     - runs/011
+     - 2.59% (18.1 mV) RUN016
+     - runs/016
    * - left for the top, bumps to the block's straps
-     - 0.41% (2.9 mV)
-     - the limit less runs/011
+     - 0.41% (2.9 mV) RUN016
+     - the limit less runs/016
 
 The order delay
 ---------------
