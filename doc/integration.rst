@@ -615,7 +615,7 @@ DDR5 controller returns read data within 40 cycles of the address and the slow-t
 and write responses 8 to 24 cycles after the last beat, while the lanes carry notifications. The sweep is measured while the
 lanes set frames.
 
-.. list-table:: Rates from the testbench (recorded by runs/011)
+.. list-table:: Rates from the testbench (recorded by runs/016)
    :header-rows: 1
    :widths: 34 16 18 32
 
@@ -624,15 +624,15 @@ lanes set frames.
      - required
      - bench run
    * - round trip of a hand to the farthest bank, without contention
-     - 5 cycles
+     - 5 cycles RUN016
      - at most 6
      - ``test=workload``
    * - full sweep of 32 banks under set traffic
-     - 4,102 cycles
+     - 4,102 cycles RUN016
      - at most 4,112
      - ``test=workload``, ``test=sweep_sets``
    * - sustained copy
-     - 981 lines per 1,000 cycles
+     - 981 lines per 1,000 cycles RUN016
      - at least 950
      - ``test=workload``
 
