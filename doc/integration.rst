@@ -7,8 +7,8 @@ request pipeline on its north edge, the channel's DDR5 controller on the west, t
 address-translation block on the south. Its ports and registers are described in the interface description, and its structure in
 the specification.
 
-Every measured figure below names the run that gave it. A ``make`` target given as the source was run on the layout of run 011,
-the frozen and signed-off design.
+Every measured figure below names the run that gave it. A ``make`` target given as the source was run on the layout of release
+1.0, whose sign-off runs/016 records.
 
 Outline and orientation
 -----------------------
@@ -46,7 +46,7 @@ by the wires inside the block, so a bus is not in bit order. The pin order file 
 every pin with its edge, its place in order along the edge, its layer and its centre. Place the neighbours' ports in the same
 order to avoid wires that cross. The table below is counted from that file, with places in um from the die's south-west corner.
 
-.. list-table:: Pins by edge (``make views`` on run 011's layout)
+.. list-table:: Pins by edge (``make views`` on the layout of runs/016)
    :header-rows: 1
    :widths: 9 17 24 7 7 11 25
 
@@ -63,21 +63,21 @@ order to avoid wires that cross. The table below is counted from that file, with
      - 60
      - M5
      - 0.096 um
-     - x = 122.892 to 146.028
+     - x = 108.876 to 144.396
    * - west
      - DDR5 controller
      - ``rd_*``
      - 560
      - M6
      - 0.128 um
-     - y = 68.880 to 140.304, and ``rd_rlast`` alone at 2.064
+     - y = 68.752 to 140.688, and ``rd_rlast`` alone at 2.064
    * - east
      - slow-tier controller
      - ``wr_*``
      - 577
      - M6
      - 0.128 um
-     - y = 44.944 to 134.544
+     - y = 43.280 to 133.904
    * - south
      - address-translation block
      - ``remap_*``, ``apb_p*``, ``irq``, clocks, resets, scan
@@ -89,7 +89,7 @@ order to avoid wires that cross. The table below is counted from that file, with
 Pins on M5 are 0.024 um wide and reach 0.084 um into the die, and pins on M6 are 0.032 um wide and reach 0.069 um. The south edge
 carries several interfaces, and their pins lie in groups.
 
-.. list-table:: South edge (``make views`` on run 011's layout)
+.. list-table:: South edge (``make views`` on the layout of runs/016)
    :header-rows: 1
    :widths: 25 75
 
@@ -97,14 +97,11 @@ carries several interfaces, and their pins lie in groups.
      - pins
    * - 2.028 to 3.084
      - ``apb_paddr[1:0]``, ``apb_pprot[1:0]``, ``scan_in[0]``, ``scan_in[1]``, ``scan_in[10]`` to ``scan_in[15]``
-   * - 24.876
-     - ``scan_en``
-   * - 82.380
+   * - 113.868 to 152.844
+     - ``apb_clk`` (at 113.868), the other APB ports, ``scan_en``, ``apb_rst_n``, ``irq``, ``clk`` (at 128.076), ``remap_*``
+       and ``scan_out``
+   * - 187.308
      - ``rst_n``
-   * - 110.028
-     - ``apb_clk``
-   * - 123.948 to 142.476
-     - ``clk`` (at 128.940), ``apb_rst_n``, the other APB ports, ``irq``, ``remap_*`` and ``scan_out``
    * - 256.524 to 257.292
      - ``scan_in[2]`` to ``scan_in[9]``, ``apb_pprot[2]``
 
@@ -227,7 +224,7 @@ the block at mid-height between the side columns and carries the 512-bit copy pa
 write engine at its east end. The eight staging macros and the dirty-line tracker stand in its middle. The hand-off views hold
 the placement of every macro as placement commands.
 
-.. list-table:: Macro placement (``make views`` on run 011's layout)
+.. list-table:: Macro placement (``make views`` on the layout of runs/016)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -271,7 +268,7 @@ the placement of every macro as placement commands.
 Keep-outs around the macros were set in the floorplan and hold in the routed layout. The channels and the corridor are measured
 between macro edges in the placement above.
 
-.. list-table:: Keep-outs (floorplan of run 011's layout)
+.. list-table:: Keep-outs (floorplan of the layout of release 1.0, runs/016)
    :header-rows: 1
    :widths: 45 25 30
 
@@ -341,27 +338,27 @@ bounded by one core period, as in the block's constraints.
      - fast (FF)
      - source
    * - ``clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
-     - 164.0 to 305.9 ps
-     - 126.4 to 233.5 ps
-     - 104.0 to 194.9 ps
-     - ``make views``
+     - 177.7 to 337.3 ps
+     - 136.8 to 255.6 ps
+     - 112.8 to 209.9 ps
+     - ``make views`` on the layout of runs/016
    * - ``clk`` mean arrival at the registers
-     - 269.2 ps
-     - 204.5 ps
-     - 168.4 ps
-     - runs/011
+     - 269.2 ps RUN016
+     - 204.5 ps RUN016
+     - 168.4 ps RUN016
+     - runs/016
    * - ``apb_clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
-     - 80.2 to 87.0 ps
-     - 60.9 to 66.1 ps
-     - 49.3 to 53.7 ps
-     - ``make views``
+     - 82.0 to 88.0 ps
+     - 62.4 to 66.8 ps
+     - 50.6 to 54.1 ps
+     - ``make views`` on the layout of runs/016
    * - ``apb_clk`` mean arrival at the registers
-     - 96.6 ps
-     - 70.8 ps
-     - 56.3 ps
-     - runs/011
+     - 96.6 ps RUN016
+     - 70.8 ps RUN016
+     - 56.3 ps RUN016
+     - runs/016
 
-.. list-table:: Clock and port timing of the block (runs/011)
+.. list-table:: Clock and port timing of the block (runs/016)
    :header-rows: 1
    :widths: 50 30 20
 
@@ -369,16 +366,16 @@ bounded by one core period, as in the block's constraints.
      - value
      - limit
    * - port-register skew, farthest register on a port path from the mean arrival
-     - 24.4 ps
+     - 24.4 ps RUN016
      - 44.65 ps
    * - worst hold slack, every path and port (FF)
-     - +10.0 ps
+     - +10.0 ps RUN016
      - 0
    * - worst setup slack (SS), on the north input paths
-     - +16.7 ps
+     - +16.7 ps RUN016
      - 0
    * - clock slew at the registers (TT)
-     - 37.6 ps
+     - 37.6 ps RUN016
      - 60 ps
 
 Port budgets
@@ -480,7 +477,7 @@ own that join the M6 mesh.
 The M9 straps are the block's supply pins, and nothing else of its grid can be reached from above. Join every strap of both rails
 to the controller's bumps, with vias onto the straps or with M9 straps of the controller's own laid over them.
 
-.. list-table:: Power grid (floorplan of run 011's layout)
+.. list-table:: Power grid (floorplan of the layout of release 1.0, runs/016)
    :header-rows: 1
    :widths: 16 14 12 16 14 28
 
@@ -533,7 +530,7 @@ to the controller's bumps, with vias onto the straps or with M9 straps of the co
      - 10.8 um
      - 3.080 um
 
-.. list-table:: Supply pins (``make views`` on run 011's layout)
+.. list-table:: Supply pins (``make views`` on the layout of runs/016)
    :header-rows: 1
    :widths: 10 10 12 40 28
 
@@ -566,20 +563,20 @@ power rests on their abstract models, draw most of it.
      - value
      - source
    * - power, workload run
-     - 368.8 mW
-     - runs/011
+     - 368.8 mW RUN016
+     - runs/016
    * - mean current in each rail
-     - 527 mA
-     - runs/011, power over the supply
+     - 527 mA RUN016
+     - runs/016, power over the supply
    * - mean current in one M9 strap
-     - 22 mA
-     - runs/011, over 24 straps
+     - 22 mA RUN016
+     - runs/016, over 24 straps
    * - static drop in the block, worse rail
-     - 2.59% (18.1 mV)
-     - runs/011
+     - 2.59% (18.1 mV) RUN016
+     - runs/016
    * - left for the top, bumps to the block's straps
-     - 0.41% (2.9 mV)
-     - the limit less runs/011
+     - 0.41% (2.9 mV) RUN016
+     - the limit less runs/016
 
 The order delay
 ---------------
@@ -618,7 +615,7 @@ DDR5 controller returns read data within 40 cycles of the address and the slow-t
 and write responses 8 to 24 cycles after the last beat, while the lanes carry notifications. The sweep is measured while the
 lanes set frames.
 
-.. list-table:: Rates from the testbench (recorded by runs/011)
+.. list-table:: Rates from the testbench (recorded by runs/016)
    :header-rows: 1
    :widths: 34 16 18 32
 
@@ -627,29 +624,31 @@ lanes set frames.
      - required
      - bench run
    * - round trip of a hand to the farthest bank, without contention
-     - 5 cycles
+     - 5 cycles RUN016
      - at most 6
      - ``test=workload``
    * - full sweep of 32 banks under set traffic
-     - 4,102 cycles
+     - 4,102 cycles RUN016
      - at most 4,112
      - ``test=workload``, ``test=sweep_sets``
    * - sustained copy
-     - 981 lines per 1,000 cycles
+     - 981 lines per 1,000 cycles RUN016
      - at least 950
      - ``test=workload``
 
 Scan
 ----
 
-Every flip-flop of the block is a scan flip-flop, stitched by location into 16 chains after a first placement. Chains 0 to 14 run
-on ``clk`` and chain 15 on ``apb_clk``, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift in
-every scan flip-flop and enables every clock gate. Both clocks shift at the rate and with the budgets of the shift mode (section
-Port budgets), and a full load takes as many shift cycles as the longest chain has flip-flops. Each flip-flop passes its stored
-bit on inverted, so a chain of an odd length inverts the data between its ports, and the test patterns must allow for it. The
-chain list that placement writes names every flip-flop of each chain in order.
+Every flip-flop of the block is a scan flip-flop, the 98 spare flip-flops included (section Spare cells). The flip-flops are
+stitched by location into 16 chains after a first placement and stitched again in the order of the clock tree's leaves once the
+tree is built (the specification, section Clocks, resets and test). Chains 0 to 14 run on ``clk`` and chain 15 on ``apb_clk``, and
+chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift in every scan flip-flop and enables every clock
+gate. Both clocks shift at the rate and with the budgets of the shift mode (section Port budgets), and a full load takes as many
+shift cycles as the longest chain has flip-flops. Each flip-flop passes its stored bit on inverted, so a chain of an odd length
+inverts the data between its ports, and the test patterns must allow for it. The chain list that the clock tree stage writes names
+every flip-flop of each chain in order.
 
-.. list-table:: Scan chains (``make place`` on run 011's layout)
+.. list-table:: Scan chains (``make cts`` on the layout of runs/016)
    :header-rows: 1
    :widths: 34 14 20 32
 
@@ -657,32 +656,60 @@ chain list that placement writes names every flip-flop of each chain in order.
      - clock
      - flip-flops each
      - data at ``scan_out``
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13
      - ``clk``
-     - 1,005
+     - 1,011
      - inverted
-   * - 2, 4, 7, 9, 12, 14
+   * - 1, 4, 9, 14
      - ``clk``
-     - 1,006
+     - 1,012
      - as shifted in
    * - 15
      - ``apb_clk``
-     - 122
+     - 124
      - as shifted in
    * - all 16
      -
-     - 15,203 in total
+     - 15,293 in total
      -
 
 Spare cells
 -----------
 
-The block carries spare gates and spare scan flip-flops for metal-only changes. They stand in clusters spread over the core,
-with their inputs tied, and their instance names begin with ``spare_``. Their count and kinds are given in the specification,
-section Floorplan. A change takes the spares of the right kinds nearest the logic that it alters, frees the inputs that it uses
-from their ties and connects them in metal, so the cells and the base layers stay as they are. The pins and the supply straps do
-not move, so the controller's wiring to the engine stays the same, but the hand-off views are written again from the changed
-layout and the controller takes the new netlist and timing views.
+The block carries 686 spare cells for metal-only changes, in 49 clusters of 14 spread over the core (the specification, section
+Spare cells). Each cluster holds ten gates and two scan flip-flops, with the gates' inputs and the flip-flops' data inputs tied to
+the cluster's own high and low tie cells. Every instance name begins with ``spare_``. The spare flip-flops are clocked and stand
+on the scan chains, the two of the cluster next to the register block on ``apb_clk`` and all others on ``clk``.
+
+.. list-table:: Spare cells (``make check-spares`` on the layout of runs/016)
+   :header-rows: 1
+   :widths: 18 52 14 16
+
+   * - kind
+     - cells
+     - in a cluster
+     - in the block
+   * - gates
+     - ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO32x1``, ``XOR2x2``
+     - 10, one each
+     - 490
+   * - scan flip-flops
+     - ``SDFHx1``
+     - 2
+     - 98
+   * - ties
+     - ``TIEHIx1``, ``TIELOx1``
+     - 2, one each
+     - 98
+   * - all
+     -
+     - 14
+     - 686
+
+A change takes the spares of the right kinds nearest the logic that it alters, frees the inputs that it uses from their ties and
+connects them in metal, so the cells and the base layers stay as they are. The pins and the supply straps do not move, so the
+controller's wiring to the engine stays the same, but the hand-off views are written again from the changed layout and the
+controller takes the new netlist and timing views.
 
 Hand-off files
 --------------
@@ -708,7 +735,7 @@ generator and says that it comes from the routed layout of the commit that holds
      - 5 kB
    * - ``handoff/demotion_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at the three corners, ``flow/views.tcl``
-     - 3.7 to 3.8 MB each
+     - 3.6 to 3.7 MB each
 
 Sign-off holds each of them equal to the view that ``make views`` has just built from the routed layout (its rebuilt check, with
 the Liberty figures allowed to differ by 1% or 0.5 ps), and ``make signoff`` builds the views before it runs. A layout change that
@@ -732,17 +759,16 @@ check looks the arc up at the total capacitance of the port's net.
 
 Time the engines with propagated clocks. A model's clock-to-output arcs include the engine's clock insertion delay, which the
 model also gives as the clock tree path of its clock pin, and with an ideal clock OpenROAD's timer took that delay out of the
-arc (152.13 ps from ``clk`` to a rising ``acc0_ready`` at the slow corner, where the model gives 447.94 ps).
+arc (152.11 ps from ``clk`` to a rising ``acc0_ready`` at the slow corner, where the model of runs/016 gives 479.32 ps).
 
-Model and block must agree within 2 ps. When the check was added, in the commit "Check the committed timing models against the
-routed block at each corner", the setup arcs agreed within 0.01 ps and the delay arcs within 0.52 ps at the slow corner, 0.23 ps
-at the typical one and 0.19 ps at the fast one. The check writes the block's paths to
+Model and block must agree within 2 ps. On the layout of runs/016 the setup arcs agree within 0.01 ps and the delay arcs within
+0.57 ps at the slow corner, 0.41 ps at the typical one and 0.53 ps at the fast one. The check writes the block's paths to
 ``build/demotion_engine/check_liberty_CORNER.txt``. Since it reads the build, it fails after a layout change until the models are
 renewed with ``make handoff``. ``make check-liberty-case`` passes only when the check fails on a slow model in which
-``tests/cases/liberty_setup_tampered.sed`` has turned the rising setup of ``acc0_frame[3]`` at zero slew from -91.73 ps into
--991.73 ps.
+``tests/cases/liberty_setup_tampered.sed`` has turned the rising setup of ``acc0_frame[3]`` at zero slew from -132.69 ps into
+-9132.69 ps.
 
-.. list-table:: Arcs at the slow corner when the check was added, model against block, in ps
+.. list-table:: Arcs at the slow corner (``make check-liberty`` on the layout of runs/016), model against block, in ps
    :header-rows: 1
 
    * - arc
@@ -751,41 +777,41 @@ renewed with ``make handoff``. ``make check-liberty-case`` passes only when the 
      - block
    * - ``acc0_frame[3]`` setup to ``clk``, rise and fall
      - north
-     - -91.73, -77.68
-     - -91.73, -77.68
+     - -132.69, -114.24
+     - -132.69, -114.24
    * - ``clk`` to ``acc0_ready``, rise and fall
      - north
-     - 447.94, 432.34
-     - 447.64, 431.83
+     - 479.32, 472.82
+     - 478.99, 472.78
    * - ``rd_rvalid`` setup to ``clk``, rise and fall
      - west
-     - -96.85, -100.41
-     - -96.85, -100.41
+     - -34.02, -21.05
+     - -34.02, -21.05
    * - ``clk`` to ``rd_arvalid``, rise and fall
      - west
-     - 405.19, 399.06
-     - 404.75, 398.82
+     - 582.50, 565.54
+     - 582.30, 565.22
    * - ``wr_wready`` setup to ``clk``, rise and fall
      - east
-     - 60.28, 69.88
-     - 60.28, 69.88
+     - 59.09, 67.38
+     - 59.09, 67.38
    * - ``clk`` to ``wr_wvalid``, rise and fall
      - east
-     - 505.57, 492.49
-     - 505.10, 492.16
+     - 474.98, 457.37
+     - 474.78, 457.03
    * - ``remap_ready`` setup to ``clk``, rise and fall
      - south
-     - 107.74, 123.27
-     - 107.74, 123.27
+     - 79.99, 51.69
+     - 79.99, 51.69
    * - ``clk`` to ``remap_valid``, rise and fall
      - south
-     - 472.23, 461.43
-     - 471.89, 461.19
+     - 477.83, 464.15
+     - 477.26, 463.83
    * - ``apb_pwdata[5]`` setup to ``apb_clk``, rise and fall
      - south
-     - 28.29, 27.07
-     - 28.29, 27.07
+     - 21.25, 21.23
+     - 21.25, 21.23
    * - ``apb_clk`` to ``apb_pready``, rise and fall
      - south
-     - 224.30, 214.35
-     - 224.44, 214.59
+     - 238.21, 226.52
+     - 238.44, 226.81
