@@ -1,11 +1,12 @@
 # Demotion engine scan chains
 
 # Each scan flop passes QN, its stored bit inverted, to the next one's SI, so every stage of a
-# chain inverts. The shift simulation reads the chains from scan_chains.txt.
+# chain inverts. The placement's chains go to scan_chains_placed.txt; the clock tree stage stitches
+# them again and writes scan_chains.txt, which the shift simulation reads.
 set block [ord::get_db_block]
 set core_chains 15
 set register_chain 15
-set chain_file $build_dir/scan_chains.txt
+set chain_file $build_dir/scan_chains_placed.txt
 
 # Find the clock port of a clock net through buffers, inverters and clock gates.
 proc clock_port {net} {
