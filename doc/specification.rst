@@ -268,11 +268,12 @@ of the 50 ps of hold that its inputs need without delay cells, and its read path
 Spare cells
 ~~~~~~~~~~~
 
-A released block takes metal-only fixes, so the layout carries 686 spare cells in 49 clusters of 14. The place stage lays a
-grid of 12 by 5 windows over the core and puts one cluster in each window that has free rows, as near its centre as the rows
-allow. The window rows fall on the south bank row, the lower side columns, the corridor, the upper side columns and the north
-bank row. A window is narrower than two bank pairs, so each of the 16 bank channels and both staging channels holds a cluster.
-Every free row lies within 37 um of a cluster's centre, counted along x and y, and half of the row area within 15 um.
+A released block takes metal-only fixes, so the layout carries 686 spare cells in 49 clusters of 14. The place stage lays a grid
+of 12 by 5 windows over the core and puts one cluster in each window that has free rows, as near its centre as the rows allow.
+The window rows fall on the south bank row, the lower side columns, the corridor, the upper side columns and the north bank row.
+A window over a channel therefore finds the channel's rows nearest its centre, and each of the 16 bank channels and both staging
+channels holds a cluster. Every free row lies within 37 um of a cluster's centre, counted along x and y, and half of the row
+area within 15 um.
 
 .. list-table:: Cells of a cluster
    :header-rows: 1

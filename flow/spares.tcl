@@ -48,8 +48,8 @@ foreach {name high_pins} [concat $tie_high {{}} $tie_low {{}} $spare_cells] {
 set half_width [expr {$cluster_width / 2}]
 
 # Give each window of the grid one cluster, nearest its centre on a row piece that holds half a
-# cluster. Windows of a fifth of the core height fall on the bank rows, the side columns and the
-# corridor. Columns of a twelfth are narrower than two bank pairs, so every channel touches one.
+# cluster. Windows of a fifth of the core height are centred on the bank rows, the side columns
+# and the corridor, so a window over a channel finds the channel's rows nearest its centre.
 set grid_columns 12
 set grid_rows 5
 set core [$block getCoreArea]
