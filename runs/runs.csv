@@ -19,3 +19,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,signoff,36.0,0,10.3,0,0,38644,108659,SIGNOFF PASS from a clean checkout; own checks pass; RTL frozen
 011,route,18.5,0,10.4,0,0,,,SRAMs clocked ahead of the registers that drive them; 12531 hold buffers against 23948; flow slacks on extracted wires
 011,signoff,16.7,0,10.0,0,0,37662,97064,SIGNOFF PASS from a clean checkout; own checks pass; setup lost on north input port paths
+013,route,22.4,0,12.2,0,0,,88900,686 spare cells in 49 clusters; spare flops on the chains; flow slacks on extracted wires
+013,signoff,19.3,0,12.2,0,0,36981,88900,15 routed checks with --only pass; not a whole sign-off
