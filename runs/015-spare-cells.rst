@@ -133,8 +133,9 @@ the same route DEF and GDS, byte for byte.
 
 The first scan shift failed four chains. A rerun of the place stage had given a place DEF equal
 to the one before, so the tree stage was skipped and ``scan_chains.txt`` held the place stage's
-chains instead of the tree stage's. A rerun of the tree stage put the file right. Any place
-rerun whose DEF does not change leaves that file stale.
+chains instead of the tree stage's. A rerun of the tree stage put the file right. Since the commit
+"Write the placement's scan chains to a file of their own", the place stage writes
+``scan_chains_placed.txt`` and only the tree stage writes ``scan_chains.txt``.
 
-The whole sign-off was not run, nor its checks power, ir, gatesim, size, design, bench, coverage
-and mutants. No fix that uses the spares was tried.
+The whole sign-off was not run in this record, nor its checks power, ir, gatesim, size, design,
+bench, coverage and mutants. The whole sign-off of this layout is in runs/016. No fix that uses the spares was tried.
