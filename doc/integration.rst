@@ -343,9 +343,9 @@ bounded by one core period, as in the block's constraints.
      - 112.8 to 209.9 ps
      - ``make views`` on the layout of runs/016
    * - ``clk`` mean arrival at the registers
-     - 269.2 ps RUN016
-     - 204.5 ps RUN016
-     - 168.4 ps RUN016
+     - 307.5 ps
+     - 233.0 ps
+     - 191.5 ps
      - runs/016
    * - ``apb_clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
      - 82.0 to 88.0 ps
@@ -353,9 +353,9 @@ bounded by one core period, as in the block's constraints.
      - 50.6 to 54.1 ps
      - ``make views`` on the layout of runs/016
    * - ``apb_clk`` mean arrival at the registers
-     - 96.6 ps RUN016
-     - 70.8 ps RUN016
-     - 56.3 ps RUN016
+     - 97.5 ps
+     - 71.5 ps
+     - 56.8 ps
      - runs/016
 
 .. list-table:: Clock and port timing of the block (runs/016)
@@ -366,16 +366,16 @@ bounded by one core period, as in the block's constraints.
      - value
      - limit
    * - port-register skew, farthest register on a port path from the mean arrival
-     - 24.4 ps RUN016
+     - 23.7 ps
      - 44.65 ps
    * - worst hold slack, every path and port (FF)
-     - +10.0 ps RUN016
+     - +11.7 ps
      - 0
-   * - worst setup slack (SS), on the north input paths
-     - +16.7 ps RUN016
+   * - worst setup slack (SS), from ``wr_awready`` on the east edge
+     - +18.5 ps
      - 0
    * - clock slew at the registers (TT)
-     - 37.6 ps RUN016
+     - 35.1 ps
      - 60 ps
 
 Port budgets
@@ -563,19 +563,19 @@ power rests on their abstract models, draw most of it.
      - value
      - source
    * - power, workload run
-     - 368.8 mW RUN016
+     - 368.5 mW
      - runs/016
    * - mean current in each rail
-     - 527 mA RUN016
+     - 526 mA
      - runs/016, power over the supply
    * - mean current in one M9 strap
-     - 22 mA RUN016
+     - 22 mA
      - runs/016, over 24 straps
    * - static drop in the block, worse rail
-     - 2.59% (18.1 mV) RUN016
+     - 2.59% (18.1 mV)
      - runs/016
    * - left for the top, bumps to the block's straps
-     - 0.41% (2.9 mV) RUN016
+     - 0.41% (2.9 mV)
      - the limit less runs/016
 
 The order delay
@@ -624,15 +624,15 @@ lanes set frames.
      - required
      - bench run
    * - round trip of a hand to the farthest bank, without contention
-     - 5 cycles RUN016
+     - 5 cycles
      - at most 6
      - ``test=workload``
    * - full sweep of 32 banks under set traffic
-     - 4,102 cycles RUN016
+     - 4,102 cycles
      - at most 4,112
      - ``test=workload``, ``test=sweep_sets``
    * - sustained copy
-     - 981 lines per 1,000 cycles RUN016
+     - 981 lines per 1,000 cycles
      - at least 950
      - ``test=workload``
 
