@@ -23,3 +23,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 014,route,26.8,0,12.2,21,0,,88579,hold delay cells + scan chains by clock leaf + SRAM branch buffers on the RTL with the copy error rule; 4723 hold cells against 12531; overflow is the global route's before detailed routing
 015,route,22.4,0,12.2,0,0,,88900,686 spare cells in 49 clusters; spare flops on the chains; flow slacks on extracted wires
 015,signoff,19.3,0,12.2,0,0,36981,88900,15 routed checks with --only pass; not a whole sign-off
+016,signoff,18.5,0,11.7,0,0,36913,87740,SIGNOFF PASS from a clean checkout with the lock; own checks pass; recorded; 3086 hold cells; 686 spare cells
+016,release,18.5,0,11.7,0,0,36913,87740,make signoff --release on a clean clone of b9d2a8f: SIGNOFF PASS with the record check; own checks pass; release 1.0
