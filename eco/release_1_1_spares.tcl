@@ -55,6 +55,7 @@ set mark {}
 set mark_next {}
 foreach bit {0 1 2 3} {
   set flop [eco_spare SDFHx1 $anchor_registers clk]
+  eco_register $flop "u_registers.u_core.dest_low\\\[$bit\\\]"
   set mark_net [[$flop findITerm QN] getNet]
   lappend mark $mark_net
   set gate [eco_spare AO32x1 $anchor_registers]
@@ -73,6 +74,7 @@ foreach bit {0 1 2 3} {
 
 # IRQ_ENABLE bit 4
 set enable_flop [eco_spare SDFHx1 $anchor_registers clk]
+eco_register $enable_flop {u_registers.u_core.irq_enable\[4\]}
 set enable4 [[$enable_flop findITerm QN] getNet]
 set gate [eco_spare AO32x1 $anchor_registers]
 set load_inverted [eco_gate $gate [list A1 $enable_write A2 [lindex $write_data 4] B1 $enable_hold B2 $enable4] \
@@ -83,6 +85,7 @@ eco_connect $enable_flop D $enable4_next
 
 # a pop without a push, seen a cycle later beside the new level
 set fell_flop [eco_spare SDFHx1 $anchor_level clk]
+eco_register $fell_flop u_registers.u_core.dest_fell
 set fell [[$fell_flop findITerm QN] getNet]
 set gate [eco_spare AO32x1 $anchor_level]
 set fell_next [eco_gate $gate [list A1 $not_reset A2 $pop A3 $no_write] [eco_new_net eco_dest_fell_next]]
@@ -103,6 +106,7 @@ set at_mark [eco_gate $gate [list A1 $equal_10 A2 $equal_32 A3 [lindex $level 4]
 
 # IRQ_STATUS bit 4: kept unless cleared by a write of 1, set at the mark after a pop
 set status_flop [eco_spare SDFHx1 $anchor_registers clk]
+eco_register $status_flop {u_registers.u_core.irq_status\[4\]}
 set status4 [[$status_flop findITerm QN] getNet]
 set gate [eco_spare INVx1 $anchor_registers]
 set write_data4 [eco_gate $gate [list A [lindex $write_data 4]] [eco_new_net eco_write_data_4]]

@@ -129,6 +129,14 @@ proc eco_spare {kind near {clock ""}} {
   return $best
 }
 
+# Record the register of the RTL that a spare flop holds, for the equivalence check, which pairs
+# registers by name.
+set spare_registers {}
+proc eco_register {flop name} {
+  global spare_registers
+  lappend spare_registers [list [$flop getName] $name]
+}
+
 # Connect a pin to a net, and mark the pin's old net and the new one for routing.
 proc eco_connect {inst pin net} {
   global touched_nets rewired_pins
@@ -159,22 +167,24 @@ proc eco_gate {inst inputs output} {
   return $output
 }
 
-# tie nets of a spare's own cluster
+# tie-high net of a spare's own cluster
 proc eco_high {inst} {
   global block
   regexp {^spare_([0-9]+)_} [$inst getName] -> cluster
   return [$block findNet spare_${cluster}_high]
 }
 
-proc eco_low {inst} {
-  global block
-  regexp {^spare_([0-9]+)_} [$inst getName] -> cluster
-  return [$block findNet spare_${cluster}_low]
-}
-
 # Open the incremental global route, apply the change, and route the touched nets again.
 global_route -start_incremental
 source $::env(ECO_CHANGE)
+
+# RTL register of each spare flop used
+set channel [open $build_dir/eco_registers.txt w]
+puts $channel "# RTL register of each spare flop that the change uses, written by flow/eco_metal.tcl"
+foreach pair $spare_registers {
+  puts $channel [join $pair " "]
+}
+close $channel
 
 # Stop before routing when only the logic of the change is wanted, for equivalence.
 if {[info exists ::env(ECO_LOGIC_ONLY)] && $::env(ECO_LOGIC_ONLY) ne ""} {
