@@ -129,8 +129,7 @@ proc eco_spare {kind near {clock ""}} {
   return $best
 }
 
-# Record the register of the RTL that a spare flop holds, for the equivalence check, which pairs
-# registers by name.
+# Record the register of the RTL that a spare flop holds.
 set spare_registers {}
 proc eco_register {flop name} {
   global spare_registers
