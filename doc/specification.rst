@@ -422,7 +422,7 @@ Destination low-water interrupt and Stepping) to the layout of release 1.0 in me
 place, fill and taps included, and 50 spare cells take the new logic. The change is kept in three parts beside the sources of
 1.0, which stay as they are so that ``make`` still rebuilds the 1.0 layout:
 
-* the RTL and testbench change, as a patch that ``make`` applies to a copy of the sources (section Release 1.1 of the README);
+* the RTL and testbench change, as a patch in ``eco/`` that ``make`` applies to a copy of the sources;
 * the change stage ``flow/eco_metal.tcl``, which starts from the routed database of 1.0, applies a change file, routes the nets
   that the change touched again and proves that no cell was added, removed, moved or resized;
 * the change file ``eco/release_1_1_spares.tcl``, which names every existing signal that the new logic reads or drives, checks the
