@@ -603,8 +603,17 @@ parked frame becomes tracked at its next access. For fast frames that hold live 
 ``TRACK_COUNT``) before you set ``CTRL.copy_enable``, and never include a frame whose page has been demoted.
 
 Each remap commit names the fast and the slow frame. The translation block applies it, and software returns the freed fast frame
-to its pool. Keep ``DEST_LEVEL`` topped up with the help of the ``dest_empty`` interrupt. An aborted frame's destination is
-reported in ``LAST_ABORT_DEST`` and is not used again by the engine, so push it again if it is still free.
+to its pool. An aborted frame's destination is reported in ``LAST_ABORT_DEST`` and is not used again by the engine, so push it
+again if it is still free.
+
+Keep the destination FIFO topped up, because a frame slot starts only while it holds an entry. From release 1.1, set the
+low-water mark ``DEST_LOW`` (0x160, reset 4) and ``IRQ_ENABLE.dest_low`` (bit 4), and push more destinations when
+``IRQ_STATUS.dest_low`` rises: the engine sets it when a pop leaves the FIFO holding exactly the mark (interface description,
+section Destination low-water interrupt). The ``dest_empty`` interrupt (bit 3) tells you that copies have already stalled.
+
+Read ``ID`` to learn which stepping you drive. Release 1.0 reads 0x44450001 and has no ``DEST_LOW``: there, 0x160 answers with
+``pslverr`` 1 and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` stays 0. Release 1.1, the first metal stepping, reads 0x44450011.
+Both have the same pins, abstract and macro placement, so the top takes either without a change.
 
 Measured rates
 --------------
