@@ -56,9 +56,21 @@ fi
 # netlist, which repair has resized and restructured, ran out of time.
 cp -r "$stages" "$work/in/stages"
 
-# reference of the RTL
-mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  "$project/design.json")
+# Reference of the RTL. A copy of the sources with a design.json of its own, whose paths count
+# from the project's root, gives its own file list. A bare copy of rtl/ takes the project's.
+rtl_root=$(realpath "$rtl_root")
+if [ "$rtl_root" != "$(realpath "$project")" ] && [ -f "$rtl_root/design.json" ]; then
+  design_json=$rtl_root/design.json
+  mapfile -t sources < <(python3 -c 'import json, os, sys
+for path in json.load(open(sys.argv[1]))["files"]:
+    print(os.path.relpath(os.path.realpath(os.path.join(sys.argv[2], path)), sys.argv[3]))' \
+    "$design_json" "$project" "$rtl_root")
+else
+  design_json=$project/design.json
+  mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    "$design_json")
+fi
+echo "equivalence: RTL files of $design_json"
 echo "equivalence: writing the reference of ${#sources[@]} RTL files from $rtl_root"
 reference_options=(--top "$design" --threads "$threads" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
 for lib in "${liberty[@]}"; do

@@ -16,9 +16,9 @@ endif
 SYNTH_SCRIPT := tools/synthesis.tcl
 PNR_HOOKS := tools/layout_hooks.tcl
 
-# $(call synth_run,BUILD_DIR)
+# $(call synth_run,BUILD_DIR[,RTL_FILES]), the design's RTL files unless others are given
 synth_run = SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-  $(SYNTH) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) $(1) $(DESIGN) $(RTL_FILES) > $(1)/synth.log 2>&1
+  $(SYNTH) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) $(1) $(DESIGN) $(or $(2),$(RTL_FILES)) > $(1)/synth.log 2>&1
 
 # $(call pnr_run,BUILD_DIR,STAGE,SCRIPT)
 pnr_run = BUILD_DIR=$(1) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash -exit -log $(1)/$(2).log $(3) > /dev/null

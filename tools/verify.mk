@@ -4,10 +4,14 @@ SIM := poppy
 VERIFY := $(BUILD)/verify
 VERIFY_THREADS := 4
 
-# inputs of the checks
-EQUIVALENCE_LAYOUT ?= $(BUILD)/route.def
-SCAN_LAYOUT ?= $(BUILD)/route.def
+# Inputs of the checks. Given on make's command line, they point the checks at another layout,
+# such as an ECO's, with its own RTL files and RTL root.
+LAYOUT_DEF ?= $(BUILD)/route.def
+EQUIVALENCE_LAYOUT ?= $(LAYOUT_DEF)
+EQUIVALENCE_RTL_ROOT ?=
+SCAN_LAYOUT ?= $(LAYOUT_DEF)
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+RESET_NETLIST ?= $(BUILD)/synth.v
 PIN_ORDER ?= $(BUILD)/views/$(DESIGN).pin_order.txt
 MACRO_PLACEMENT ?= $(BUILD)/views/$(DESIGN).macro_placement.tcl
 EQUIVALENCE_NETLIST := $(VERIFY)/$(basename $(notdir $(EQUIVALENCE_LAYOUT))).v
@@ -58,7 +62,7 @@ $(VERIFY)/synth_stages/synth.v: $(BUILD)/synth.v $(SYNTH_SCRIPT)
 
 # equivalence of the last netlist of the flow with the RTL
 equivalence: $(EQUIVALENCE_NETLIST) $(VERIFY)/synth_stages/synth.v
-	@tools/equivalence.sh $(VERIFY)/equivalence $< $(VERIFY)/synth_stages/stages
+	@tools/equivalence.sh $(VERIFY)/equivalence $< $(VERIFY)/synth_stages/stages $(EQUIVALENCE_RTL_ROOT)
 
 equivalence-case: $(EQUIVALENCE_NETLIST) $(VERIFY)/synth_stages/synth.v
 	@rm -rf $(VERIFY)/equivalence_case
@@ -69,14 +73,14 @@ equivalence-case: $(EQUIVALENCE_NETLIST) $(VERIFY)/synth_stages/synth.v
 	  if [ $$status -eq 1 ]; then echo "equivalence fails its deliberately bad case, as it must"; \
 	  else echo "equivalence ended with $$status on its deliberately bad case, not with a difference"; exit 1; fi
 
-# control outputs known after reset, on the RTL and the synthesized netlist
-reset-x: $(BUILD)/synth.v $(VERIFY)/cells.v
+# control outputs known after reset, on the RTL and a netlist, the synthesized one unless another is given
+reset-x: $(RESET_NETLIST) $(VERIFY)/cells.v
 	@mkdir -p $(VERIFY)/reset_x
 	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) tests/reset_x/reset_x_tb.sv > $(VERIFY)/reset_x/rtl.f
-	@printf '%s\n' $(VERIFY)/cells.v $(SIM_MODELS) $(BUILD)/synth.v tests/reset_x/reset_x_tb.sv > $(VERIFY)/reset_x/synth.f
+	@printf '%s\n' $(VERIFY)/cells.v $(SIM_MODELS) $(RESET_NETLIST) tests/reset_x/reset_x_tb.sv > $(VERIFY)/reset_x/synth.f
 	@echo "reset check of the RTL"
 	@$(call simulate,reset_x,$(VERIFY)/reset_x/rtl.f,$(VERIFY)/reset_x/rtl.log,)
-	@echo "reset check of the synthesized netlist"
+	@echo "reset check of $(RESET_NETLIST)"
 	@$(call simulate,reset_x,$(VERIFY)/reset_x/synth.f,$(VERIFY)/reset_x/synth.log,-nospecify)
 
 reset-x-case:
@@ -113,13 +117,13 @@ $(VERIFY)/clocks/latency.slow.txt: $(BUILD)/route.odb scripts/report_clocks.tcl
 	  $(PNR) -threads $(VERIFY_THREADS) -no_splash -exit scripts/report_clocks.tcl > $(VERIFY)/clocks.log 2>&1 \
 	  || { tail -5 $(VERIFY)/clocks.log; exit 1; }
 
-check_targets = python3 scripts/check_targets.py --def $(BUILD)/route.def --lef $(KIT_LEFS) --floorplan-script flow/floorplan.tcl \
+check_targets = python3 scripts/check_targets.py --def $(LAYOUT_DEF) --lef $(KIT_LEFS) --floorplan-script flow/floorplan.tcl \
   --clock-reports $(VERIFY)/clocks --pin-order $(PIN_ORDER) --macro-placement $(1)
 
-targets: $(BUILD)/route.def $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER) $(MACRO_PLACEMENT)
+targets: $(LAYOUT_DEF) $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER) $(MACRO_PLACEMENT)
 	@$(call check_targets,$(MACRO_PLACEMENT))
 
-targets-case: $(BUILD)/route.def $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER)
+targets-case: $(LAYOUT_DEF) $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER)
 	@$(call check_targets,tests/cases/targets_macro_placement_bad.tcl) > $(VERIFY)/targets_case.log; \
 	  grep "FAIL macro placement" $(VERIFY)/targets_case.log || { echo "check_targets passed its deliberately bad case"; exit 1; }; \
 	  echo "check_targets fails its deliberately bad case, as it must"
