@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check the spare cells of a layout: every cluster whole, each input tied in its own cluster, the flops on the
-clock, the scan enable and a chain."""
+clock, the scan enable and a chain. With --eco, spares that a metal-only change has wired into the logic are
+listed as used, and each must have every input on a net and its output driving one."""
 
 import argparse
 import re
@@ -63,9 +64,9 @@ def read_components(path):
 
 
 def read_spare_nets(path):
-    """Net of each spare pin, and the pins of the spares' tie nets."""
+    """Net of each spare pin, and the pins of every net that reaches a spare."""
     pin_net = {}
-    tie_pins = {}
+    net_pins = {}
     for statement in statements(path, "NETS"):
         if "spare_" not in statement:
             continue
@@ -75,14 +76,13 @@ def read_spare_nets(path):
         for instance, pin in pins:
             if SPARE.match(instance):
                 pin_net[(instance, pin)] = name
-        if TIE_NET.match(name):
-            tie_pins[name] = pins
-    return pin_net, tie_pins
+        net_pins[name] = pins
+    return pin_net, net_pins
 
 
-def read_inputs(paths, cells):
-    """Signal input pins of each cell, from the LEF views."""
-    inputs = {}
+def read_pins(paths, cells, direction):
+    """Signal pins of each cell in one direction, from the LEF views."""
+    found = {}
     for path in paths:
         with open(path) as source:
             text = source.read()
@@ -91,10 +91,10 @@ def read_inputs(paths, cells):
                 continue
             pins = []
             for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
-                if re.search(r"DIRECTION INPUT", pin_body) and not re.search(r"USE (POWER|GROUND)", pin_body):
+                if re.search(rf"DIRECTION {direction}", pin_body) and not re.search(r"USE (POWER|GROUND)", pin_body):
                     pins.append(pin)
-            inputs[macro] = pins
-    return inputs
+            found[macro] = pins
+    return found
 
 
 def main():
@@ -102,14 +102,17 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="routed layout")
     parser.add_argument("--placed", help="placed layout, to measure how far the later stages moved the spares")
     parser.add_argument("--lef", nargs="+", required=True, help="cell views")
+    parser.add_argument("--eco", action="store_true", help="allow spares that a metal-only change has used, and list them")
     args = parser.parse_args()
 
     components = read_components(args.layout)
     if not components:
         fail(f"{args.layout} has no spare cells")
         sys.exit(1)
-    pin_net, tie_pins = read_spare_nets(args.layout)
-    inputs = read_inputs(args.lef, {entry["cell"] for entry in components.values()})
+    pin_net, net_pins = read_spare_nets(args.layout)
+    cells = {entry["cell"] for entry in components.values()}
+    inputs = read_pins(args.lef, cells, "INPUT")
+    outputs = read_pins(args.lef, cells, "OUTPUT")
 
     # every cluster holds the same kinds, once each, placed
     clusters = {}
@@ -134,15 +137,20 @@ def main():
         if not entry["cell"].startswith(family):
             fail(f"{name} is now a {entry['cell']}")
 
-    # each input on its own cluster's tie nets, but the flops' clock, scan enable and scan input
+    # Each input on its own cluster's tie nets, but the flops' clock, scan enable and scan input.
+    # With --eco, a gate with an input off its ties or its output on a net is used, and so is a
+    # flop whose data input is off its tie.
     tied = {"high": 0, "low": 0}
     joined = 0
+    used = {}
     for name, entry in sorted(components.items()):
         cluster = SPARE.match(name).group(1)
-        if entry["cell"] not in inputs:
-            fail(f"no view of {entry['cell']} for {name}")
+        cell = entry["cell"]
+        if cell not in inputs:
+            fail(f"no view of {cell} for {name}")
             continue
-        for pin in inputs[entry["cell"]]:
+        rewired = []
+        for pin in inputs[cell]:
             net = pin_net.get((name, pin))
             if net is None:
                 fail(f"{name}/{pin} is on no net")
@@ -153,18 +161,33 @@ def main():
                     joined += 1
             elif TIE_NET.match(net) and TIE_NET.match(net).group(1) == cluster:
                 tied[TIE_NET.match(net).group(2)] += 1
+            elif args.eco:
+                rewired.append(f"{pin} on {net}")
             else:
                 fail(f"{name}/{pin} is on {net}, not on a tie net of cluster {cluster}")
+        if not args.eco or cell.startswith(tuple(TIES.values())):
+            continue
+        flop = cell.startswith("SDFH")
+        driven = [(pin, pin_net[(name, pin)]) for pin in outputs.get(cell, []) if (name, pin) in pin_net]
+        if rewired or (driven and not flop):
+            used[name] = rewired + [f"{pin} drives {net}" for pin, net in driven]
+            for pin in outputs.get(cell, []):
+                net = pin_net.get((name, pin))
+                if net is None or len(net_pins.get(net, [])) < 2:
+                    fail(f"{name} is used, but its output {pin} drives nothing")
 
-    # each tie net driven by its tie cell and read only by its cluster
+    # Each tie net driven by its tie cell and read only by its cluster. With --eco, a tie net may
+    # also feed the logic, and its tie cell is then used.
     for cluster in sorted(clusters):
         for level, tie in TIES.items():
             net = f"spare_{cluster}_{level}"
-            pins = tie_pins.get(net, [])
+            pins = net_pins.get(net, [])
             if (f"spare_{cluster}_{tie}", "H" if level == "high" else "L") not in pins:
                 fail(f"{net} is not driven by spare_{cluster}_{tie}")
             strangers = [f"{instance}/{pin}" for instance, pin in pins if not instance.startswith(f"spare_{cluster}_")]
-            if strangers:
+            if strangers and args.eco:
+                used[f"spare_{cluster}_{tie}"] = [f"{net} reaches {', '.join(strangers[:3])}"]
+            elif strangers:
                 fail(f"{net} also reaches {', '.join(strangers[:3])}")
 
     counts = {}
@@ -174,6 +197,17 @@ def main():
           f"{', '.join(f'{count} {cell}' for cell, count in sorted(counts.items()))}")
     print(f"check_spares: {tied['high']} inputs tied high and {tied['low']} tied low, "
           f"{joined} flop pins on the clock, scan enable and chains")
+
+    # spares used by a metal-only change, and those still free
+    if args.eco:
+        left = {}
+        for name, entry in components.items():
+            if name not in used:
+                left[entry["cell"]] = left.get(entry["cell"], 0) + 1
+        print(f"check_spares: {len(used)} spares used and {len(components) - len(used)} still tied")
+        for name in sorted(used, key=lambda name: (int(SPARE.match(name).group(1)), name)):
+            print(f"check_spares: used {name} ({components[name]['cell']}): {', '.join(used[name])}")
+        print(f"check_spares: still tied {', '.join(f'{count} {cell}' for cell, count in sorted(left.items()))}")
 
     # moves since placement
     if args.placed:
