@@ -205,7 +205,7 @@ Where requests meet
    * - a victim accessed while queued
      - It is still copied. Its set leaves it taken; a write to it during the copy is caught by the dirty-line bitmap.
    * - destination push and pop, same cycle
-     - Both take effect.
+     - Both take effect. The level does not change, and ``IRQ_STATUS.dest_low`` is not set.
    * - sweep command during a sweep
      - One command is held and starts the next sweep when the current one ends. Further commands merge with it.
    * - APB access and core reset
@@ -348,8 +348,8 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
    * - 0x000
      - ``ID``
      - RO
-     - 0x44450001
-     - block identifier
+     - 0x44450011
+     - bits 31:8 block code 0x444500, bits 7:4 metal stepping, bits 3:0 base-layer stepping (section Stepping)
    * - 0x004
      - ``SCRATCH``
      - RW
@@ -409,12 +409,13 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 ``commit``, bit 1 ``abort``, bit 2 ``sweep_done``, bit 3 ``dest_empty`` (the FIFO became empty on a pop)
+     - bit 0 ``commit``, bit 1 ``abort``, bit 2 ``sweep_done``, bit 3 ``dest_empty`` (the FIFO became empty on a pop), bit 4
+       ``dest_low`` (a pop without a push left the FIFO holding ``DEST_LOW`` entries)
    * - 0x128
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bits 3:0, as ``IRQ_STATUS``
+     - bits 4:0, as ``IRQ_STATUS``
    * - 0x12C
      - ``COMMIT_COUNT``
      - RO
@@ -480,9 +481,62 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
      - RW
      - 0
      - bits 17:0, a write of n (at most 131,072) starts a track walk over n frames; reads give the frames still to walk
+   * - 0x160
+     - ``DEST_LOW``
+     - RW
+     - 4
+     - bits 3:0, low-water mark of the destination FIFO for ``IRQ_STATUS.dest_low``
 
 Counters are 32 bits and wrap. ``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1, two to three
-``apb_clk`` cycles after the event, and 0 while either domain is in reset.
+``apb_clk`` cycles after the event, and 0 while either domain is in reset. It falls as long after the write that clears the
+last such bit. A write to ``IRQ_STATUS`` clears bits only when ``pstrb[0]`` is 1. An event in the cycle of a write that clears
+its ``IRQ_STATUS`` bit leaves the bit set.
+
+Destination low-water interrupt
+-------------------------------
+
+A frame slot starts only while the destination FIFO holds an entry, so software should push destinations before the FIFO runs
+dry. ``IRQ_STATUS.dest_low`` tells it that the FIFO has fallen to the mark in ``DEST_LOW``. The bit is set when a pop that comes
+without a push in the same cycle leaves the FIFO holding exactly ``DEST_LOW`` entries. A pop in cycle t is seen in ``IRQ_STATUS``
+from cycle t+2 on, and a read of ``IRQ_STATUS`` that the core takes in cycle t+1 still shows the bit as it was.
+
+- A push and a pop in one cycle leave the level unchanged and do not set the bit, whatever the level is.
+- A push alone never sets it, even when it brings the level up to the mark.
+- A push that finds the FIFO full when the core takes it is refused with ``pslverr`` 1, even if a pop comes in the same cycle.
+  An accepted push is never dropped, so a pop beside it never counts as a pop without a push.
+- With ``DEST_LOW`` at 0, the bit is set by the pop that empties the FIFO, in the same cycle as ``dest_empty``.
+- A write to ``DEST_LOW`` does not set the bit, even when the level already equals the new mark. The new mark applies to pops
+  from the cycle in which the core takes the write.
+- ``DEST_LOW`` above 15 cannot be written, so a FIFO that falls from 16 entries to 15 sets the bit only with the mark at 15.
+
+``rst_n`` returns ``DEST_LOW`` to 4 and clears ``IRQ_STATUS.dest_low`` and ``IRQ_ENABLE.dest_low``, as it does the other core
+registers. A pop in the last cycle before the core reset sets nothing after it. ``apb_rst_n`` alone leaves all three as they
+are, like every core-domain register.
+
+Stepping
+--------
+
+The low byte of ``ID`` tells software which stepping it reads. Bits 3:0 count base-layer steppings from 1, and bits 7:4 count the
+metal-only steppings on that base from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - stepping
+     - change
+   * - 1.0
+     - 0x44450001
+     - first base layers, no metal stepping
+     - 
+   * - 1.1
+     - 0x44450011
+     - first metal stepping on the base layers of 1.0
+     - ``DEST_LOW``, ``IRQ_STATUS.dest_low`` and ``IRQ_ENABLE.dest_low``
+
+Release 1.0 has no low-water interrupt. There, a read or write of 0x160 completes with ``pslverr`` 1, and bit 4 of ``IRQ_STATUS``
+and ``IRQ_ENABLE`` reads 0 and ignores writes.
 
 Resets
 ------
