@@ -156,15 +156,13 @@ eco-netlist: $(ECO)/verify/eco.v
 $(ECO)/verify/eco.v: $(ECO)/eco.def $(ECO_SOURCE)/design.json
 	@$(eco_verify) $@
 
-# Equivalence of the ECO layout's netlist with the patched RTL. The checker pairs registers by
-# name, so the spare flops that the ECO used take the names of the RTL registers that they hold.
-$(ECO)/verify/eco_registers.v: $(ECO)/verify/eco.v $(ECO)/eco_registers.txt scripts/name_registers.py
-	@python3 scripts/name_registers.py $(ECO)/verify/eco.v $(ECO)/eco_registers.txt $@ > $(ECO)/verify/name_registers.log \
-	  || { cat $(ECO)/verify/name_registers.log; rm -f $@; exit 1; }
-	@tail -1 $(ECO)/verify/name_registers.log
-
-eco-equivalence: $(ECO)/verify/eco_registers.v $(ECO)/synth.v
-	@$(eco_verify) EQUIVALENCE_NETLIST=$(ECO)/verify/eco_registers.v equivalence
+# Equivalence of the ECO layout with the patched RTL, in two steps: the checker proves the patched
+# synthesis equal to the patched RTL, and the sign-off's equivalence proves the ECO layout equal to
+# that synthesis. On the ECO layout itself the checker stayed undecided, even with every register
+# paired by name (runs/017).
+eco-equivalence: $(ECO)/eco.def $(ECO)/synth.v $(ECO_SOURCE)/design.json
+	@$(eco_verify) EQUIVALENCE_NETLIST=$(ECO)/synth.v equivalence
+	signoff run $(ECO_CONFIG) --only equiv -j $(THREADS) --out build/signoff/$(DESIGN)_eco.equiv
 
 # control outputs known after reset, on the patched RTL and the ECO layout's netlist
 eco-reset-x: $(ECO)/eco.def $(ECO_SOURCE)/design.json
