@@ -1,8 +1,6 @@
 # Release 1.1, a metal-only ECO on the layout of release 1.0
 
-# The sources of release 1.0 stay as they are and rebuild its layout in $(BUILD). Release 1.1
-# patches a copy of the RTL and bench, and its layout is the routed database of release 1.0 with
-# spare cells rewired by flow/eco_metal.tcl.
+# patched sources and ECO layout
 ECO := build/eco
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -28,8 +26,8 @@ eco-patch:
 	  git diff main $(ECO_BRANCH) -- rtl tb design.json; } > eco/release_1_1.patch
 	@echo "eco-patch: wrote eco/release_1_1.patch from $(ECO_BRANCH)"
 
-# Patched sources: rtl/, tb/ and design.json copied, eco/*.patch applied in name order, and the
-# copy's design.json rewritten by scripts/relocate_design.py so that its paths point into the copy.
+# Copy rtl/, tb/ and design.json, apply eco/*.patch in name order, and rewrite the copy's
+# design.json with scripts/relocate_design.py so that its paths point into the copy.
 eco_source_inputs := $(shell find rtl tb -type f | LC_ALL=C sort) design.json $(ECO_PATCHES) scripts/relocate_design.py
 
 eco-source: $(ECO_SOURCE)/design.json
@@ -143,7 +141,7 @@ eco-picture: $(ECO)/eco.def
 	LAYOUT_DEF=$(ECO)/eco.def LAYOUT_PNG=$(ECO)/eco.png LAYOUT_PNG_KIND=routing QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
-# Own checks of the ECO layout: tools/verify.mk's rules, pointed at the ECO by its variables. The
+# Run the own checks of tools/verify.mk on the ECO layout, pointed at it by their variables. The
 # spare flops stay on their chains, so the chain file of release 1.0 holds for the ECO.
 eco_verify = $(MAKE) --no-print-directory -f tools/tools.mk -f tools/verify.mk DESIGN=$(DESIGN) BUILD=$(ECO) \
   RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_DEF=$(ECO)/eco.def EQUIVALENCE_RTL_ROOT=$(ECO_SOURCE) \
