@@ -160,7 +160,7 @@ $(ECO)/verify/eco.v: $(ECO)/eco.def $(ECO_SOURCE)/design.json
 # paired by name (runs/017).
 eco-equivalence: $(ECO)/eco.def $(ECO)/synth.v $(ECO_SOURCE)/design.json
 	@$(eco_verify) EQUIVALENCE_NETLIST=$(ECO)/synth.v equivalence
-	signoff run $(ECO_CONFIG) --only equiv -j $(THREADS) --out build/signoff/$(DESIGN)_eco.equiv
+	signoff run $(ECO_SIGNOFF_CONFIG) --only equiv -j $(THREADS) --out build/signoff/$(DESIGN)_eco.equiv
 
 # control outputs known after reset, on the patched RTL and the ECO layout's netlist
 eco-reset-x: $(ECO)/eco.def $(ECO_SOURCE)/design.json
