@@ -25,3 +25,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 015,signoff,19.3,0,12.2,0,0,36981,88900,15 routed checks with --only pass; not a whole sign-off
 016,signoff,18.5,0,11.7,0,0,36913,87740,SIGNOFF PASS from a clean checkout with the lock; own checks pass; recorded; 3086 hold cells; 686 spare cells
 016,release,18.5,0,11.7,0,0,36913,87740,make signoff --release on a clean clone of b9d2a8f: SIGNOFF PASS with the record check; own checks pass; release 1.0
+017,eco,18.4,0,11.7,0,0,36913,87740,metal-only ECO of release 1.1 on 50 spares: SIGNOFF PASS of the ECO configuration from a clean clone with --record; frozen 0 cells added removed moved; 136 nets rerouted; both-configuration release run not yet

@@ -15,3 +15,19 @@ demotion_engine,setup_slack_ns,0.018459
 demotion_engine,synth_cells,78277
 demotion_engine,timed_endpoints,68808
 demotion_engine,wire_length_um,711852
+demotion_engine_eco,bench_copy_lines_per_kcycle,981
+demotion_engine_eco,bench_round_trip_cycles,5
+demotion_engine_eco,bench_sweep_cycles,4102
+demotion_engine_eco,cell_area_um2,12287.9
+demotion_engine_eco,core_area_um2,55139
+demotion_engine_eco,die_area_um2,56162.2
+demotion_engine_eco,excepted_endpoints,824
+demotion_engine_eco,exceptions,8
+demotion_engine_eco,hold_slack_ns,0.011695
+demotion_engine_eco,max_delays_ns,0.893
+demotion_engine_eco,period_ns,0.893
+demotion_engine_eco,power_mw,368.485
+demotion_engine_eco,setup_slack_ns,0.0184
+demotion_engine_eco,synth_cells,78093
+demotion_engine_eco,timed_endpoints,68822
+demotion_engine_eco,wire_length_um,715658
