@@ -30,7 +30,7 @@ ci-routed: route
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_ROUTED_CHECKS) -j $(THREADS) --out build/signoff/$(DESIGN).routed
 
 # release 1.0 rebuilt byte for byte, then the ECO of release 1.1 and its own checks
-ci-eco: check-release-1-0 ci-eco-function eco-bench-walk ci-eco-routed eco-check-spares eco-check-spares-case \
+ci-eco: check-release-1-0 ci-eco-function eco-bench-16 eco-bench-walk ci-eco-routed eco-check-spares eco-check-spares-case \
   eco-equivalence eco-reset-x eco-scan-shift
 
 # design rules, the patched testbench, coverage and mutants on the patched RTL

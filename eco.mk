@@ -8,7 +8,7 @@ ECO_CHANGE := eco/release_1_1_spares.tcl
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(ECO_SOURCE)/design.json)
 
-.PHONY: eco-patch eco-source eco-synth eco-bench eco-bench-walk eco eco-views eco-gds eco-netlist eco-picture \
+.PHONY: eco-patch eco-source eco-synth eco-bench eco-bench-16 eco-bench-walk eco eco-views eco-gds eco-netlist eco-picture \
   eco-handoff eco-verify eco-equivalence eco-reset-x eco-scan-shift eco-check-spares eco-check-spares-case \
   eco-check-liberty check-release-1-0 release-1-0-sums
 
@@ -68,6 +68,10 @@ $(ECO)/synth.v: $(ECO)/synth.stamp
 # patched testbench, built and run in the copy
 eco-bench: $(ECO_SOURCE)/design.json
 	@$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench
+
+# patched testbench at 16 banks, every run of the bench
+eco-bench-16: $(ECO_SOURCE)/design.json
+	@$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench-16
 
 # The long walk runs only if the patched bench defines it, and says so when it does not.
 eco-bench-walk: $(ECO_SOURCE)/design.json
