@@ -146,17 +146,59 @@ last column.
        park, in one sweep)
      - the old model ordering, and a copy of the design in which a set takes a taken frame to accessed
 
-These remain open:
+Release 1.0 left these cases open:
 
-* Track walks run at both bank counts, since ``make bench-16`` runs ``test=r1`` at 16 banks, where the walk of 8,000 frames
-  from 65,536 up meets only untracked frames. They never run across a sweep, never with lane 1 traffic and never over the
-  whole table.
-* At 16 banks ``test=r2`` and ``test=regs`` are not run, because their every-bank and filter cases build frame numbers for 32
-  banks. No run checks a non-zero ``UNTRACKED_COUNT``.
-* Because the lane model always translates a held notification again after a remap, the branch of the parked-frame test in
-  which such a frame is accessed again no longer happens.
-* The release of an aborted frame reaches the reference model only when the test settles the copy, after the frame slots go
-  idle. A release during a sweep would reach the model after that sweep, so no test aborts a tracked frame while a sweep runs.
+* Track walks never ran across a sweep, never with lane 1 traffic and never over the whole table.
+* At 16 banks ``test=r2`` and ``test=regs`` were not run, and no run checked a non-zero ``UNTRACKED_COUNT``.
+* The branch of the parked-frame test in which such a frame is accessed again no longer happened, because the lane model always
+  translates a held notification again after a remap.
+* No test aborted a tracked frame while a sweep ran, because the reference model took the release only after the frame slots
+  went idle.
+
+The bench of release 1.1 (``eco/release_1_1.patch``) has a test for each of them, and the reference model now takes a release in
+its order among the sweep's grants. Each test was seen to fail on a copy of the 1.1 RTL with the fault in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - case
+     - test
+     - seen to fail on
+   * - A walk across a sweep, with lane 1 traffic
+     - bench ``test=sweep_sets`` (sub-test ``walk_in_sweep``: a walk over two words of hand 0 meets the hand's sweep while
+       both lanes notify other hands)
+     - a lane 1 notification accepted in a cycle in which the walk pushes onto set lane 1 (``VICTIM_COUNT`` 84, 96
+       expected), and a track set dropped when it meets the sweep in one read-modify-write (95, 96 expected)
+   * - A walk over the whole table
+     - bench ``test=walk`` at both bank counts (``make bench-walk``, outside the 12 runs because it takes 131,072 cycles)
+     - ``TRACK_COUNT`` without its top bit, so a count of 131,072 walks nothing
+   * - ``test=r2`` and ``test=regs`` at 16 banks, with a non-zero ``UNTRACKED_COUNT``
+     - ``make bench-16``, all 12 runs
+     - untracked notifications of lane 1 not counted (``UNTRACKED_COUNT`` 1, 2 expected, in ``test=regs``)
+   * - A tracked frame aborted while a sweep runs, with the release in order
+     - bench ``test=r4`` (sub-test ``release_in_sweep``: copies aborted before, between and after the grants of their words)
+     - a release that leaves the frame with its ref bit clear (the model allows 35 victims, the design flags 38)
+   * - The parked frame accessed again
+     - bench ``test=r5`` (two sweeps at threshold 1: the parked frame is not taken, the one read again is)
+     - an access that leaves a parked frame parked (``VICTIM_COUNT`` 30, 31 to 47 expected)
+   * - The low-water interrupt and the stepping of release 1.1
+     - bench ``test=regs`` and ``test=resets``
+     - ``DEST_LOW`` compared with the level less one, and ``IRQ_ENABLE`` bit 4 left out of ``irq`` (both tests fail),
+       and the ID of release 1.0 (``test=regs``)
+
+These remain open in release 1.1:
+
+* A push and a pop of the destination FIFO in the same cycle cannot be arranged from the ports, so no test reaches that case. A
+  copy of the RTL in which every pop counts as a fall, with a push beside it or not, passes all 12 runs.
+* A release that meets its word's grant in the same read-modify-write is not reached. The releases of ``release_in_sweep`` come
+  before or after their words' grants, and a copy of the RTL that drops a release in that cycle passes ``test=r4``.
+* ``walk_in_sweep`` follows the walk by reading ``TRACK_COUNT`` over APB, so it places the walk against the sweep only to the
+  spacing of those reads.
+* In the walk over the whole table at 32 banks, 36 notifications of lane 1 are accepted in about 226 us, because the walk takes
+  set lane 1 ahead of lane 1's notifications. The specification allows this, and no test bounds how long lane 1 may wait.
+* At 16 banks the pops of ``test=regs`` come too close together for a write of ``DEST_LOW`` between two of them, so there it
+  checks a write of ``DEST_LOW`` equal to the level once the FIFO is empty.
 * Two drawn mutants survive the sign-off's mutant check, in the draw of the current RTL and in the draw with the read engine's
   failed flag. Neither can change a port in any cycle, so no test can catch them.
 
