@@ -18,6 +18,7 @@ module copy_control
   input  logic                                      dest_push,
   input  logic [SLOW_FRAME_W-1:0]                   dest_frame,
   output logic [4:0]                                dest_level,
+  output logic                                      dest_fall,
   output logic [FRAME_SLOTS-1:0]                    slots_busy,
   output logic                                      recopy_pass,
 
@@ -159,6 +160,7 @@ module copy_control
 
   // destination FIFO
   assign dest_write = dest_push && dest_level != 5'(DEST_FIFO_DEPTH);
+  assign dest_fall = start && !dest_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -46,6 +46,7 @@ module core_registers
   input  logic [3:0]              round_trip_max,
   input  logic [6:0]              victims_taken,
   input  logic [4:0]              dest_level,
+  input  logic                    dest_fall,
   input  logic [FRAME_SLOTS-1:0]  slots_busy,
   input  logic                    commit_done,
   input  logic                    abort_done,
@@ -82,6 +83,7 @@ module core_registers
   localparam logic [5:0] ROUND_TRIP = 6'd21;
   localparam logic [5:0] TRACK_FRAME = 6'd22;
   localparam logic [5:0] TRACK_COUNT = 6'd23;
+  localparam logic [5:0] DEST_LOW = 6'd24;
 
   localparam logic [31:0] DEFAULT_SWEEP_PERIOD = 32'h0001_0000;
 
@@ -93,12 +95,14 @@ module core_registers
   logic                    copy_enabled;
   logic                    track_refused;
   logic [31:0]             read_data;
-  logic [3:0]              irq_status;
-  logic [3:0]              irq_enable;
-  logic [3:0]              irq_status_next;
-  logic [3:0]              irq_enable_next;
-  logic [3:0]              irq_sources;
+  logic [4:0]              irq_status;
+  logic [4:0]              irq_enable;
+  logic [4:0]              irq_status_next;
+  logic [4:0]              irq_enable_next;
+  logic [4:0]              irq_sources;
   logic                    dest_occupied;
+  logic                    dest_fell;
+  logic [3:0]              dest_low;
   logic [31:0]             commit_count;
   logic [31:0]             abort_count;
   logic [31:0]             recopy_count;
@@ -174,8 +178,8 @@ module core_registers
       MAX_PASSES:      read_data = {28'd0, max_passes};
       DEST_LEVEL:      read_data = {27'd0, dest_level};
       STATUS:          read_data = {16'd0, slots_busy, 5'd0, track_active, sweep_active, init_done};
-      IRQ_STATUS:      read_data = {28'd0, irq_status};
-      IRQ_ENABLE:      read_data = {28'd0, irq_enable};
+      IRQ_STATUS:      read_data = {27'd0, irq_status};
+      IRQ_ENABLE:      read_data = {27'd0, irq_enable};
       COMMIT_COUNT:    read_data = commit_count;
       ABORT_COUNT:     read_data = abort_count;
       RECOPY_COUNT:    read_data = recopy_count;
@@ -189,6 +193,7 @@ module core_registers
       ROUND_TRIP:      read_data = {28'd0, round_trip_max};
       TRACK_FRAME:     read_data = {15'd0, track_first};
       TRACK_COUNT:     read_data = {14'd0, track_remaining};
+      DEST_LOW:        read_data = {28'd0, dest_low};
       default:         read_data = '0;
     endcase
   end
@@ -210,6 +215,7 @@ module core_registers
       sweep_period <= DEFAULT_SWEEP_PERIOD;
       order_delay <= DEFAULT_ORDER_DELAY;
       max_passes <= DEFAULT_MAX_PASSES;
+      dest_low <= DEFAULT_DEST_LOW;
     end else if (write_access) begin
       case (held_address)
         CTRL: begin
@@ -234,6 +240,11 @@ module core_registers
         MAX_PASSES: begin
           if (held_strobe[0]) begin
             max_passes <= held_write_data[3:0];
+          end
+        end
+        DEST_LOW: begin
+          if (held_strobe[0]) begin
+            dest_low <= held_write_data[3:0];
           end
         end
         default: begin
@@ -286,17 +297,19 @@ module core_registers
   end
 
   // interrupt status and enable
-  assign irq_sources = {dest_occupied && dest_level == 5'd0, sweep_done, abort_done, commit_done};
+  // The level after a pop without a push is seen one cycle later, when dest_fell is 1.
+  assign irq_sources = {dest_fell && dest_level == {1'b0, dest_low}, dest_occupied && dest_level == 5'd0, sweep_done,
+                        abort_done, commit_done};
 
   always_comb begin
     irq_status_next = irq_status;
     irq_enable_next = irq_enable;
     if (write_access && held_strobe[0]) begin
       if (held_address == IRQ_STATUS) begin
-        irq_status_next = irq_status & ~held_write_data[3:0];
+        irq_status_next = irq_status & ~held_write_data[4:0];
       end
       if (held_address == IRQ_ENABLE) begin
-        irq_enable_next = held_write_data[3:0];
+        irq_enable_next = held_write_data[4:0];
       end
     end
     irq_status_next = irq_status_next | irq_sources;
@@ -308,11 +321,13 @@ module core_registers
       irq_enable <= '0;
       irq_level <= 1'b0;
       dest_occupied <= 1'b0;
+      dest_fell <= 1'b0;
     end else begin
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
       irq_level <= |(irq_status_next & irq_enable_next);
       dest_occupied <= dest_level != 5'd0;
+      dest_fell <= dest_fall;
     end
   end
 

@@ -33,5 +33,6 @@ package de_pkg;
   localparam logic [2:0] DEFAULT_THRESHOLD = 3'd4;
   localparam logic [7:0] DEFAULT_ORDER_DELAY = 8'd32;
   localparam logic [3:0] DEFAULT_MAX_PASSES = 4'd4;
+  localparam logic [3:0] DEFAULT_DEST_LOW = 4'd4;
 
 endpackage

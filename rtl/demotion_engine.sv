@@ -126,6 +126,7 @@ module demotion_engine #(
   logic                      dest_push;
   logic [SLOW_FRAME_W-1:0]   dest_frame;
   logic [4:0]                dest_level;
+  logic                      dest_fall;
   logic [FRAME_SLOTS-1:0]    slots_busy;
   logic                      commit_done;
   logic                      abort_done;
@@ -272,6 +273,7 @@ module demotion_engine #(
     .dest_push      (dest_push),
     .dest_frame     (dest_frame),
     .dest_level     (dest_level),
+    .dest_fall      (dest_fall),
     .slots_busy     (slots_busy),
     .commit_done    (commit_done),
     .abort_done     (abort_done),
@@ -319,6 +321,7 @@ module demotion_engine #(
     .track_active   (track_active),
     .track_remaining (track_remaining),
     .dest_level     (dest_level),
+    .dest_fall      (dest_fall),
     .slots_busy     (slots_busy),
     .commit_done    (commit_done),
     .abort_done     (abort_done),

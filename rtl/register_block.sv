@@ -51,6 +51,7 @@ module register_block
 
   // status and events
   input  logic [4:0]              dest_level,
+  input  logic                    dest_fall,
   input  logic [FRAME_SLOTS-1:0]  slots_busy,
   input  logic                    commit_done,
   input  logic                    abort_done,
@@ -137,6 +138,7 @@ module register_block
     .round_trip_max  (round_trip_max),
     .victims_taken   (victims_taken),
     .dest_level      (dest_level),
+    .dest_fall       (dest_fall),
     .slots_busy      (slots_busy),
     .commit_done     (commit_done),
     .abort_done      (abort_done),

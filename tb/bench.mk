@@ -23,11 +23,10 @@ $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADE
 	verilator $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj -j 4 -o bench $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
-# The bench at 16 banks, in a folder of its own. test=r2 (every bank) and test=regs (filter, untracked count) build
-# frame numbers for 32 banks, so they stay out.
+# The bench at 16 banks, in a folder of its own, with every run of the bench. Frames from 65,536 up are untracked
+# there, which test=regs counts in UNTRACKED_COUNT.
 BENCH16_DIR := build/bench-16
-BENCH16_RUNS := test=workload test=sweep_sets,seed=2 test=state,seed=3 test=r1,seed=4 test=r3,seed=6 test=r4,seed=7 \
-               test=r5,seed=8 test=r6,seed=9 test=resets,seed=10 test=model_cex,seed=12
+BENCH16_RUNS := $(BENCH_RUNS)
 
 $(BENCH16_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADERS)
 	mkdir -p $(BENCH16_DIR)
@@ -53,9 +52,19 @@ bench_runs = failed=0; \
 	done; \
 	test $$failed -eq 0
 
-.PHONY: bench bench-16
+# A track walk over the whole table takes at least 131,072 cycles, far more than a bench run may, so it runs here
+# alone at both bank counts and is not among the runs of design.json.
+BENCH_WALK_RUN := test=walk,seed=13
+
+.PHONY: bench bench-16 bench-walk
 bench: $(BENCH_DIR)/obj/bench
 	@$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS))
 
 bench-16: $(BENCH16_DIR)/obj/bench
 	@$(call bench_runs,$(BENCH16_DIR),$(BENCH16_RUNS))
+
+bench-walk: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
+	@status=0; \
+	echo "32 banks:"; $(call bench_runs,$(BENCH_DIR),$(BENCH_WALK_RUN)) || status=1; \
+	echo "16 banks:"; $(call bench_runs,$(BENCH16_DIR),$(BENCH_WALK_RUN)) || status=1; \
+	exit $$status
