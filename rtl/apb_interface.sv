@@ -32,7 +32,7 @@ module apb_interface (
   input  logic        irq_level
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h44450011;
+  localparam logic [31:0] ID_VALUE = 32'h44450002;
   localparam logic [5:0] CORE_LAST_WORD = 6'd24;
 
   typedef enum logic [1:0] {
