@@ -606,14 +606,17 @@ Each remap commit names the fast and the slow frame. The translation block appli
 to its pool. An aborted frame's destination is reported in ``LAST_ABORT_DEST`` and is not used again by the engine, so push it
 again if it is still free.
 
-Keep the destination FIFO topped up, because a frame slot starts only while it holds an entry. From release 1.1, set the
-low-water mark ``DEST_LOW`` (0x160, reset 4) and ``IRQ_ENABLE.dest_low`` (bit 4), and push more destinations when
-``IRQ_STATUS.dest_low`` rises: the engine sets it when a pop leaves the FIFO holding exactly the mark (interface description,
-section Destination low-water interrupt). The ``dest_empty`` interrupt (bit 3) tells you that copies have already stalled.
+Keep the destination FIFO topped up, because a frame slot starts only while it holds an entry. Set the low-water mark
+``DEST_LOW`` (0x160, reset 4) and ``IRQ_ENABLE.dest_low`` (bit 4), and push more destinations when ``IRQ_STATUS.dest_low``
+rises. The engine sets it when a pop leaves the FIFO holding exactly the mark (interface description, section Destination
+low-water interrupt). The ``dest_empty`` interrupt (bit 3) tells you that copies have already stalled.
 
-Read ``ID`` to learn which stepping you drive. Release 1.0 reads 0x44450001 and has no ``DEST_LOW``: there, 0x160 answers with
-``pslverr`` 1 and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` stays 0. Release 1.1, the first metal stepping, reads 0x44450011.
-Both have the same pins, abstract and macro placement, so the top takes either without a change.
+Read ``ID`` to learn which part you drive (interface description, section Stepping). Release 1.0 reads 0x44450001. Release 1.1,
+the first metal stepping on the base layers of 1.0, reads 0x44450011, and release 2.0, on the second base layers, reads
+0x44450002. Releases 1.1 and 2.0 have the low-water interrupt. Release 1.0 has no ``DEST_LOW``, so on it 0x160 answers with
+``pslverr`` 1 and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` stays 0. Releases 1.0 and 1.1 have the same pins, abstract and macro
+placement, and the top takes either without a change. Release 2.0 has base layers of its own, and its hand-off files come from its
+own layout (section Hand-off files).
 
 Measured rates
 --------------

@@ -348,7 +348,7 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
    * - 0x000
      - ``ID``
      - RO
-     - 0x44450011
+     - 0x44450002
      - bits 31:8 block code 0x444500, bits 7:4 metal stepping, bits 3:0 base-layer stepping (section Stepping)
    * - 0x004
      - ``SCRATCH``
@@ -517,7 +517,7 @@ Stepping
 --------
 
 The low byte of ``ID`` tells software which stepping it reads. Bits 3:0 count base-layer steppings from 1, and bits 7:4 count the
-metal-only steppings on that base from 0.
+metal-only steppings on that base from 0. Software can meet any of the parts below.
 
 .. list-table::
    :header-rows: 1
@@ -525,18 +525,24 @@ metal-only steppings on that base from 0.
    * - release
      - ``ID``
      - stepping
-     - change
+     - low-water interrupt
    * - 1.0
      - 0x44450001
      - first base layers, no metal stepping
-     - 
+     - none
    * - 1.1
      - 0x44450011
      - first metal stepping on the base layers of 1.0
-     - ``DEST_LOW``, ``IRQ_STATUS.dest_low`` and ``IRQ_ENABLE.dest_low``
+     - added in metal on spare cells
+   * - 2.0
+     - 0x44450002
+     - second base layers, no metal stepping
+     - in the base layers
 
-Release 1.0 has no low-water interrupt. There, a read or write of 0x160 completes with ``pslverr`` 1, and bit 4 of ``IRQ_STATUS``
-and ``IRQ_ENABLE`` reads 0 and ignores writes.
+Releases 1.1 and 2.0 differ at the ports and registers only in ``ID``, and this page describes both. Release 1.0 has no
+``DEST_LOW``, ``IRQ_STATUS.dest_low`` or ``IRQ_ENABLE.dest_low``. On it, a read or write of 0x160 completes with ``pslverr`` 1,
+and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes. Apart from these and ``ID``, release 1.0 behaves as
+this page describes.
 
 Resets
 ------

@@ -414,52 +414,26 @@ sizes the spare flops like any other scan flop.
 ``make check-spares`` checks that every cluster in the routed layout is whole, that each gate and tie keeps its cell, that
 each input is on its own cluster's ties, and that the flops are on a clock, the scan enable and a chain.
 
-Metal-only change of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds the destination low-water interrupt and the first metal stepping of ``ID`` (interface description, sections
-Destination low-water interrupt and Stepping) to the layout of release 1.0 in metal alone. Every cell of 1.0 keeps its master and
-place, fill and taps included, and 50 spare cells take the new logic. The change is kept in three parts beside the sources of
-1.0, which stay as they are so that ``make`` still rebuilds the 1.0 layout:
+A metal-only change gives new logic to spare cells and leaves the base layers of a released layout as they are. You write the
+change as a change file, and the change stage ``flow/eco_metal.tcl`` applies it to the routed database of that layout. The change
+file names every existing signal that the new logic reads or drives, checks the cell that drives it, and builds the logic gate by
+gate on the free spare of each kind nearest the cells it joins. It joins the old logic by rewiring one input pin of each existing
+cell that must change. The stage then routes the touched nets again and keeps every other wire. It fails unless every cell that it
+started with, fill and taps included, keeps its master, place and orientation, and it writes the spares used with their clusters
+and distances. The new logic must follow the changed RTL bit for bit, with its registers on spare flops of the right clock tree. A
+used flop stays on its scan chain, and every chain keeps its length. The unused spares stay tied.
 
-* the RTL and testbench change, as a patch in ``eco/`` that ``make`` applies to a copy of the sources;
-* the change stage ``flow/eco_metal.tcl``, which starts from the routed database of 1.0, applies a change file, routes the nets
-  that the change touched again and proves that no cell was added, removed, moved or resized;
-* the change file ``eco/release_1_1_spares.tcl``, which names every existing signal that the new logic reads or drives, checks the
-  cell that drives it, and builds the logic gate by gate on the free spare nearest the logic it joins.
-
-The new logic follows the patched RTL bit for bit, with its seven registers (``DEST_LOW``, bit 4 of ``IRQ_STATUS`` and
-``IRQ_ENABLE``, and the flag of a pop without a push) on spare flops of the ``clk`` tree. It reads the held address and write
-data of the register crossing, the FIFO level and pop, and the old next values of ``irq_level`` and of read data bits 4 to 0, and
-joins them by rewiring one input pin of each existing cell that must change:
-
-.. list-table:: Existing pins that the change rewires
-   :header-rows: 1
-
-   * - cell
-     - pin
-     - new input
-   * - snapshot mux of read data bits 3 to 0
-     - ``A1``
-     - old read data, or ``DEST_LOW`` on word 24
-   * - snapshot mux of read data bit 4
-     - ``A1``
-     - old read data, or bit 4 of ``IRQ_STATUS`` on word 9 and of ``IRQ_ENABLE`` on word 10
-   * - ``irq_level`` flop
-     - ``D``
-     - old next value, or status and enable bit 4 both set
-   * - core-range decode of the register domain
-     - ``A1``
-     - ``paddr[5]`` only with one of ``paddr[4:2]`` set, so that word 24 (0x160) crosses to the core
-   * - local read mux of ``apb_prdata[4]``
-     - ``A1``
-     - old local read data, or the identifier term of the other set bits of ``ID``
-
-The spares used, by kind, are 11 ``AO32x1``, 9 ``NOR2x1``, 7 ``SDFHx1``, 6 ``OAI21x1``, 6 ``INVx1``, 5 ``NAND2x1``,
-4 ``XOR2x2`` and 2 ``AOI21x1``, from 11 clusters of the south half near the register block and the FIFO. Each lies at most 62 um
-(36 um on average, along x and y) from the cells it joins. The change file lists the spare of each gate, and the change stage
-writes the spares used with their clusters and distances. The other 636 spares stay tied, and the used flops stay on their scan
-chains, so every chain keeps its length.
+Release 1.1 is the one metal stepping so far (runs/017 and runs/018). It put the destination low-water interrupt and the first
+metal stepping of ``ID`` (interface description, section Stepping) on the layout of release 1.0 with 50 spare cells from 11
+clusters of the south half, near the register block and the FIFO. They were 11 ``AO32x1``, 9 ``NOR2x1``, 7 ``SDFHx1``,
+6 ``OAI21x1``, 6 ``INVx1``, 5 ``NAND2x1``, 4 ``XOR2x2`` and 2 ``AOI21x1``. The seven flops, all on the ``clk`` tree, held
+``DEST_LOW``, bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and the flag of a pop without a push. Each spare lay at most 62 um
+(36 um on average, along x and y) from the cells it joined, and the other 636 spares stayed tied. Its change file and its patch
+to the RTL and testbench of release 1.0 are kept in the release's commit 1be9783, not in the current sources. The RTL holds the
+low-water logic itself, and base layers built from it carry that logic in ordinary cells.
 
 Timing budgets
 --------------

@@ -1,134 +1,0 @@
-include = "signoff/demotion_engine.limits.toml"
-design = "build/eco/src/design.json"
-
-# The ECO of release 1.1 on the routed layout of release 1.0 (make eco), compared with the netlist of the
-# patched RTL. make eco-source writes the design file, which points into the patched copy of the sources.
-[files]
-synth = "build/eco/synth.v"
-def = "build/eco/eco.def"
-gds = "build/eco/demotion_engine.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/demotion_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/demotion_engine_shift.sdc"]
-
-# own behavioural models, with the LEF's pin names
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/rtl/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["build/eco/src/rtl/macros/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["build/eco/src/rtl/macros/fakeregfile_128x64.sv"]
-
-# APB inputs that the register block ignores, and RLAST, which the read engine's beat count makes redundant
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "rd_rlast"]
-reason = "registers are word-aligned and paddr[1:0] and pprot are ignored (the interface document, section Registers); the read engine counts the beats of each burst and holds RLAST to that count by an assertion only"
-
-# scan ports at 45% of the period in both modes
-[[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*"]
-input_pct = [0, 45]
-output_pct = [0, 45]
-
-# every port in scan shift
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-# each reset pin feeds a two-flop synchronizer in its own domain
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each synchronized in its own domain"
-
-# four-phase request from the register domain
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.u_apb.request*"]
-reason = "request of the four-phase handshake, synchronized in the core domain"
-
-# acknowledge, core reset state and interrupt level back to the register domain
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.u_core.acknowledge*", "u_registers.u_core.core_in_reset*", "u_registers.u_core.irq_level*"]
-reason = "handshake acknowledge and status levels, synchronized in the register domain"
-
-# access held stable while the request is high
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.u_apb.held_*"]
-reason = "address, write data and strobes stay stable from before the request rises until the acknowledge is seen"
-
-# status snapshot held stable while the acknowledge is high
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.u_core.held_*"]
-reason = "read data and error are a snapshot taken before the acknowledge rises and held until the request falls"
-
-# scan flops and chains come in the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and their chains are put in by the layout flow; the RTL ties the scan outputs low"
-
-# outline frozen with the RTL: 62% starting utilization of the first synthesis at 1.2:1, 259.362 x 216.540 um
-[[goal]]
-figure = "die_width_um"
-min = 259.361
-max = 259.363
-
-[[goal]]
-figure = "die_height_um"
-min = 216.539
-max = 216.541
-
-# metal-only: the cells, their places, the pins and the outline of release 1.0 stay as they are
-[frozen]
-start = "build/demotion_engine/route.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.1 is a metal-only ECO, and spare cells of release 1.0 take its logic"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The abstract, pin order and macro placement of release 1.0 stand for release 1.1. The timing models
-# of the ECO layout are committed in handoff/release_1_1/ and renewed by make eco-handoff.
-[[rebuilt]]
-committed = "handoff/demotion_engine.lef"
-built = "build/eco/views/demotion_engine.lef"
-
-[[rebuilt]]
-committed = "handoff/demotion_engine.pin_order.txt"
-built = "build/eco/views/demotion_engine.pin_order.txt"
-
-[[rebuilt]]
-committed = "handoff/demotion_engine.macro_placement.tcl"
-built = "build/eco/views/demotion_engine.macro_placement.tcl"
-
-[[rebuilt]]
-committed = "handoff/release_1_1/demotion_engine_*.lib"
-built = "build/eco/views/demotion_engine_*.lib"
