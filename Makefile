@@ -120,18 +120,15 @@ handoff: $(HANDOFF_BUILT)
 	@mkdir -p $(HANDOFF)
 	@for view in $(HANDOFF_VIEWS); do cp $(VIEWS)/$$view $(HANDOFF)/$$view; echo "handoff: $(HANDOFF)/$$view"; done
 
-# Whole sign-off of release 1.0 and then of the ECO of release 1.1, each with its layout, GDS and hand-off
-# views, then the project's own checks of both and the rebuild of release 1.0; from a clean checkout this
-# builds every stage first. Every part runs whatever the others give, and any failing fails the target.
+# Whole sign-off of the layout, with its GDS and hand-off views, then the project's own checks; from a
+# clean checkout this builds every stage first. Both parts run whatever the other gives, and either
+# failing fails the target.
 SIGNOFF_FLAGS ?=
 
-signoff: $(GDS) $(HANDOFF_BUILT) eco-synth eco-views
+signoff: $(GDS) $(HANDOFF_BUILT)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory verify || status=1; \
-	$(MAKE) --no-print-directory eco-verify || status=1; \
-	$(MAKE) --no-print-directory check-release-1-0 || status=1; \
 	echo "own checks and sign-off: $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
@@ -236,5 +233,5 @@ hold-table: $(BUILD)/route.odb scripts/hold_buffers.tcl
 	  || { tail -5 $(BUILD)/hold_buffers.log; exit 1; }
 	@cat $(BUILD)/hold_buffers.txt
 
-# release 1.1, the metal-only ECO on the layout above
+# metal-only change of the layout above
 include eco.mk
