@@ -5,7 +5,7 @@ read_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the cells with the pins free, add the spare cells, stitch the scan chains by that
-# placement, then place the pins by the cells and the cells again by timing.
+# placement, then place the cells again by timing, against the pins of the committed abstract.
 set density 0.60
 global_placement -skip_io -density $density
 source [file join $flow_dir spares.tcl]
@@ -22,7 +22,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getName] in {clk apb_clk}} continue
   $net setDoNotTouch 1
 }
-place_ports
 global_placement -timing_driven -routability_driven -density $density
 
 # free the spare cells for legalization

@@ -101,26 +101,52 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$stage.electrical.txt
 }
 
-# Pins by edge: access lanes north, fast-tier read west, slow-tier write east, and the remap
-# commit, registers, interrupt, clocks, resets and scan south. The clock enters mid-south.
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+# Pins stay where the committed abstract has them, so that the controller's top takes every later
+# layout without a change. Each signal pin gets its layer and rectangle from handoff/; the pin order
+# of that file put the access lanes north, the fast-tier read west, the slow-tier write east, and
+# the remap commit, registers, interrupt, clocks, resets and scan south, with the clock mid-south.
+proc place_ports {} {
+  global project_dir design
+  set abstract $project_dir/handoff/$design.lef
+  set channel [open $abstract]
+  set pins [dict create]
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set layer ""
+    } elseif {[regexp {^      LAYER (\S+) ;$} $line -> layer]} {
+    } elseif {$name ne "" && ![dict exists $pins $name] && [regexp {^        RECT +(\S+) (\S+) (\S+) (\S+) ;$} $line -> x0 y0 x1 y1]} {
+      dict set pins $name [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^    USE (POWER|GROUND) ;$} $line]} {
+      set name ""
+    } elseif {[regexp {^  END } $line]} {
+      set name ""
     }
   }
-  return $names
-}
-proc place_ports {} {
-  set die [[ord::get_db_block] getDieArea]
-  set south_middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
-  set_io_pin_constraint -pin_names [port_names {acc0_* acc1_*}] -region top:*
-  set_io_pin_constraint -pin_names [port_names {rd_*}] -region left:*
-  set_io_pin_constraint -pin_names [port_names {wr_*}] -region right:*
-  set_io_pin_constraint -pin_names [port_names {clk}] -region bottom:[expr {$south_middle - 2}]-[expr {$south_middle + 2}]
-  set_io_pin_constraint -pin_names [port_names {remap_* apb_* irq apb_clk rst_n apb_rst_n scan_*}] -region bottom:*
-  place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2
+  close $channel
+
+  # Draw each port's pin as the abstract's rectangle, in database units, and fail on a port that
+  # the abstract lacks or a pin left over. A centre and size would round half-unit edges.
+  set tech [ord::get_db_tech]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set port [$bterm getName]
+    if {![dict exists $pins $port]} {
+      error "place_ports: port $port has no pin in $abstract"
+    }
+    lassign [dict get $pins $port] layer x0 y0 x1 y1
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $bpin setPlacementStatus PLACED
+    dict unset pins $port
+  }
+  if {[dict size $pins] > 0} {
+    error "place_ports: [dict size $pins] pins of $abstract are not ports, such as [lindex [dict keys $pins] 0]"
+  }
 }
 
 # optional hooks of the layout tool
