@@ -221,9 +221,10 @@ dict for {macro pins} $macro_pins {
     continue
   }
 
-  # take the move back
-  set branch_buffer [$block findInst clkbuf_sram_branch_$branch]
-  set branch_net [[$branch_buffer findITerm Y] getNet]
+  # Take the move back. The buffer is found through the SRAM's pin, because the tool adds a
+  # number to the name that it is given.
+  set branch_net [$input getNet]
+  set branch_buffer [[$branch_net getFirstOutput] getInst]
   $input disconnect
   [$branch_buffer findITerm A] disconnect
   odb::dbInst_destroy $branch_buffer
