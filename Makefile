@@ -235,3 +235,6 @@ hold-table: $(BUILD)/route.odb scripts/hold_buffers.tcl
 
 # metal-only change of the layout above
 include eco.mk
+
+# where the power and area of the routed layout go
+include analysis.mk

@@ -1,0 +1,55 @@
+# Power, area, slack and hold analysis of the routed layout
+
+# The analysis reads the routed layout as it stands in $(BUILD) and the outputs of the sign-off
+# that judged it. It builds neither, and each script fails when an input is missing.
+ANALYSIS_DIR ?= $(BUILD)/analysis
+ANALYSIS_SIGNOFF ?= build/signoff/$(DESIGN)
+ANALYSIS_LIMITS ?= signoff/$(DESIGN).limits.toml
+ANALYSIS_THREADS ?= 4
+ANALYSIS_TABLES := power cells slack hold recovery
+
+# $(call analysis_run,SCRIPT,ENVIRONMENT,LOG) runs an own layout script at the analysis thread count
+analysis_run = $(subst -threads $(THREADS) ,-threads $(ANALYSIS_THREADS) ,$(call pnr_script,$(1),BUILD_DIR=$(BUILD) \
+  ANALYSIS_DIR=$(ANALYSIS_DIR) ANALYSIS_THREADS=$(ANALYSIS_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(2))) > $(3) 2>&1 \
+  || { grep -h "FAIL\|Error" $(3) | tail -3; echo "$(1) failed, see $(3)"; exit 1; }
+analysis_table = python3 scripts/analysis_tables.py $(1) --analysis $(ANALYSIS_DIR) --build $(BUILD) \
+  --signoff $(ANALYSIS_SIGNOFF) --limits $(ANALYSIS_LIMITS) --out $(2)
+
+.PHONY: analysis analysis-case
+
+analysis:
+	@mkdir -p $(ANALYSIS_DIR)
+	@rm -f $(ANALYSIS_DIR)/*.txt $(ANALYSIS_DIR)/*.tsv $(ANALYSIS_DIR)/*.log
+	@start=$$(date +%s); \
+	$(call analysis_run,scripts/analysis_slack.tcl,,$(ANALYSIS_DIR)/slack.log); \
+	grep -h "^analysis_slack:" $(ANALYSIS_DIR)/slack.log | tail -2; \
+	$(call analysis_run,scripts/analysis_hold.tcl,,$(ANALYSIS_DIR)/hold.log); \
+	grep -h "^analysis_hold:" $(ANALYSIS_DIR)/hold.log | tail -3; \
+	$(call analysis_run,scripts/analysis_power.tcl,ACTIVITY=$(ANALYSIS_SIGNOFF)/activity/activity.tcl \
+	  RVT_CELLS=$(ANALYSIS_DIR)/rvt_kept.tsv,$(ANALYSIS_DIR)/power.log); \
+	grep -h "^analysis_power:" $(ANALYSIS_DIR)/power.log | tail -2; \
+	$(call analysis_table,removable,$(ANALYSIS_DIR)/hold_removable.tsv) || exit 1; \
+	$(call analysis_run,scripts/analysis_recovery.tcl,REMOVABLE=$(ANALYSIS_DIR)/hold_removable.tsv,$(ANALYSIS_DIR)/recovery.log); \
+	grep -h "^analysis_recovery:" $(ANALYSIS_DIR)/recovery.log | tail -1; \
+	for table in $(ANALYSIS_TABLES); do \
+	  $(call analysis_table,$$table,$(ANALYSIS_DIR)/$$table.txt) || exit 1; \
+	done; \
+	echo "analysis took $$(( $$(date +%s) - start )) s, tables in $(ANALYSIS_DIR)"
+
+# The power script must fail on the sign-off's activity with one line garbled.
+analysis-case:
+	@mkdir -p $(ANALYSIS_DIR)/case
+	@sed -f tests/cases/analysis_activity_garbled.sed $(ANALYSIS_SIGNOFF)/activity/activity.tcl > $(ANALYSIS_DIR)/case/activity.tcl
+	@printf 'instance\tmaster\trvt_master\n' > $(ANALYSIS_DIR)/case/rvt_kept.tsv
+	@! cmp -s $(ANALYSIS_SIGNOFF)/activity/activity.tcl $(ANALYSIS_DIR)/case/activity.tcl \
+	  || { echo "tests/cases/analysis_activity_garbled.sed changed nothing"; exit 1; }
+	@if $(subst -threads $(THREADS) ,-threads $(ANALYSIS_THREADS) ,$(call pnr_script,scripts/analysis_power.tcl,BUILD_DIR=$(BUILD) \
+	  ANALYSIS_DIR=$(ANALYSIS_DIR)/case ANALYSIS_THREADS=$(ANALYSIS_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	  ACTIVITY=$(ANALYSIS_DIR)/case/activity.tcl RVT_CELLS=$(ANALYSIS_DIR)/case/rvt_kept.tsv)) > $(ANALYSIS_DIR)/case/power.log 2>&1; then \
+	  echo "analysis_power passed a garbled activity"; exit 1; \
+	fi
+	@grep "analysis_power: FAIL" $(ANALYSIS_DIR)/case/power.log
+	@grep -q "analysis_power: FAIL .*activity.tcl line [0-9]* can't be parsed" $(ANALYSIS_DIR)/case/power.log \
+	  || { echo "analysis_power failed, but not on the garbled line"; exit 1; }
+	@rm -f $(ANALYSIS_DIR)/case/activity.tcl
+	@echo "analysis_power fails its deliberately bad case, as it must"
