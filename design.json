@@ -86,6 +86,9 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": {
+      "EXPECTED_ID": "32'h44450002"
+    },
     "data": []
   },
   "spec": "doc/specification.rst",
