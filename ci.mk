@@ -10,8 +10,8 @@ CI_ROUTED_CHECKS ?= macros,grid,routing,slack
 .PHONY: ci ci-function ci-layout ci-routed
 
 # The testbench runs at 16 banks beside the sign-off command's bench at 32, with the walk over the
-# whole table and the bench's own bad case, a wrong ID.
-ci: ci-function bench-16 bench-walk ci-layout ci-routed check-spares check-spares-case verify verify-cases eco-case
+# whole table, the bench's own bad case (a wrong ID), and the faults its tests must catch.
+ci: ci-function bench-16 bench-walk bench-id-case bench-faults ci-layout ci-routed check-spares check-spares-case verify verify-cases eco-case
 
 # lock, design rules, the testbench, coverage and mutants on the RTL
 ci-function:
