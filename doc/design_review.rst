@@ -155,8 +155,9 @@ Release 1.0 left these cases open:
 * No test aborted a tracked frame while a sweep ran, because the reference model took the release only after the frame slots
   went idle.
 
-The bench of release 1.1 (``eco/release_1_1.patch``) has a test for each of them, and the reference model now takes a release in
-its order among the sweep's grants. Each test was seen to fail on a copy of the 1.1 RTL with the fault in its last column.
+The bench of release 1.1, which is now the bench of the sources, has a test for each of them, and the reference model takes a
+release in its order among the sweep's grants. Each test was seen to fail on a copy of the 1.1 RTL with the fault in its last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -187,12 +188,31 @@ its order among the sweep's grants. Each test was seen to fail on a copy of the 
      - ``DEST_LOW`` compared with the level less one, and ``IRQ_ENABLE`` bit 4 left out of ``irq`` (both tests fail),
        and the ID of release 1.0 (``test=regs``)
 
-These remain open in release 1.1:
+Release 1.1 left two cases that no test reached. Both are reached now, and ``make bench-faults`` builds the bench against each
+faulted copy of the RTL and sees the run fail with the message given.
 
-* A push and a pop of the destination FIFO in the same cycle cannot be arranged from the ports, so no test reaches that case. A
-  copy of the RTL in which every pop counts as a fall, with a push beside it or not, passes all 12 runs.
-* A release that meets its word's grant in the same read-modify-write is not reached. The releases of ``release_in_sweep`` come
-  before or after their words' grants, and a copy of the RTL that drops a release in that cycle passes ``test=r4``.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - case
+     - test
+     - seen to fail on
+   * - A push and a pop of the destination FIFO in one cycle
+     - bench ``test=r6`` (sub-test ``dest_push_pop``: a write of ``DEST_PUSH`` moved against a slot start in 223 ps steps of
+       the phase of ``apb_clk``, each step run at the marks 4 and 3, so that the outcome shows whether the push landed after,
+       in or before the cycle of the pop; the run prints the step at which the same cycle is reached, which is step 1 at both
+       bank counts)
+     - a copy in which every pop counts as a fall (``dest_fall`` without ``!dest_write``): "step 1 moved the push from after
+       the pop to before it in 223 ps, less than a clk period"
+   * - A release that meets its word's grant
+     - bench ``test=r4`` (sub-test ``release_meets_grant``: four releases one cycle apart across the grants of their words in
+       one sweep; the run prints the step at which a release falls in the cycle of its word's grant, and checks that the
+       frame ends at ref 1 and age 0)
+     - a copy that drops a release in the cycle of a sweep's read-modify-write: "3 of 4 released frames taken again"
+
+These remain open:
+
 * ``walk_in_sweep`` follows the walk by reading ``TRACK_COUNT`` over APB, so it places the walk against the sweep only to the
   spacing of those reads.
 * In the walk over the whole table at 32 banks, 36 notifications of lane 1 are accepted in about 226 us, because the walk takes
