@@ -48,11 +48,11 @@ found the same 50 used and 636 still tied. The new paths meet timing with room: 
 Equivalence
 -----------
 
-eqcheck did not decide the ECO layout. On its netlist against the patched RTL it ended INCONCLUSIVE (exit 2, "no relation
+The equivalence checker did not decide the ECO layout. On its netlist against the patched RTL it ended INCONCLUSIVE (exit 2, "no relation
 between the registers was found") with the stages of the patched synthesis as hints, with those of 1.0's synthesis, with both,
 with both resets named, and with the seven spare flops renamed after their RTL registers so that every register was paired. The
 same script proves the layout of release 1.0 against its RTL in 29 s. The ECO is therefore proved in two steps, which
-``make eco-equivalence`` runs: eqcheck proves the patched synthesis equal to the patched RTL (27 s), and the sign-off command's
+``make eco-equivalence`` runs: the equivalence checker proves the patched synthesis equal to the patched RTL (27 s), and the sign-off command's
 ``equiv`` proves the ECO layout equal to that synthesis (6 of 6 items, 93 s). Its ``rtl`` check compares the ECO layout with the
 patched RTL directly in the whole sign-off.
 
@@ -83,7 +83,7 @@ with the locked limits beside it and an empty HOME, ``make eco-synth eco-views e
 ``frozen`` reports 0 cells added, removed, moved or resized and 136 nets rerouted, and the rebuilt check holds the ECO's LEF, pin
 order and macro placement equal to the files of release 1.0. The recorded figures are the ``demotion_engine_eco`` rows of
 ``runs/signoff.csv``. ``make eco-verify`` then failed in that clone, because its equivalence target named the configuration by
-an unset variable, after eqcheck had passed on the patched synthesis. The next commit mended the variable, and the target
+an unset variable, after the equivalence checker had passed on the patched synthesis. The next commit mended the variable, and the target
 passed in the working tree (equiv 6 of 6 items). The whole ``make signoff`` of both configurations, with ``--record`` and then
 ``--release``, has not been run yet.
 
