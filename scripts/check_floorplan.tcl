@@ -488,7 +488,7 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend todo [$output getNet]

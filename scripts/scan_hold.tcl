@@ -12,7 +12,7 @@ proc is_scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 # Follow a hold buffer's output through buffers and inverters to the pins that end its chain.
