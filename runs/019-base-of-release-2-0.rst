@@ -519,6 +519,22 @@ The sign-off's bench check took 24.1 s for the 12 runs (``rtl_simulation_s``) in
 caught 30 of 30 and 18 of 20 in control, with the two survivors that the review lists. ``make bench-16``
 passes all 12 runs at 16 banks, and ``make bench-walk`` the walk over the whole table at both bank counts.
 
+CI
+--
+
+The first ``.ci/run`` on a clean clone of main with an empty HOME failed after 495 s in the floorplan check of the placed
+layout::
+
+    check_floorplan: FAIL chain 11 goes on to 0 scan inputs or ports after 496 flops
+    check_floorplan: FAIL 14785 of 15300 scan flops on the 16 chains
+
+Repair had sized the inverter between ``rd_arlen[4]``'s ``QN`` and the next scan input to ``CKINVDCx20``, and the check
+followed a scan link only through cells named ``BUF``, ``INV`` and ``HB``. The chain was whole, and the routed layout, which
+the clock tree stage stitches again, passed the scan shift simulation. The check now takes ``CKINV`` cells as inverters and
+still fails its bad case. The next run, on a clean clone of 64262b1 with nothing else running, passed in 1,088 s (18 minutes).
+Without the parts of release 1.1, CI no longer rebuilds release 1.0 or runs the ECO's function and routed checks, which took
+32 to 71 minutes together before.
+
 What was not run
 ----------------
 

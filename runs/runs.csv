@@ -29,3 +29,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 018,signoff,18.4,0,11.7,0,0,36913,87740,make signoff --record on a clean clone of 1be9783: SIGNOFF PASS for release 1.0 and the ECO of 1.1; frozen 0 cells added removed moved; own checks pass; recorded figures unchanged
 018,release,18.4,0,11.7,0,0,36913,87740,make signoff --release on a clean clone of 1be9783: SIGNOFF PASS for both configurations with the record check; own checks pass; release 1.1
 019,signoff,24.7,0,11.5,0,0,37008,89506,make signoff --record on a clean clone of 060deb8: SIGNOFF PASS; own checks pass; base of release 2.0 with the folded RTL of release 1.1 and ID 0x44450002; pins from the committed abstract
+019,ci,24.7,0,11.5,0,0,37008,89506,.ci/run on a clean clone of 64262b1 with an empty HOME: passed in 1088 s; the run before failed the floorplan check on a scan link through CKINVDCx20
