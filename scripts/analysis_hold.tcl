@@ -19,7 +19,7 @@ foreach line [split $text \n] {
   }
   set command ""
 }
-foreach name {is_hold final_loads from_port load_class buffer_delay} {
+foreach name {is_hold final_loads from_port load_class chain_class buffer_delay} {
   if {[info procs $name] eq ""} {
     fail "scripts/hold_buffers.tcl no longer defines the proc $name"
   }
@@ -121,15 +121,7 @@ puts $channel [join {instance master load_class macros start end start_pin end_p
 foreach inst $hold_cells {
   set name [sta_name $inst]
   set loads [final_loads $inst]
-  set classes [lsort -unique [lmap load $loads {load_class $load}]]
-  set class [lindex $classes 0]
-  foreach kind {{state SRAM} fakeregfile output {scan input} {flop D}} {
-    set match [lsearch -inline -glob $classes "$kind*"]
-    if {$match ne ""} {
-      set class $match
-      break
-    }
-  }
+  set class [chain_class $loads]
   if {[regexp {^state SRAM bank} $class]} {
     set class "state SRAM inputs"
   }

@@ -82,6 +82,18 @@ proc load_class {load} {
   return "logic $master/$pin"
 }
 
+# Class of a chain by its final loads, the most telling class first.
+proc chain_class {loads} {
+  set classes [lsort -unique [lmap load $loads {load_class $load}]]
+  foreach kind {{state SRAM} fakeregfile output {scan input} {flop D}} {
+    set match [lsearch -inline -glob $classes "$kind*"]
+    if {$match ne ""} {
+      return $match
+    }
+  }
+  return [lindex $classes 0]
+}
+
 # Delay of one buffer at the fast corner, input to output, early arrivals.
 proc buffer_delay {inst} {
   set in [get_property [get_pins [[$inst findITerm A] getName]] arrival_min_rise]
@@ -104,15 +116,7 @@ foreach inst [$block getInsts] {
   if {![is_hold $inst]} continue
   incr total
   set loads [final_loads $inst]
-  set classes [lsort -unique [lmap load $loads {load_class $load}]]
-  set class [lindex $classes 0]
-  foreach kind {{state SRAM} fakeregfile output {scan input} {flop D}} {
-    set match [lsearch -inline -glob $classes "$kind*"]
-    if {$match ne ""} {
-      set class $match
-      break
-    }
-  }
+  set class [chain_class $loads]
   if {[regexp {^state SRAM bank ([0-9]+)} $class - bank]} {
     dict incr banks $bank 1
     set class "state SRAM inputs"
