@@ -21,6 +21,7 @@
     "rtl/request_queue.sv",
     "rtl/reset_sync.sv",
     "rtl/rmw_unit.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/staging_buffer.sv",
     "rtl/staging_sram.sv",
     "rtl/state_bank.sv",

@@ -231,8 +231,15 @@ Memories
      - dirty-line bitmaps
 
 The macros take 24,625 um2. The project's behavioural models have the LEF's pin names and return X on a read of the word being
-written in the same cycle. The design never relies on that read. SRAM clocks are not gated; chip enables save the power. The
-macros have one timing view each, so every figure that rests on their timing or power is an estimate.
+written in the same cycle. The design never relies on that read. The macros have one timing view each, so every figure that
+rests on their timing or power is an estimate.
+
+Each SRAM clock pin has a clock gate of its own inside the macro's wrapper, enabled by that pin's access enable: the chip
+enable of a bank, and the write and read enables of a staging or dirty macro. The macros' views charge 1.345 pJ for every clock
+edge whatever the chip enable, which is 3.0 mW a pin at 1.12 GHz, so an ungated pin draws that power in every idle cycle. The
+gate (``sram_clock_gate``, an ``ICGx8DC`` cell) is sized for the pin's 25 fF, since a one-finger gate takes 144 ps into it at
+the slow corner. A gated macro keeps its read data, and the read-merge-write unit, the staging reader and the dirty tracker use
+read data only in the cycle after a read. The chip and write enables stay on the macro's pins as before.
 
 Clocks, resets and test
 -----------------------
@@ -251,7 +258,8 @@ Clocks, resets and test
      - the APB completer, ``ID``, ``SCRATCH``, ``APB_STATUS``, the irq register and its synchronizer
 
 Clock gates (ICG cells behind the ``clock_gate`` wrapper, test enable on ``scan_en``) turn off each bank's read-merge-write unit,
-each hand, and the copy datapath when idle. Every flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has
+each hand, and the copy datapath when idle. Every SRAM clock pin has a gate of its own behind the ``sram_clock_gate`` wrapper,
+open in the cycles that access the pin (see Memories). In scan shift every gate is open on ``scan_en``. Every flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has
 an asynchronous one. Each reset is synchronized by two flip-flops in its own domain.
 
 Only three signals cross between the clocks, each through a two-stage synchronizer: the register domain's request, the core
@@ -306,12 +314,14 @@ macros, which block M1 to M4 only.
 Signals use M1 to M7. M8 and M9 carry the power mesh, fed from the controller's bumps on M9. The banks draw 160 of roughly 220 mW
 (5 mW a bank and 3 mW a two-port macro, estimates from the abstract models), so the mesh is densest over the ring. The static
 drop must stay within 3% on each rail. The clock enters at the south edge and runs as a trunk to the centre, then to the ring;
-SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own, driven from a net two to four levels above the
-leaf of its neighbouring registers, so that it is clocked up to 50 ps ahead of the registers that drive it. That meets most
-of the 50 ps of hold that its inputs need without delay cells, and its read paths gain the same time. An SRAM that stays short of
-half that lead, such as those of banks 20 to 25 whose registers sit on a shallow branch, is driven one level higher through a
-buffer of its own placed beside that level's driver, so that its long wire does not load the upper tree. Hold repair uses the
-kit's hold delay cells (HB1xp67 to HB4xp67) for what remains.
+SRAM clock pins hang on the register tree through their clock gates. Each gate stands beside its macro's clock pin and is
+driven from a net two to four levels above the leaf of its neighbouring registers, so that the macro is clocked up to 50 ps
+ahead of the registers that drive it, with the gate's own delay counted. That meets most of the 50 ps of hold that its inputs
+need without delay cells, and its read paths gain the same time. A gate that stays short of that lead is driven from a higher
+level through a buffer of its own placed beside that level's driver, so that its long wire does not load the upper tree, and
+that buffer is tapped higher still while the lead stays short and does not pass 70 ps. The gate's enable must meet the gate's
+setup at the gate's own clock pin, which is earlier than the macro's by the gate's delay. Hold repair uses the kit's hold delay
+cells (HB1xp67 to HB4xp67) for what remains.
 
 Spare cells
 ~~~~~~~~~~~

@@ -288,6 +288,7 @@ module copy_path
   dirty_tracker u_dirty (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .note_valid       (note_valid),
     .note_frame       (note_frame),
     .note_line        (note_line),

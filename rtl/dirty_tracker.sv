@@ -5,6 +5,7 @@ module dirty_tracker
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
 
   // write notifications
   input  logic [1:0]                           note_valid,
@@ -286,6 +287,7 @@ module dirty_tracker
 
   dirty_sram u_sram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

@@ -88,6 +88,7 @@ module staging_buffer
   for (genvar k = 0; k < 8; k++) begin : g_sram
     staging_sram u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (write_valid),
       .write_address (write_address),
       .write_data    (write_data[64*k +: 64]),

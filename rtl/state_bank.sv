@@ -57,6 +57,7 @@ module state_bank
 
   state_sram u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),

@@ -2,6 +2,7 @@
 
 module state_sram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -9,8 +10,18 @@ module state_sram (
   output logic [63:0] read_data
 );
 
+  logic sram_clk;
+
+  // clock the macro only in the cycles that access it
+  sram_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

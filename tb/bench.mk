@@ -4,7 +4,7 @@ BENCH_DIR := build/bench
 BENCH_TOP := demotion_engine_tb
 BENCH_PERIOD := 0.893
 BENCH_RTL := rtl/de_pkg.sv $(filter-out rtl/de_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.sv))
-BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_L.sv
+BENCH_CELLS := $(sort $(wildcard tb/cells/*.sv))
 BENCH_FILES := tb/reference_model.sv tb/access_lane.sv tb/axi_read_memory.sv tb/axi_write_memory.sv \
                tb/remap_receiver.sv tb/apb_requester.sv tb/demotion_engine_tb.sv
 BENCH_HEADERS := tb/demotion_engine_tests.svh
