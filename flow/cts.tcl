@@ -8,24 +8,31 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5, which the tree uses, and not by the platform's mean.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock before the tree is built. The tree builder would give
-# them a tree of their own, balanced by their insertion delay, and clock them apart from the
-# registers that they talk to.
-set sram_clock_pins {}
+# Take the SRAM clock gates off the clock before the tree is built. The tree builder would give
+# them a tree of their own, balanced by the macros' insertion delay, and clock the macros apart
+# from the registers that they talk to. Each SRAM clock pin has a gate of its own in its wrapper.
+set sram_gates {}
+set gate_macro [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getName] ne "clk"} {
-        error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not on the core clock"
-      }
-      lappend sram_clock_pins $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
     }
+    set gate [$driver getInst]
+    set clock_input [$gate findITerm CLK]
+    if {[$clock_input getNet] eq "NULL" || [[$clock_input getNet] getName] ne "clk"} {
+      error "cts: clock gate [$gate getName] of [$inst getName] is not on the core clock"
+    }
+    lappend sram_gates $gate
+    dict set gate_macro $gate $inst
+    $clock_input disconnect
   }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk"
+puts "cts: [llength $sram_gates] SRAM clock gates taken off clk"
 
 # Build the trees with strong buffers. The core tree starts at the south-edge pin, whose
 # first stage is the trunk to the centre; skew is bounded, since every port register counts.
@@ -68,8 +75,9 @@ while {1} {
   set net [[$inst findITerm Y] getNet]
 }
 
-# Hang each SRAM on the register tree: a buffer of its own beside its clock pins, driven for a
-# start by the net that drives the nearest leaf buffer of the ungated tree.
+# Hang each SRAM clock gate on the register tree where the SRAM's own branch buffer stood: beside
+# the macro's clock pin, driven for a start by the net that drives the nearest leaf buffer of the
+# ungated tree.
 set leaves {}
 foreach inst [tree_buffers_below [$block findNet clk]] {
   set sinks 0
@@ -82,12 +90,14 @@ foreach inst [tree_buffers_below [$block findNet clk]] {
     lappend leaves $inst
   }
 }
-set macro_pins {}
-foreach iterm $sram_clock_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
-dict for {macro pins} $macro_pins {
-  lassign [[lindex $pins 0] getAvgXY] - pin_x pin_y
+foreach gate $sram_gates {
+  set pin ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq [dict get $gate_macro $gate]} {
+      set pin $iterm
+    }
+  }
+  lassign [$pin getAvgXY] - pin_x pin_y
   set nearest ""
   set best 1e18
   foreach leaf $leaves {
@@ -98,14 +108,9 @@ dict for {macro pins} $macro_pins {
       set nearest $leaf
     }
   }
-  set parent [[$nearest findITerm A] getNet]
-  foreach iterm $pins {
-    $iterm connect $parent
-  }
-  set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [lmap iterm $pins {get_pins [$iterm getName]}] \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name clkbuf_sram_$name -net_name clk_sram_$name
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
 }
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -133,9 +138,15 @@ proc buffers_above {iterm} {
   }
   return $count
 }
-dict for {macro pins} $macro_pins {
-  set buffer [[[lindex $pins 0] getNet] getFirstOutput]
-  set buffer [$buffer getInst]
+proc macro_clock_pin {gate} {
+  global gate_macro
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq [dict get $gate_macro $gate]} {
+      return [get_pins [$iterm getName]]
+    }
+  }
+}
+proc register_arrival {macro} {
   set inputs {}
   foreach iterm [$macro getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
@@ -153,14 +164,20 @@ dict for {macro pins} $macro_pins {
   if {![llength $arrivals]} {
     error "cts: no register drives [$macro getName]"
   }
-  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  dict set register_arrivals $macro $register_arrival
-  set target [expr {$register_arrival - $sram_clock_lead}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+foreach macro [lsort -unique [dict values $gate_macro]] {
+  dict set register_arrivals $macro [register_arrival $macro]
+}
+foreach gate $sram_gates {
+  set macro [dict get $gate_macro $gate]
+  set target [expr {[dict get $register_arrivals $macro] - $sram_clock_lead}]
 
   # walk up from the leaf's input net while the SRAM would still be clocked too late
-  set macro_arrival [get_property [get_pins [[lindex $pins 0] getName]] arrival_min_rise]
-  set net [[$buffer findITerm A] getNet]
-  set own_delay [expr {$macro_arrival - [get_property [get_pins [[$buffer findITerm A] getName]] arrival_min_rise]}]
+  set clock_input [$gate findITerm CLK]
+  set macro_arrival [get_property [macro_clock_pin $gate] arrival_min_rise]
+  set net [$clock_input getNet]
+  set own_delay [expr {$macro_arrival - [get_property [get_pins [$clock_input getName]] arrival_min_rise]}]
   set level 0
   while {1} {
     set driver [$net getFirstOutput]
@@ -176,28 +193,27 @@ dict for {macro pins} $macro_pins {
     incr level
   }
   if {$level} {
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
+    $clock_input disconnect
+    $clock_input connect $net
   }
-  dict set sram_levels $macro $level
+  dict set sram_levels $gate $level
 }
 estimate_parasitics -placement
 
 # Banks 20 to 25 have their registers on a shallow branch, so that no net below the second level
-# clocks their SRAMs ahead. Try each SRAM that is short of half the lead on the tree net one level
-# up, through a buffer of its own beside that net's driver, so that its long wire loads that buffer
-# and not the upper tree. Keep the move only where it gains 5 ps of lead or more.
-proc sram_lead {macro pins} {
-  global register_arrivals
+# clocks their SRAMs ahead. Try each SRAM gate that is short of half the lead on the tree net one
+# level up, through a buffer of its own beside that net's driver, so that its long wire loads that
+# buffer and not the upper tree. Keep the move only where it gains 5 ps of lead or more.
+proc sram_lead {gate} {
+  global gate_macro
   estimate_parasitics -placement
-  return [expr {[dict get $register_arrivals $macro] - [get_property [get_pins [[lindex $pins 0] getName]] arrival_min_rise]}]
+  return [expr {[register_arrival [dict get $gate_macro $gate]] - [get_property [macro_clock_pin $gate] arrival_min_rise]}]
 }
 set branch 0
-dict for {macro pins} $macro_pins {
-  set lead [sram_lead $macro $pins]
-  if {$lead >= $sram_clock_lead / 2} continue
-  set input [[[[[lindex $pins 0] getNet] getFirstOutput] getInst] findITerm A]
+foreach gate $sram_gates {
+  set lead [sram_lead $gate]
+  if {$lead >= $sram_clock_lead} continue
+  set input [$gate findITerm CLK]
   set net [$input getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
@@ -206,22 +222,44 @@ dict for {macro pins} $macro_pins {
   if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} continue
   if {[buffers_above [[$upper_driver getInst] findITerm A]] < 1} continue
 
-  # move the SRAM's buffer behind a new one beside the upper driver
+  # move the SRAM's gate behind a new buffer beside the upper driver
   set box [[$upper_driver getInst] getBBox]
   $input disconnect
   $input connect $upper
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list [get_pins [$input getName]]] \
     -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
     -buffer_name clkbuf_sram_branch_$branch -net_name clk_sram_branch_$branch
-  set moved [sram_lead $macro $pins]
+  set moved [sram_lead $gate]
   if {$moved >= $lead + 5} {
-    puts [format "cts: %s moved to a branch on %s, lead %.1f to %.1f ps" [$macro getName] [$upper getName] $lead $moved]
-    dict set sram_levels $macro [expr {[dict get $sram_levels $macro] + 1}]
+    puts [format "cts: %s moved to a branch on %s, lead %.1f to %.1f ps" [$gate getName] [$upper getName] $lead $moved]
+    dict set sram_levels $gate [expr {[dict get $sram_levels $gate] + 1}]
     incr branch
+
+    # Tap the new buffer higher while the lead stays short, and not past 20 ps over it.
+    set branch_input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    while {$moved < $sram_clock_lead} {
+      set tap [$branch_input getNet]
+      set driver [$tap getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set higher [[[$driver getInst] findITerm A] getNet]
+      set higher_driver [$higher getFirstOutput]
+      if {$higher_driver eq "NULL" || ![string match BUF* [[[$higher_driver getInst] getMaster] getName]]} break
+      $branch_input disconnect
+      $branch_input connect $higher
+      set higher_lead [sram_lead $gate]
+      if {$higher_lead < $moved + 5 || $higher_lead > $sram_clock_lead + 20} {
+        $branch_input disconnect
+        $branch_input connect $tap
+        break
+      }
+      puts [format "cts: %s branch tapped on %s, lead %.1f to %.1f ps" [$gate getName] [$higher getName] $moved $higher_lead]
+      set moved $higher_lead
+      dict set sram_levels $gate [expr {[dict get $sram_levels $gate] + 1}]
+    }
     continue
   }
 
-  # Take the move back. The buffer is found through the SRAM's pin, because the tool adds a
+  # Take the move back. The buffer is found through the gate's pin, because the tool adds a
   # number to the name that it is given.
   set branch_net [$input getNet]
   set branch_buffer [[$branch_net getFirstOutput] getInst]
@@ -231,19 +269,21 @@ dict for {macro pins} $macro_pins {
   odb::dbNet_destroy $branch_net
   $input connect $net
 }
-puts "cts: $branch SRAMs moved to branches of their own"
+puts "cts: $branch SRAM gates moved to branches of their own"
 detailed_placement
 estimate_parasitics -placement
 
-# report the leads reached
+# Report the leads reached, against the registers' arrivals now, since the branches load the
+# upper tree.
 set leads {}
-dict for {macro pins} $macro_pins {
-  lappend leads [expr {[dict get $register_arrivals $macro] - [get_property [get_pins [[lindex $pins 0] getName]] arrival_min_rise]}]
-  puts [format "cts: %s clocked %d levels above its leaf, %.1f ps ahead of its registers" [$macro getName] \
-    [dict get $sram_levels $macro] [lindex $leads end]]
+foreach gate $sram_gates {
+  set macro [dict get $gate_macro $gate]
+  lappend leads [expr {[register_arrival $macro] - [get_property [macro_clock_pin $gate] arrival_min_rise]}]
+  puts [format "cts: %s clocked through %s %d levels above its leaf, %.1f ps ahead of its registers" [$macro getName] \
+    [$gate getName] [dict get $sram_levels $gate] [lindex $leads end]]
 }
 set leads [lsort -real $leads]
-puts [format "cts: SRAMs clocked %.1f to %.1f ps ahead of their registers (fast, early), %d of %d by %d ps or more" \
+puts [format "cts: SRAM clock pins clocked %.1f to %.1f ps ahead of their registers (fast, early), %d of %d by %d ps or more" \
   [lindex $leads 0] [lindex $leads end] [llength [lmap lead $leads {expr {$lead >= $sram_clock_lead ? 1 : [continue]}}]] \
   [llength $leads] $sram_clock_lead]
 
