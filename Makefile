@@ -120,15 +120,16 @@ handoff: $(HANDOFF_BUILT)
 	@mkdir -p $(HANDOFF)
 	@for view in $(HANDOFF_VIEWS); do cp $(VIEWS)/$$view $(HANDOFF)/$$view; echo "handoff: $(HANDOFF)/$$view"; done
 
-# Whole sign-off of the layout, with its GDS and hand-off views, then the project's own checks; from a
-# clean checkout this builds every stage first. Both parts run whatever the other gives, and either
-# failing fails the target.
+# Whole sign-off of the layout, with its GDS and hand-off views, then the project's own checks, and the
+# power, area and hold tables of the layout with the targets that they hold; from a clean checkout this
+# builds every stage first. Each part runs whatever the others give, and any failing fails the target.
 SIGNOFF_FLAGS ?=
 
 signoff: $(GDS) $(HANDOFF_BUILT)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory verify || status=1; \
+	$(MAKE) --no-print-directory analysis && $(MAKE) --no-print-directory targets-release targets-tables-case || status=1; \
 	echo "own checks and sign-off: $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
 

@@ -15,7 +15,13 @@ analysis_run = $(subst -threads $(THREADS) ,-threads $(ANALYSIS_THREADS) ,$(call
 analysis_table = python3 scripts/analysis_tables.py $(1) --analysis $(ANALYSIS_DIR) --build $(BUILD) \
   --signoff $(ANALYSIS_SIGNOFF) --limits $(ANALYSIS_LIMITS) --out $(2)
 
-.PHONY: analysis analysis-case
+# $(call sram_clocks,ACTIVITY,OUT) prices each SRAM clock pin and what gating it by its enable frees
+SRAM_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeregfile_64x64.lib \
+  fakeregfile_128x64.lib)
+sram_clocks = python3 scripts/sram_clock_gating.py --activity $(1) --netlist $(BUILD)/synth.v --liberty $(SRAM_LIBERTY) \
+  --out $(2)
+
+.PHONY: analysis analysis-case analysis-sram-case
 
 analysis:
 	@mkdir -p $(ANALYSIS_DIR)
@@ -28,6 +34,9 @@ analysis:
 	$(call analysis_run,scripts/analysis_power.tcl,ACTIVITY=$(ANALYSIS_SIGNOFF)/activity/activity.tcl \
 	  RVT_CELLS=$(ANALYSIS_DIR)/rvt_kept.tsv,$(ANALYSIS_DIR)/power.log); \
 	grep -h "^analysis_power:" $(ANALYSIS_DIR)/power.log | tail -2; \
+	$(call sram_clocks,$(ANALYSIS_SIGNOFF)/activity/activity.tcl,$(ANALYSIS_DIR)/sram_clocks.txt) \
+	  > $(ANALYSIS_DIR)/sram_clocks.log 2>&1 || { tail -1 $(ANALYSIS_DIR)/sram_clocks.log; exit 1; }; \
+	tail -1 $(ANALYSIS_DIR)/sram_clocks.log; \
 	$(call analysis_table,removable,$(ANALYSIS_DIR)/hold_removable.tsv) || exit 1; \
 	$(call analysis_run,scripts/analysis_recovery.tcl,REMOVABLE=$(ANALYSIS_DIR)/hold_removable.tsv,$(ANALYSIS_DIR)/recovery.log); \
 	grep -h "^analysis_recovery:" $(ANALYSIS_DIR)/recovery.log | tail -1; \
@@ -36,8 +45,8 @@ analysis:
 	done; \
 	echo "analysis took $$(( $$(date +%s) - start )) s, tables in $(ANALYSIS_DIR)"
 
-# The power script must fail on the sign-off's activity with one line garbled.
-analysis-case:
+# The power script must fail on the sign-off's activity with one line garbled, and so must the SRAM clock table.
+analysis-case: analysis-sram-case
 	@mkdir -p $(ANALYSIS_DIR)/case
 	@sed -f tests/cases/analysis_activity_garbled.sed $(ANALYSIS_SIGNOFF)/activity/activity.tcl > $(ANALYSIS_DIR)/case/activity.tcl
 	@printf 'instance\tmaster\trvt_master\n' > $(ANALYSIS_DIR)/case/rvt_kept.tsv
@@ -53,3 +62,18 @@ analysis-case:
 	  || { echo "analysis_power failed, but not on the garbled line"; exit 1; }
 	@rm -f $(ANALYSIS_DIR)/case/activity.tcl
 	@echo "analysis_power fails its deliberately bad case, as it must"
+
+analysis-sram-case:
+	@mkdir -p $(ANALYSIS_DIR)/case
+	@sed -f tests/cases/sram_clocks_enable_garbled.sed $(ANALYSIS_SIGNOFF)/activity/activity.tcl > $(ANALYSIS_DIR)/case/sram_activity.tcl
+	@! cmp -s $(ANALYSIS_SIGNOFF)/activity/activity.tcl $(ANALYSIS_DIR)/case/sram_activity.tcl \
+	  || { echo "tests/cases/sram_clocks_enable_garbled.sed changed nothing"; exit 1; }
+	@if $(call sram_clocks,$(ANALYSIS_DIR)/case/sram_activity.tcl,$(ANALYSIS_DIR)/case/sram_clocks.txt) \
+	  > $(ANALYSIS_DIR)/case/sram_clocks.log 2>&1; then \
+	  echo "sram_clock_gating passed a garbled activity"; exit 1; \
+	fi
+	@grep "sram_clock_gating: FAIL" $(ANALYSIS_DIR)/case/sram_clocks.log
+	@grep -q "sram_clock_gating: FAIL .*sram_activity.tcl line [0-9]* can't be parsed" $(ANALYSIS_DIR)/case/sram_clocks.log \
+	  || { echo "sram_clock_gating failed, but not on the garbled line"; exit 1; }
+	@rm -f $(ANALYSIS_DIR)/case/sram_activity.tcl
+	@echo "sram_clock_gating fails its deliberately bad case, as it must"

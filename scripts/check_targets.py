@@ -2,6 +2,7 @@
 """Targets of the routed layout that sign-off does not measure."""
 
 import argparse
+import collections
 import os
 import re
 import sys
@@ -9,6 +10,9 @@ import sys
 TARGET_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.005
 MAX_SLVT_SHARE = 0.28
+MAX_STANDARD_CELL_POWER_MW = 23.2
+MAX_HOLD_CELLS = 1800
+THRESHOLDS = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_R": "RVT"}
 CLOCKS = ("clk", "apb_clk")
 CORNERS = ("slow", "fast")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -44,6 +48,25 @@ def read_lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
                     sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
     return sizes
+
+
+def read_lef_blocks(paths):
+    """Macros of CLASS BLOCK, the SRAMs; every other macro is a standard cell."""
+    blocks = set()
+    for path in paths:
+        macro = None
+        with open(path) as source:
+            for line in source:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[:2] == ["CLASS", "BLOCK"]:
+                    blocks.add(macro)
+    return blocks
+
+
+def threshold(master):
+    return next((name for suffix, name in THRESHOLDS.items() if master.endswith(suffix)), None)
 
 
 def def_statements(path, sections):
@@ -155,12 +178,11 @@ def first_cell_area(floorplan_script):
     return float(match.group(1))
 
 
-def check_utilization(units, core, components, lef_sizes, first_area):
+def check_utilization(units, core, components, lef_sizes, blocks, first_area):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
-    macro_area = sum(lef_sizes[m][0] * lef_sizes[m][1] for _, m, *_ in components if not m.endswith("_ASAP7_75t_L")
-                     and not m.endswith("_ASAP7_75t_SL"))
+    macro_area = sum(lef_sizes[m][0] * lef_sizes[m][1] for _, m, *_ in components if m in blocks)
     cell_area = sum(lef_sizes[m][0] * lef_sizes[m][1] for _, m, *_ in components
-                    if m.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL")) and not FILL.match(m))
+                    if m not in blocks and not FILL.match(m))
     starting = (first_area + macro_area) / core_area
     status = "PASS" if abs(starting - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE else "FAIL"
     record(status, "starting utilization",
@@ -170,15 +192,70 @@ def check_utilization(units, core, components, lef_sizes, first_area):
           f"(cells and taps {cell_area:.1f} um2, without fill and decap)")
 
 
-def check_threshold_mix(components):
-    cells = [m for _, m, *_ in components if m.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL")) and not PHYSICAL.match(m)]
-    slvt = sum(1 for m in cells if m.endswith("_SL"))
+def check_threshold_mix(components, blocks):
+    cells = [m for _, m, *_ in components if m not in blocks and not PHYSICAL.match(m)]
     if not cells:
         raise Unreadable("no standard cells in the layout")
-    share = slvt / len(cells)
+    counts = collections.Counter(threshold(m) for m in cells)
+    mix = ", ".join(f"{name} {counts[name]}" for name in THRESHOLDS.values())
+    share = counts["SLVT"] / len(cells)
     record("PASS" if share <= MAX_SLVT_SHARE else "FAIL", "SLVT share",
-           f"{100 * share:.1f}% ({slvt} of {len(cells)} cells without taps, fill and decap), at most "
+           f"{100 * share:.1f}% ({counts['SLVT']} of {len(cells)} cells without taps, fill and decap: {mix}), at most "
            f"{100 * MAX_SLVT_SHARE:.0f}%")
+
+    # A cell of no known threshold would leave the share above unchecked.
+    unknown = sorted({m for m in cells if threshold(m) is None})
+    if unknown:
+        record("FAIL", "thresholds", f"{counts[None]} cells of no known threshold, such as {unknown[0]}")
+
+
+def read_power_table(path, layout_cells):
+    """Standard-cell power of the power table of make analysis, which must be of this layout."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"no power table {path}; make analysis writes it")
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if lines[:1] != ["Power by group and kind, routed layout"]:
+        raise Unreadable(f"{path} does not begin as the power table of make analysis")
+    totals = [match for match in (re.match(r"^total +(\d+) ", line) for line in lines) if match]
+    standard = [match for match in (re.match(r"^Standard cells draw (\d+\.\d+) mW,", line) for line in lines) if match]
+    if len(totals) != 1 or len(standard) != 1:
+        raise Unreadable(f"{path} has {len(totals)} total rows and {len(standard)} lines of standard-cell power, "
+                         "not one each")
+    if int(totals[0].group(1)) != layout_cells:
+        raise Unreadable(f"{path} counts {totals[0].group(1)} cells, and the layout holds {layout_cells}, "
+                         "so the table is of another layout")
+    return float(standard[0].group(1))
+
+
+def read_hold_table(path):
+    """Hold cells of all causes in the hold table of make analysis."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"no hold table {path}; make analysis writes it")
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if lines[:1] != ["Hold cells by cause, routed layout"]:
+        raise Unreadable(f"{path} does not begin as the hold table of make analysis")
+    rows = [match for match in (re.match(r"^all +(\d+) +\d+\.\d+ ", line) for line in lines) if match]
+    if len(rows) != 1:
+        raise Unreadable(f"{path} has {len(rows)} rows of all causes, not one")
+    return int(rows[0].group(1))
+
+
+def check_analysis_tables(power_table, hold_table, layout_cells):
+    # Either table failing to read fails its own target, and the other is still checked.
+    try:
+        power = read_power_table(power_table, layout_cells)
+        record("PASS" if power <= MAX_STANDARD_CELL_POWER_MW else "FAIL", "standard-cell power",
+               f"{power:.3f} mW at TT with the workload activity ({power_table}), at most {MAX_STANDARD_CELL_POWER_MW} mW")
+    except (Unreadable, OSError, ValueError) as error:
+        record("FAIL", "standard-cell power", f"not read: {error}")
+    try:
+        cells = read_hold_table(hold_table)
+        record("PASS" if cells <= MAX_HOLD_CELLS else "FAIL", "hold cells",
+               f"{cells} of all causes ({hold_table}), at most {MAX_HOLD_CELLS}")
+    except (Unreadable, OSError, ValueError) as error:
+        record("FAIL", "hold cells", f"not read: {error}")
 
 
 def read_latency(path):
@@ -323,9 +400,9 @@ def check_pin_order(path, layout_pins, supplies, die):
         record("PASS", "pin order", f"{len(handoff)} pins of {path} on the layout's layers, places and order ({counts})")
 
 
-def check_macro_placement(path, components, units):
+def check_macro_placement(path, components, units, blocks):
     layout = {name: (x / units, y / units, DEF_ORIENTATIONS.get(orientation, orientation))
-              for name, master, status, x, y, orientation in components if not master.endswith(("_75t_L", "_75t_SL"))}
+              for name, master, status, x, y, orientation in components if master in blocks}
     if not os.path.exists(path):
         record("FAIL", "macro placement", f"no hand-off file {path}; the layout has {len(layout)} macros")
         return
@@ -357,13 +434,18 @@ def main():
     parser.add_argument("--clock-reports", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--macro-placement", required=True)
+    parser.add_argument("--power-table", help="power table of make analysis")
+    parser.add_argument("--hold-table", help="hold table of make analysis")
     args = parser.parse_args()
+    if (args.power_table is None) != (args.hold_table is None):
+        parser.error("give both tables of make analysis, or neither")
 
     try:
         for path in [args.layout, args.floorplan_script, *args.lef]:
             if not os.path.isfile(path):
                 raise Unreadable(f"missing input {path}")
         lef_sizes = read_lef_sizes(args.lef)
+        blocks = read_lef_blocks(args.lef)
         print(f"check_targets: reading {args.layout}")
         units, core, components, pins, supplies = read_layout(args.layout, lef_sizes)
         die_match = None
@@ -377,11 +459,15 @@ def main():
         die = [int(value) / units for value in die_match.groups()]
         print(f"check_targets: {len(components)} components, {len(pins)} signal pins")
 
-        check_utilization(units, core, components, lef_sizes, first_cell_area(args.floorplan_script))
-        check_threshold_mix(components)
+        check_utilization(units, core, components, lef_sizes, blocks, first_cell_area(args.floorplan_script))
+        check_threshold_mix(components, blocks)
         report_clocks(args.clock_reports)
         check_pin_order(args.pin_order, pins, supplies, die)
-        check_macro_placement(args.macro_placement, components, units)
+        check_macro_placement(args.macro_placement, components, units, blocks)
+        if args.power_table is None:
+            print("check_targets: standard-cell power and hold cells left to the run with the analysis tables")
+        else:
+            check_analysis_tables(args.power_table, args.hold_table, len(components))
     except (Unreadable, OSError, ValueError) as error:
         record("FAIL", "input", str(error))
 

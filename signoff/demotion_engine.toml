@@ -95,6 +95,26 @@ figure = "die_height_um"
 min = 216.539
 max = 216.541
 
+# release 2.0 power target of the specification, lowered by the SRAM clock power that the base's enable duties free
+[[goal]]
+figure = "power_mw"
+max = 256.0
+
+# release 2.0 cell area target of the specification
+[[goal]]
+figure = "cell_area_um2"
+max = 12100
+
+# release 2.0 setup slack target of the specification, at SS
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+# release 2.0 hold slack target of the specification, at every corner
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # hand-off files that the controller's top builds on, committed under handoff/ and renewed by make handoff
 [[rebuilt]]
 committed = "handoff/demotion_engine.lef"
