@@ -24,9 +24,10 @@ KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/N
 KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram_256x64.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
 SIM_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv \
-  tb/cells/ICGx1_ASAP7_75t_L.sv
+  $(sort $(wildcard tb/cells/*.sv))
 
-.PHONY: verify verify-cases equivalence equivalence-case reset-x reset-x-case scan-shift scan-shift-case targets targets-case
+.PHONY: verify verify-cases equivalence equivalence-case reset-x reset-x-case scan-shift scan-shift-case targets targets-case \
+  targets-release targets-tables-case
 
 verify: equivalence reset-x scan-shift targets check-integration check-liberty
 verify-cases: equivalence-case reset-x-case scan-shift-case targets-case check-integration-case check-liberty-case
@@ -117,13 +118,48 @@ $(VERIFY)/clocks/latency.slow.txt: $(BUILD)/route.odb scripts/report_clocks.tcl
 	  $(PNR) -threads $(VERIFY_THREADS) -no_splash -exit scripts/report_clocks.tcl > $(VERIFY)/clocks.log 2>&1 \
 	  || { tail -5 $(VERIFY)/clocks.log; exit 1; }
 
-check_targets = python3 scripts/check_targets.py --def $(LAYOUT_DEF) --lef $(KIT_LEFS) --floorplan-script flow/floorplan.tcl \
-  --clock-reports $(VERIFY)/clocks --pin-order $(PIN_ORDER) --macro-placement $(1)
+# Standard-cell power and hold cells come from the power and hold tables that make analysis writes
+# for the same layout and its sign-off's workload, so targets-release runs after both.
+TARGETS_LEFS := $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+TARGETS_POWER_TABLE ?= $(ANALYSIS_DIR)/power.txt
+TARGETS_HOLD_TABLE ?= $(ANALYSIS_DIR)/hold.txt
+
+# $(call check_targets,MACRO_PLACEMENT[,POWER_TABLE,HOLD_TABLE])
+check_targets = python3 scripts/check_targets.py --def $(LAYOUT_DEF) --lef $(TARGETS_LEFS) --floorplan-script flow/floorplan.tcl \
+  --clock-reports $(VERIFY)/clocks --pin-order $(PIN_ORDER) --macro-placement $(1) \
+  $(if $(2),--power-table $(2) --hold-table $(3))
 
 targets: $(LAYOUT_DEF) $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER) $(MACRO_PLACEMENT)
 	@$(call check_targets,$(MACRO_PLACEMENT))
+
+targets-release: $(LAYOUT_DEF) $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER) $(MACRO_PLACEMENT)
+	@$(call check_targets,$(MACRO_PLACEMENT),$(TARGETS_POWER_TABLE),$(TARGETS_HOLD_TABLE))
 
 targets-case: $(LAYOUT_DEF) $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER)
 	@$(call check_targets,tests/cases/targets_macro_placement_bad.tcl) > $(VERIFY)/targets_case.log; \
 	  grep "FAIL macro placement" $(VERIFY)/targets_case.log || { echo "check_targets passed its deliberately bad case"; exit 1; }; \
 	  echo "check_targets fails its deliberately bad case, as it must"
+
+# Both table targets must fail on copies of the tables with their figures just above the targets, and on
+# copies with those lines taken out.
+targets-tables-case: $(LAYOUT_DEF) $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER) $(MACRO_PLACEMENT)
+	@rm -rf $(VERIFY)/targets_tables_case
+	@mkdir -p $(VERIFY)/targets_tables_case
+	@for fault in over garbled; do \
+	  for table in power hold; do \
+	    sed -f tests/cases/targets_tables_$$fault.sed $(ANALYSIS_DIR)/$$table.txt > $(VERIFY)/targets_tables_case/$$table.$$fault.txt \
+	      || exit 1; \
+	    ! cmp -s $(ANALYSIS_DIR)/$$table.txt $(VERIFY)/targets_tables_case/$$table.$$fault.txt \
+	      || { echo "tests/cases/targets_tables_$$fault.sed changed nothing in $$table.txt"; exit 1; }; \
+	  done; \
+	  folder=$(VERIFY)/targets_tables_case; \
+	  $(call check_targets,$(MACRO_PLACEMENT),$$folder/power.$$fault.txt,$$folder/hold.$$fault.txt) > $$folder/$$fault.log; \
+	  echo "check_targets on the tables $$fault:"; \
+	  grep "FAIL standard-cell power\|FAIL hold cells" $$folder/$$fault.log; \
+	done
+	@grep -q "FAIL standard-cell power: 23.201 mW" $(VERIFY)/targets_tables_case/over.log \
+	  && grep -q "FAIL hold cells: 1801 " $(VERIFY)/targets_tables_case/over.log \
+	  && grep -q "FAIL standard-cell power: not read: .* 0 lines of standard-cell power" $(VERIFY)/targets_tables_case/garbled.log \
+	  && grep -q "FAIL hold cells: not read: .* 0 rows of all causes" $(VERIFY)/targets_tables_case/garbled.log \
+	  || { echo "check_targets passed a deliberately bad table, or failed it for another reason"; exit 1; }
+	@echo "check_targets fails its deliberately bad tables, as it must"
