@@ -96,6 +96,7 @@ module access_ingress
   logic                           mark_sent;
   logic                           busy;
   logic                           drained_q;
+  logic                           track_clk;
 
   assign lane_open = init_done && !fence;
 
@@ -178,6 +179,7 @@ module access_ingress
   ) u_set_queue0 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (set_push[0]),
     .push_data (set_push_data),
     .full      (set_full[0]),
@@ -191,6 +193,7 @@ module access_ingress
   ) u_set_queue1 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (set_push[1]),
     .push_data (track_push ? {1'b1, track_frame} : {1'b0, head_frame[1]}),
     .full      (set_full[1]),
@@ -221,10 +224,17 @@ module access_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (track_start | track_issue),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
     if (track_start) begin
       track_frame <= track_first;
-    end else if (track_issue) begin
+    end else begin
       track_frame <= track_frame + 1'b1;
     end
   end
@@ -250,6 +260,7 @@ module access_ingress
     ) u_note_queue (
       .clk       (clk),
       .rst       (rst),
+      .scan_en   (scan_en),
       .push      (note_push[l]),
       .push_data ({head_frame[l], head_line[l]}),
       .full      (note_full[l]),

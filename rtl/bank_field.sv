@@ -84,6 +84,7 @@ module bank_field
   sweep_control u_control (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .sweep_enable (sweep_enable),
     .sweep_period (sweep_period),
     .sweep_start  (sweep_start),
@@ -100,6 +101,7 @@ module bank_field
   ) u_scheduler (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .init_done      (init_done),
     .set_valid      (set_valid),
     .set_frame      (set_frame),
@@ -179,6 +181,7 @@ module bank_field
     ) u_queue (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .reserve      (hand_valid[hand] & hand_take[hand]),
       .flags_valid  (flags_valid[hand]),
       .flags_bank   (flags_bank[hand]),

@@ -8,6 +8,7 @@ module bank_scheduler
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_en,
   input  logic                                  init_done,
 
   // set lanes
@@ -121,15 +122,40 @@ module bank_scheduler
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_word[bank] <= next_word[bank];
       bank_sweep[bank] <= hand_hit[bank];
       bank_take[bank] <= hand_hit[bank] & hand_take[bank / PER_HAND];
       for (int lane = 0; lane < 2; lane++) begin
         bank_set_valid[bank][lane] <= lane_hit[lane][bank];
-        bank_set_slot[bank][lane] <= {SLOT_W{lane_hit[lane][bank]}} & set_frame[lane][SLOT_W-1:0];
-        bank_set_op[bank][lane] <= {2{lane_hit[lane][bank]}} & set_op[lane];
       end
     end
+  end
+
+  // Load the word, slots and operations only with a grant. They hold their last grant while
+  // bank_valid is low, which the bank ignores.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    logic                   grant_clk;
+    logic [WORD_W-1:0]      word;
+    logic [1:0][SLOT_W-1:0] slot;
+    logic [1:0][1:0]        operation;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (next_valid[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (grant_clk)
+    );
+
+    always_ff @(posedge grant_clk) begin
+      word <= next_word[bank];
+      for (int lane = 0; lane < 2; lane++) begin
+        slot[lane] <= {SLOT_W{lane_hit[lane][bank]}} & set_frame[lane][SLOT_W-1:0];
+        operation[lane] <= {2{lane_hit[lane][bank]}} & set_op[lane];
+      end
+    end
+
+    assign bank_word[bank] = word;
+    assign bank_set_slot[bank] = slot;
+    assign bank_set_op[bank] = operation;
   end
 
   // hands never slip

@@ -5,6 +5,7 @@ module core_registers
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   // crossing from the register domain, held while request is 1
   input  logic                    request,
@@ -114,6 +115,14 @@ module core_registers
   logic [FRAME_W-1:0]      last_abort_frame;
   logic [1:0]              last_abort_reason;
   logic [SLOW_FRAME_W-1:0] last_abort_dest;
+  logic [6:0][31:0]        event_step;
+  logic [6:0][31:0]        event_count;
+  logic                    snapshot_clk;
+  logic                    order_delay_clk;
+  logic                    track_first_clk;
+  logic                    track_count_clk;
+  logic                    dest_frame_clk;
+  logic                    abort_clk;
 
   // byte-lane merge for RW registers
   function automatic logic [31:0] merge_strobe(input logic [31:0] old_value, input logic [31:0] new_value,
@@ -199,11 +208,16 @@ module core_registers
   end
 
   // snapshot for the register domain
-  always_ff @(posedge clk) begin
-    if (perform) begin
-      held_read_data <= held_write ? '0 : read_data;
-      held_error <= held_write && ((held_address == DEST_PUSH && dest_full) || (held_address == TRACK_COUNT && track_refused));
-    end
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (perform),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    held_read_data <= held_write ? '0 : read_data;
+    held_error <= held_write && ((held_address == DEST_PUSH && dest_full) || (held_address == TRACK_COUNT && track_refused));
   end
 
   // configuration registers
@@ -212,8 +226,6 @@ module core_registers
       sweep_enable <= 1'b0;
       copy_enabled <= 1'b0;
       threshold <= DEFAULT_THRESHOLD;
-      sweep_period <= DEFAULT_SWEEP_PERIOD;
-      order_delay <= DEFAULT_ORDER_DELAY;
       max_passes <= DEFAULT_MAX_PASSES;
       dest_low <= DEFAULT_DEST_LOW;
     end else if (write_access) begin
@@ -229,14 +241,6 @@ module core_registers
             threshold <= held_write_data[2:0] == 3'd0 ? 3'd1 : held_write_data[2:0];
           end
         end
-        SWEEP_PERIOD: begin
-          sweep_period <= merge_strobe(sweep_period, held_write_data, held_strobe);
-        end
-        ORDER_DELAY: begin
-          if (held_strobe[0]) begin
-            order_delay <= held_write_data[7:0];
-          end
-        end
         MAX_PASSES: begin
           if (held_strobe[0]) begin
             max_passes <= held_write_data[3:0];
@@ -250,6 +254,44 @@ module core_registers
         default: begin
         end
       endcase
+    end
+  end
+
+  // sweep period, one gate a byte lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_period
+    logic       period_clk;
+    logic [7:0] period_byte;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (write_access && held_address == SWEEP_PERIOD && held_strobe[lane])),
+      .test_enable (scan_en),
+      .gated_clk   (period_clk)
+    );
+
+    always_ff @(posedge period_clk) begin
+      if (rst) begin
+        period_byte <= DEFAULT_SWEEP_PERIOD[8*lane +: 8];
+      end else begin
+        period_byte <= held_write_data[8*lane +: 8];
+      end
+    end
+
+    assign sweep_period[8*lane +: 8] = period_byte;
+  end
+
+  clock_gate u_order_delay_gate (
+    .clk         (clk),
+    .enable      (rst | (write_access && held_address == ORDER_DELAY && held_strobe[0])),
+    .test_enable (scan_en),
+    .gated_clk   (order_delay_clk)
+  );
+
+  always_ff @(posedge order_delay_clk) begin
+    if (rst) begin
+      order_delay <= DEFAULT_ORDER_DELAY;
+    end else begin
+      order_delay <= held_write_data[7:0];
     end
   end
 
@@ -276,24 +318,42 @@ module core_registers
   end
 
   // track walk range
-  always_ff @(posedge clk) begin
+  clock_gate u_track_first_gate (
+    .clk         (clk),
+    .enable      (rst | (write_access && held_address == TRACK_FRAME)),
+    .test_enable (scan_en),
+    .gated_clk   (track_first_clk)
+  );
+
+  always_ff @(posedge track_first_clk) begin
     if (rst) begin
       track_first <= '0;
-    end else if (write_access && held_address == TRACK_FRAME) begin
+    end else begin
       track_first <= FRAME_W'(merge_strobe(32'(track_first), held_write_data, held_strobe));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_access && held_address == TRACK_COUNT) begin
-      track_count <= held_write_data[FRAME_W:0];
-    end
+  clock_gate u_track_count_gate (
+    .clk         (clk),
+    .enable      (write_access && held_address == TRACK_COUNT),
+    .test_enable (scan_en),
+    .gated_clk   (track_count_clk)
+  );
+
+  always_ff @(posedge track_count_clk) begin
+    track_count <= held_write_data[FRAME_W:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (write_access && held_address == DEST_PUSH) begin
-      dest_frame <= held_write_data;
-    end
+  // destination frame to push
+  clock_gate u_dest_frame_gate (
+    .clk         (clk),
+    .enable      (write_access && held_address == DEST_PUSH),
+    .test_enable (scan_en),
+    .gated_clk   (dest_frame_clk)
+  );
+
+  always_ff @(posedge dest_frame_clk) begin
+    dest_frame <= held_write_data;
   end
 
   // interrupt status and enable
@@ -331,35 +391,60 @@ module core_registers
     end
   end
 
-  // event counters
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      commit_count <= '0;
-      abort_count <= '0;
-      recopy_count <= '0;
-      sweep_count <= '0;
-      victim_count <= '0;
-      filter_hits <= '0;
-      untracked_count <= '0;
-    end else begin
-      commit_count <= commit_count + 32'(commit_done);
-      abort_count <= abort_count + 32'(abort_done);
-      recopy_count <= recopy_count + 32'(recopy_pass);
-      sweep_count <= sweep_count + 32'(sweep_done);
-      victim_count <= victim_count + 32'(victims_taken);
-      filter_hits <= filter_hits + 32'(filter_hit[0]) + 32'(filter_hit[1]);
-      untracked_count <= untracked_count + 32'(untracked_drop[0]) + 32'(untracked_drop[1]);
+  // event counters, each clocked only on its events
+  assign event_step[0] = 32'(commit_done);
+  assign event_step[1] = 32'(abort_done);
+  assign event_step[2] = 32'(recopy_pass);
+  assign event_step[3] = 32'(sweep_done);
+  assign event_step[4] = 32'(victims_taken);
+  assign event_step[5] = 32'(filter_hit[0]) + 32'(filter_hit[1]);
+  assign event_step[6] = 32'(untracked_drop[0]) + 32'(untracked_drop[1]);
+
+  for (genvar counter = 0; counter < 7; counter++) begin : g_counter
+    logic        count_clk;
+    logic [31:0] count;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (event_step[counter] != '0)),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst) begin
+        count <= '0;
+      end else begin
+        count <= count + event_step[counter];
+      end
     end
+
+    assign event_count[counter] = count;
   end
 
+  assign commit_count = event_count[0];
+  assign abort_count = event_count[1];
+  assign recopy_count = event_count[2];
+  assign sweep_count = event_count[3];
+  assign victim_count = event_count[4];
+  assign filter_hits = event_count[5];
+  assign untracked_count = event_count[6];
+
   // last abort
-  always_ff @(posedge clk) begin
+  clock_gate u_abort_gate (
+    .clk         (clk),
+    .enable      (rst | abort_done),
+    .test_enable (scan_en),
+    .gated_clk   (abort_clk)
+  );
+
+  always_ff @(posedge abort_clk) begin
     if (rst) begin
       last_abort_valid <= 1'b0;
       last_abort_frame <= '0;
       last_abort_reason <= '0;
       last_abort_dest <= '0;
-    end else if (abort_done) begin
+    end else begin
       last_abort_valid <= 1'b1;
       last_abort_frame <= abort_frame;
       last_abort_reason <= abort_reason;

@@ -287,6 +287,7 @@ module demotion_engine #(
   register_block u_registers (
     .clk            (clk),
     .core_reset     (core_reset),
+    .scan_en        (scan_en),
     .apb_clk        (apb_clk),
     .apb_reset      (apb_reset),
     .apb_psel       (apb_psel),

@@ -61,6 +61,7 @@ module read_engine
 );
 
   logic                                datapath_clk;
+  logic                                next_clk;
 
   // segment ring
   logic [2:0]                          alloc_count;
@@ -127,14 +128,19 @@ module read_engine
   assign request_take = request_valid && !next_valid && 3'(alloc_count - free_count) != 3'(SEGMENTS);
 
   // next read address
-  always_ff @(posedge clk) begin
-    if (request_take) begin
-      next_slot <= request_slot;
-      next_frame <= request_frame;
-      next_dest <= request_dest;
-      next_line <= request_line;
-      next_length <= request_length;
-    end
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (request_take),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_slot <= request_slot;
+    next_frame <= request_frame;
+    next_dest <= request_dest;
+    next_line <= request_line;
+    next_length <= request_length;
   end
 
   // A segment is allocated only when its read address is offered, so that a burst of a failed slot can be dropped

@@ -6,6 +6,7 @@ module register_block
   // core domain
   input  logic                    clk,
   input  logic                    core_reset,
+  input  logic                    scan_en,
 
   // register domain
   input  logic                    apb_clk,
@@ -107,6 +108,7 @@ module register_block
   core_registers u_core (
     .clk             (clk),
     .rst             (core_reset),
+    .scan_en         (scan_en),
     .request         (request),
     .held_address    (held_address),
     .held_write      (held_write),

@@ -5,6 +5,7 @@ module request_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // input side
   input  logic             push,
@@ -20,6 +21,8 @@ module request_queue #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             out_free;
+  logic             out_clk;
+  logic             spare_clk;
 
   // A push is taken while the spare entry is empty, so the push side never looks at out_ready.
   assign full = spare_valid;
@@ -34,10 +37,15 @@ module request_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free && (spare_valid || push)) begin
-      out_data <= spare_valid ? spare_data : push_data;
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free && (spare_valid || push)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= spare_valid ? spare_data : push_data;
   end
 
   // spare entry
@@ -51,10 +59,15 @@ module request_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_free && push) begin
-      spare_data <= push_data;
-    end
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (!out_free && push),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= push_data;
   end
 
   // checks

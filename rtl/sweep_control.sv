@@ -3,6 +3,7 @@
 module sweep_control (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // configuration
   input  logic        sweep_enable,
@@ -25,26 +26,43 @@ module sweep_control (
   logic        command_pending;
   logic        period_due;
   logic        finishing;
+  logic        init_clk;
+  logic        elapsed_clk;
+  logic        cycles_clk;
 
   // The banks leave reset two cycles after this unit and then write one word a cycle, so the first
   // grant at count 256 reads after the last initialization write.
-  always_ff @(posedge clk) begin
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (rst | ~init_done),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (rst) begin
       init_count <= '0;
       init_done <= 1'b0;
-    end else if (!init_done) begin
+    end else begin
       init_count <= init_count + 1'b1;
       init_done <= &init_count;
     end
   end
 
   // cycles since the last sweep started, saturating
-  always_ff @(posedge clk) begin
+  clock_gate u_elapsed_gate (
+    .clk         (clk),
+    .enable      (rst | hand_start | ~&elapsed),
+    .test_enable (scan_en),
+    .gated_clk   (elapsed_clk)
+  );
+
+  always_ff @(posedge elapsed_clk) begin
     if (rst) begin
       elapsed <= '0;
     end else if (hand_start) begin
       elapsed <= 32'd1;
-    end else if (!(&elapsed)) begin
+    end else begin
       elapsed <= elapsed + 1'b1;
     end
   end
@@ -68,13 +86,25 @@ module sweep_control (
     if (rst) begin
       sweep_active <= 1'b0;
       sweep_done <= 1'b0;
-      sweep_cycles <= '0;
     end else begin
       sweep_active <= hand_start | (sweep_active & ~finishing);
       sweep_done <= finishing;
-      if (finishing) begin
-        sweep_cycles <= elapsed[19:0];
-      end
+    end
+  end
+
+  // length of the last sweep
+  clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (rst | finishing),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk) begin
+    if (rst) begin
+      sweep_cycles <= '0;
+    end else begin
+      sweep_cycles <= elapsed[19:0];
     end
   end
 

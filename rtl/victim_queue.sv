@@ -9,6 +9,7 @@ module victim_queue
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // takes issued and their flags
   input  logic                   reserve,
@@ -56,6 +57,10 @@ module victim_queue
   logic                            load_entry;
   logic                            load_push;
   logic                            store_push;
+  logic                            head_load;
+  logic                            head_change;
+  logic                            head_clk;
+  logic                            head_mask_clk;
 
   function automatic logic [SLOT_W-1:0] lowest_slot(input logic [15:0] mask);
     lowest_slot = '0;
@@ -108,18 +113,42 @@ module victim_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // head registers on gated clocks
+  assign head_load = load_entry || load_push;
+  assign head_change = head_load || pop;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_head_mask_gate (
+    .clk         (clk),
+    .enable      (head_change),
+    .test_enable (scan_en),
+    .gated_clk   (head_mask_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (load_entry) begin
       head_bank <= entry_bank[read_pointer];
       head_word <= entry_word[read_pointer];
+    end else begin
+      head_bank <= flags_bank;
+      head_word <= flags_word;
+    end
+  end
+
+  always_ff @(posedge head_mask_clk) begin
+    if (load_entry) begin
       head_mask <= entry_mask[read_pointer];
       head_slot <= lowest_slot(entry_mask[read_pointer]);
     end else if (load_push) begin
-      head_bank <= flags_bank;
-      head_word <= flags_word;
       head_mask <= flags;
       head_slot <= lowest_slot(flags);
-    end else if (pop) begin
+    end else begin
       head_mask <= remaining;
       head_slot <= lowest_slot(remaining);
     end
@@ -137,12 +166,29 @@ module victim_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_push) begin
-      entry_bank[write_pointer] <= flags_bank;
-      entry_word[write_pointer] <= flags_word;
-      entry_mask[write_pointer] <= flags;
+  // entries on gated clocks, one gate each
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                   entry_clk;
+    logic [HAND_BANK_W-1:0] bank;
+    logic [WORD_W-1:0]      word;
+    logic [15:0]            mask;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_push && write_pointer == POINTER_W'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bank <= flags_bank;
+      word <= flags_word;
+      mask <= flags;
     end
+
+    assign entry_bank[entry] = bank;
+    assign entry_word[entry] = word;
+    assign entry_mask[entry] = mask;
   end
 
   // head frame

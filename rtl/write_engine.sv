@@ -86,13 +86,31 @@ module write_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      burst_slot[burst_write[1:0]] <= alloc_slot;
-      burst_dest[burst_write[1:0]] <= alloc_dest;
-      burst_line[burst_write[1:0]] <= alloc_line;
-      burst_length[burst_write[1:0]] <= alloc_length;
+  for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_burst
+    logic                    burst_clk;
+    logic [SLOT_ID_W-1:0]    slot;
+    logic [SLOW_FRAME_W-1:0] dest;
+    logic [LINE_W-1:0]       line;
+    logic [3:0]              length;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_valid && burst_write[1:0] == 2'(segment)),
+      .test_enable (scan_en),
+      .gated_clk   (burst_clk)
+    );
+
+    always_ff @(posedge burst_clk) begin
+      slot <= alloc_slot;
+      dest <= alloc_dest;
+      line <= alloc_line;
+      length <= alloc_length;
     end
+
+    assign burst_slot[segment] = slot;
+    assign burst_dest[segment] = dest;
+    assign burst_line[segment] = line;
+    assign burst_length[segment] = length;
   end
 
   // write address output; awready loads the register directly
