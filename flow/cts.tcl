@@ -75,9 +75,11 @@ while {1} {
   set net [[$inst findITerm Y] getNet]
 }
 
-# Hang each SRAM clock gate on the register tree where the SRAM's own branch buffer stood: beside
-# the macro's clock pin, driven for a start by the net that drives the nearest leaf buffer of the
-# ungated tree.
+# Hang each SRAM clock gate on the register tree through a small buffer of its own, placed beside
+# the driver of the tree net that it taps, so that the tree net carries only that buffer's pin and
+# the long wire to the macro loads the buffer. A gate's clock pin takes 6.8 fF, and fifty of them
+# on the tree nets, or strong branch buffers in their place, skewed the register tree by 17 ps.
+# Start from the net that drives the nearest leaf buffer of the ungated tree.
 set leaves {}
 foreach inst [tree_buffers_below [$block findNet clk]] {
   set sinks 0
@@ -90,14 +92,24 @@ foreach inst [tree_buffers_below [$block findNet clk]] {
     lappend leaves $inst
   }
 }
-foreach gate $sram_gates {
-  set pin ""
+proc macro_clock_pin {gate} {
+  global gate_macro
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm getInst] eq [dict get $gate_macro $gate]} {
-      set pin $iterm
+      return $iterm
     }
   }
-  lassign [$pin getAvgXY] - pin_x pin_y
+}
+proc place_beside {inst driver} {
+  set box [$driver getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+set branch_cell BUFx6f_ASAP7_75t_L
+set branch 0
+set gate_buffer [dict create]
+foreach gate $sram_gates {
+  lassign [[macro_clock_pin $gate] getAvgXY] - pin_x pin_y
   set nearest ""
   set best 1e18
   foreach leaf $leaves {
@@ -108,11 +120,18 @@ foreach gate $sram_gates {
       set nearest $leaf
     }
   }
-  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  set tap [[$nearest findITerm A] getNet]
+  set clock_input [$gate findITerm CLK]
+  $clock_input connect $tap
   $gate setLocation $pin_x $pin_y
   $gate setPlacementStatus PLACED
+  insert_buffer -buffer_cell $branch_cell -load_pins [list [get_pins [$clock_input getName]]] \
+    -buffer_name clkbuf_sram_$branch -net_name clk_sram_$branch
+  set buffer [[[$clock_input getNet] getFirstOutput] getInst]
+  place_beside $buffer [[$tap getFirstOutput] getInst]
+  dict set gate_buffer $gate $buffer
+  incr branch
 }
-detailed_placement
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that the port budgets count from the mean arrival of the tree.
@@ -122,30 +141,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # The SRAM inputs need 50 ps of hold at every corner, which took about five delay buffers on each
-# input while an SRAM was clocked with its registers. Move each SRAM buffer up the tree until it
-# clocks the SRAM 50 ps ahead of the registers that drive its inputs (early arrivals at the fast
-# corner), but never onto the two levels below the root. The input paths have the setup slack to
-# give, and the read paths gain the same.
+# input while an SRAM was clocked with its registers. Move each gate's buffer up the tree, one net
+# at a time, until it clocks the SRAM 50 ps ahead of the mean of the registers that drive its inputs
+# (early arrivals at the fast corner), and take back a step that passes 70 ps or gains nothing.
+# The input paths have the setup slack to give, and the read paths gain the same.
 set sram_clock_lead 50
-set register_arrivals {}
-set sram_levels {}
-proc buffers_above {iterm} {
-  set count 0
-  set driver [[$iterm getNet] getFirstOutput]
-  while {$driver ne "NULL"} {
-    incr count
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
-  return $count
-}
-proc macro_clock_pin {gate} {
-  global gate_macro
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] eq [dict get $gate_macro $gate]} {
-      return [get_pins [$iterm getName]]
-    }
-  }
-}
 proc register_arrival {macro} {
   set inputs {}
   foreach iterm [$macro getITerms] {
@@ -166,119 +166,51 @@ proc register_arrival {macro} {
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-foreach macro [lsort -unique [dict values $gate_macro]] {
-  dict set register_arrivals $macro [register_arrival $macro]
-}
-foreach gate $sram_gates {
-  set macro [dict get $gate_macro $gate]
-  set target [expr {[dict get $register_arrivals $macro] - $sram_clock_lead}]
-
-  # walk up from the leaf's input net while the SRAM would still be clocked too late
-  set clock_input [$gate findITerm CLK]
-  set macro_arrival [get_property [macro_clock_pin $gate] arrival_min_rise]
-  set net [$clock_input getNet]
-  set own_delay [expr {$macro_arrival - [get_property [get_pins [$clock_input getName]] arrival_min_rise]}]
-  set level 0
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    if {[get_property [get_pins [$driver getName]] arrival_min_rise] + $own_delay <= $target} break
-    set upper [[[$driver getInst] findITerm A] getNet]
-    set upper_driver [$upper getFirstOutput]
-    if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} break
-
-    # Nets next to the root span half the die, and a branch to an SRAM on them slows the whole tree.
-    if {[buffers_above [[$upper_driver getInst] findITerm A]] < 2} break
-    set net $upper
-    incr level
-  }
-  if {$level} {
-    $clock_input disconnect
-    $clock_input connect $net
-  }
-  dict set sram_levels $gate $level
-}
-estimate_parasitics -placement
-
-# Banks 20 to 25 have their registers on a shallow branch, so that no net below the second level
-# clocks their SRAMs ahead. Try each SRAM gate that is short of half the lead on the tree net one
-# level up, through a buffer of its own beside that net's driver, so that its long wire loads that
-# buffer and not the upper tree. Keep the move only where it gains 5 ps of lead or more.
 proc sram_lead {gate} {
   global gate_macro
   estimate_parasitics -placement
-  return [expr {[register_arrival [dict get $gate_macro $gate]] - [get_property [macro_clock_pin $gate] arrival_min_rise]}]
+  set pin [get_pins [[macro_clock_pin $gate] getName]]
+  return [expr {[register_arrival [dict get $gate_macro $gate]] - [get_property $pin arrival_min_rise]}]
 }
-set branch 0
-foreach gate $sram_gates {
-  set lead [sram_lead $gate]
-  if {$lead >= $sram_clock_lead} continue
-  set input [$gate findITerm CLK]
-  set net [$input getNet]
+proc buffer_driven {net} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set upper [[[$driver getInst] findITerm A] getNet]
-  set upper_driver [$upper getFirstOutput]
-  if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} continue
-  if {[buffers_above [[$upper_driver getInst] findITerm A]] < 1} continue
-
-  # move the SRAM's gate behind a new buffer beside the upper driver
-  set box [[$upper_driver getInst] getBBox]
-  $input disconnect
-  $input connect $upper
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list [get_pins [$input getName]]] \
-    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
-    -buffer_name clkbuf_sram_branch_$branch -net_name clk_sram_branch_$branch
-  set moved [sram_lead $gate]
-  if {$moved >= $lead + 5} {
-    puts [format "cts: %s moved to a branch on %s, lead %.1f to %.1f ps" [$gate getName] [$upper getName] $lead $moved]
-    dict set sram_levels $gate [expr {[dict get $sram_levels $gate] + 1}]
-    incr branch
-
-    # Tap the new buffer higher while the lead stays short, and not past 20 ps over it.
-    set branch_input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
-    while {$moved < $sram_clock_lead} {
-      set tap [$branch_input getNet]
-      set driver [$tap getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-      set higher [[[$driver getInst] findITerm A] getNet]
-      set higher_driver [$higher getFirstOutput]
-      if {$higher_driver eq "NULL" || ![string match BUF* [[[$higher_driver getInst] getMaster] getName]]} break
-      $branch_input disconnect
-      $branch_input connect $higher
-      set higher_lead [sram_lead $gate]
-      if {$higher_lead < $moved + 5 || $higher_lead > $sram_clock_lead + 20} {
-        $branch_input disconnect
-        $branch_input connect $tap
-        break
-      }
-      puts [format "cts: %s branch tapped on %s, lead %.1f to %.1f ps" [$gate getName] [$higher getName] $moved $higher_lead]
-      set moved $higher_lead
-      dict set sram_levels $gate [expr {[dict get $sram_levels $gate] + 1}]
-    }
-    continue
-  }
-
-  # Take the move back. The buffer is found through the gate's pin, because the tool adds a
-  # number to the name that it is given.
-  set branch_net [$input getNet]
-  set branch_buffer [[$branch_net getFirstOutput] getInst]
-  $input disconnect
-  [$branch_buffer findITerm A] disconnect
-  odb::dbInst_destroy $branch_buffer
-  odb::dbNet_destroy $branch_net
-  $input connect $net
+  return [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
 }
-puts "cts: $branch SRAM gates moved to branches of their own"
+set sram_levels [dict create]
+foreach gate $sram_gates {
+  set buffer [dict get $gate_buffer $gate]
+  set input [$buffer findITerm A]
+  set lead [sram_lead $gate]
+  set level 0
+  while {$lead < $sram_clock_lead} {
+    set tap [$input getNet]
+    if {![buffer_driven $tap]} break
+    set driver [[$tap getFirstOutput] getInst]
+    set upper [[$driver findITerm A] getNet]
+    if {![buffer_driven $upper]} break
+    $input disconnect
+    $input connect $upper
+    place_beside $buffer [[$upper getFirstOutput] getInst]
+    set moved [sram_lead $gate]
+    if {$moved <= $lead || $moved > $sram_clock_lead + 20} {
+      $input disconnect
+      $input connect $tap
+      place_beside $buffer $driver
+      break
+    }
+    set lead $moved
+    incr level
+  }
+  dict set sram_levels $gate $level
+}
 detailed_placement
 estimate_parasitics -placement
 
-# Report the leads reached, against the registers' arrivals now, since the branches load the
-# upper tree.
+# report the leads reached
 set leads {}
 foreach gate $sram_gates {
   set macro [dict get $gate_macro $gate]
-  lappend leads [expr {[register_arrival $macro] - [get_property [macro_clock_pin $gate] arrival_min_rise]}]
+  lappend leads [sram_lead $gate]
   puts [format "cts: %s clocked through %s %d levels above its leaf, %.1f ps ahead of its registers" [$macro getName] \
     [$gate getName] [dict get $sram_levels $gate] [lindex $leads end]]
 }
