@@ -22,7 +22,8 @@ proc endpoint_kind {pin} {
     return "SRAM input"
   }
   if {[string match ICG* $master]} {
-    return [expr {$name eq "SE" ? "clock gate test enable" : "clock gate enable"}]
+    set kind [expr {$name eq "SE" ? "clock gate test enable" : "clock gate enable"}]
+    return [expr {[string match ICGx8DC* $master] ? "SRAM $kind" : $kind}]
   }
   if {[string match SDF* $master]} {
     switch $name {

@@ -172,6 +172,8 @@ class Layout:
             return "clock: SRAM clock buffers", "clock network"
         if name.startswith("clkbuf_"):
             return "clock: tree buffers", "clock network"
+        if master.startswith("ICGx8DC"):
+            return "clock: SRAM clock gates", "clock network"
         if master.startswith("ICG"):
             return "clock: clock gates", "clock network"
         if cell["clock"] == "1":
@@ -484,15 +486,15 @@ def slack_table(layout, options):
         "Setup slack at SS, routed layout",
         "slow corner with the flow's constraints and route.spef; scan enable is free and its paths untimed",
         "",
-        f"{'endpoints':<24}{'all':>8}{'timed':>8}{'worst ps':>10}{'>50 ps':>9}{'>100 ps':>9}{'>200 ps':>9}",
+        f"{'endpoints':<30}{'all':>8}{'timed':>8}{'worst ps':>10}{'>50 ps':>9}{'>100 ps':>9}{'>200 ps':>9}",
     ]
     for kind in sorted(kinds, key=lambda kind: (kind == "all", -kinds[kind]["count"])):
         entry = kinds[kind]
         worst = "-" if entry["worst"] is None else f"{entry['worst']:.1f}"
-        lines.append(f"{kind:<24}{entry['count']:>8}{entry['timed']:>8}{worst:>10}"
+        lines.append(f"{kind:<30}{entry['count']:>8}{entry['timed']:>8}{worst:>10}"
                      + "".join(f"{entry[limit]:>9}" for limit in bins))
     timed = kinds["all"]["timed"]
-    lines.append(f"{'share of timed, %':<24}{'':>8}{'':>8}{'':>10}"
+    lines.append(f"{'share of timed, %':<30}{'':>8}{'':>8}{'':>10}"
                  + "".join(f"{percent(kinds['all'][limit], timed):>9.1f}" for limit in bins))
 
     candidates_path = layout.analysis / "rvt_candidates.tsv"
