@@ -5,6 +5,7 @@ module commit_unit
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
 
   // finished slots
   input  logic                                 done_valid,
@@ -62,6 +63,10 @@ module commit_unit
   logic                       clean;
   logic                       mark_taken;
   logic                       remap_taken;
+  logic                       take_clk;
+  logic                       remap_clk;
+  logic                       sequence_clk;
+  logic                       abort_clk;
 
   assign done_take = state == COMMIT_IDLE && done_valid;
 
@@ -77,7 +82,6 @@ module commit_unit
       fence <= 1'b0;
       mark_valid <= 1'b0;
       remap_valid <= 1'b0;
-      sequence_number <= '0;
     end else begin
       case (state)
         COMMIT_IDLE: begin
@@ -114,7 +118,6 @@ module commit_unit
             state <= COMMIT_IDLE;
             remap_valid <= 1'b0;
             fence <= 1'b0;
-            sequence_number <= sequence_number + 15'd1;
           end
         end
         default: begin
@@ -127,21 +130,49 @@ module commit_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_take) begin
-      slot <= done_slot;
-      frame <= done_frame;
-      dest <= done_dest;
-      reason <= done_reason;
-      mark_frame <= done_frame;
-      mark_op <= done_abort ? SET_RELEASE : SET_PARK;
+  // count commits
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (rst | (state == COMMIT_REMAP && remap_taken)),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (rst) begin
+      sequence_number <= '0;
+    end else begin
+      sequence_number <= sequence_number + 15'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == COMMIT_PARK && mark_taken) begin
-      remap_data <= {sequence_number, frame, dest};
-    end
+  // taken slot
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (done_take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    slot <= done_slot;
+    frame <= done_frame;
+    dest <= done_dest;
+    reason <= done_reason;
+    mark_frame <= done_frame;
+    mark_op <= done_abort ? SET_RELEASE : SET_PARK;
+  end
+
+  // remap payload
+  clock_gate u_remap_gate (
+    .clk         (clk),
+    .enable      (state == COMMIT_PARK && mark_taken),
+    .test_enable (scan_en),
+    .gated_clk   (remap_clk)
+  );
+
+  always_ff @(posedge remap_clk) begin
+    remap_data <= {sequence_number, frame, dest};
   end
 
   // slot release, retry and events
@@ -162,11 +193,19 @@ module commit_unit
   always_ff @(posedge clk) begin
     release_slot <= slot;
     retry_slot <= slot;
-    if (state == COMMIT_RELEASE && mark_taken) begin
-      abort_frame <= frame;
-      abort_dest <= dest;
-      abort_reason <= reason;
-    end
+  end
+
+  clock_gate u_abort_gate (
+    .clk         (clk),
+    .enable      (state == COMMIT_RELEASE && mark_taken),
+    .test_enable (scan_en),
+    .gated_clk   (abort_clk)
+  );
+
+  always_ff @(posedge abort_clk) begin
+    abort_frame <= frame;
+    abort_dest <= dest;
+    abort_reason <= reason;
   end
 
   // checks

@@ -5,6 +5,7 @@ module copy_control
 (
   input  logic                                      clk,
   input  logic                                      rst,
+  input  logic                                      scan_en,
 
   // victim queues
   input  logic [3:0]                                victim_valid,
@@ -152,6 +153,10 @@ module copy_control
   logic [SLOT_ID_W-1:0]                      done_pick;
   logic                                      done_load;
 
+  // gated clocks
+  logic                                      request_clk;
+  logic                                      done_clk;
+
   always_comb begin
     for (int s = 0; s < FRAME_SLOTS; s++) begin
       slots_busy[s] = phase[s] != PHASE_FREE;
@@ -178,10 +183,23 @@ module copy_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dest_write) begin
-      dest_entry[dest_write_pointer] <= dest_frame;
+  // destination entries, one gate each
+  for (genvar entry = 0; entry < DEST_FIFO_DEPTH; entry++) begin : g_dest_entry
+    logic                    entry_clk;
+    logic [SLOW_FRAME_W-1:0] frame;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (dest_write && dest_write_pointer == 4'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      frame <= dest_frame;
     end
+
+    assign dest_entry[entry] = frame;
   end
 
   // pick a free slot and a victim hand
@@ -338,17 +356,59 @@ module copy_control
     for (int e = 0; e < WORD_SLOTS; e++) begin
       if (scan_done && word_tail == 2'(e)) begin
         word_index[e] <= scan_word_held;
-        word_lines[e] <= scan_data;
-        word_timer[e] <= order_delay;
-      end else begin
-        if (word_timer[e] != '0) begin
-          word_timer[e] <= word_timer[e] - 8'd1;
-        end
-        if (request_load && !pick_main && word_head == 2'(e)) begin
-          word_lines[e][16*engine_group +: 16] <= '0;
-        end
       end
     end
+  end
+
+  for (genvar entry = 0; entry < WORD_SLOTS; entry++) begin : g_word
+    logic       word_load;
+    logic       word_clear;
+    logic       timer_clk;
+    logic [7:0] timer;
+
+    assign word_load = scan_done && word_tail == 2'(entry);
+    assign word_clear = request_load && !pick_main && word_head == 2'(entry);
+
+    // line groups, one gate each
+    for (genvar group = 0; group < 4; group++) begin : g_group
+      logic        lines_clk;
+      logic [15:0] lines;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_load || (word_clear && engine_group == 2'(group))),
+        .test_enable (scan_en),
+        .gated_clk   (lines_clk)
+      );
+
+      always_ff @(posedge lines_clk) begin
+        if (word_load) begin
+          lines <= scan_data[16*group +: 16];
+        end else begin
+          lines <= '0;
+        end
+      end
+
+      assign word_lines[entry][16*group +: 16] = lines;
+    end
+
+    // order delay count
+    clock_gate u_timer_gate (
+      .clk         (clk),
+      .enable      (word_load || timer != '0),
+      .test_enable (scan_en),
+      .gated_clk   (timer_clk)
+    );
+
+    always_ff @(posedge timer_clk) begin
+      if (word_load) begin
+        timer <= order_delay;
+      end else begin
+        timer <= timer - 8'd1;
+      end
+    end
+
+    assign word_timer[entry] = timer;
   end
 
   // pick the next burst round-robin over the slots
@@ -383,18 +443,23 @@ module copy_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_load) begin
-      request_slot <= pick;
-      request_frame <= slot_frame[pick];
-      request_dest <= slot_dest[pick];
-      if (pick_main) begin
-        request_line <= {next_burst[pick], 4'd0};
-        request_length <= 4'd15;
-      end else begin
-        request_line <= {word_index[word_head], engine_group, group_first};
-        request_length <= group_last - group_first;
-      end
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_slot <= pick;
+    request_frame <= slot_frame[pick];
+    request_dest <= slot_dest[pick];
+    if (pick_main) begin
+      request_line <= {next_burst[pick], 4'd0};
+      request_length <= 4'd15;
+    end else begin
+      request_line <= {word_index[word_head], engine_group, group_first};
+      request_length <= group_last - group_first;
     end
   end
 
@@ -423,14 +488,19 @@ module copy_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_load) begin
-      done_slot <= done_pick;
-      done_abort <= finish_abort[done_pick];
-      done_reason <= finish_reason[done_pick];
-      done_frame <= slot_frame[done_pick];
-      done_dest <= slot_dest[done_pick];
-    end
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (done_load),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_slot <= done_pick;
+    done_abort <= finish_abort[done_pick];
+    done_reason <= finish_reason[done_pick];
+    done_frame <= slot_frame[done_pick];
+    done_dest <= slot_dest[done_pick];
   end
 
   // slot state
@@ -493,18 +563,58 @@ module copy_control
     end
   end
 
+  // slot registers on gated clocks
+  for (genvar slot = 0; slot < FRAME_SLOTS; slot++) begin : g_slot
+    logic                    slot_start;
+    logic                    start_clk;
+    logic                    timer_clk;
+    logic [FRAME_W-1:0]      frame;
+    logic [SLOW_FRAME_W-1:0] dest;
+    logic [7:0]              timer;
+
+    assign slot_start = start && free_slot == SLOT_ID_W'(slot);
+
+    // frame and destination
+    clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (slot_start),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      frame <= victim_frame[hand];
+      dest <= dest_entry[dest_read_pointer];
+    end
+
+    // order delay count
+    clock_gate u_timer_gate (
+      .clk         (clk),
+      .enable      (slot_start || timer != '0),
+      .test_enable (scan_en),
+      .gated_clk   (timer_clk)
+    );
+
+    always_ff @(posedge timer_clk) begin
+      if (slot_start) begin
+        timer <= order_delay;
+      end else begin
+        timer <= timer - 8'd1;
+      end
+    end
+
+    assign slot_frame[slot] = frame;
+    assign slot_dest[slot] = dest;
+    assign slot_timer[slot] = timer;
+  end
+
+  // burst and pass counts
   always_ff @(posedge clk) begin
     for (int s = 0; s < FRAME_SLOTS; s++) begin
       if (start && free_slot == SLOT_ID_W'(s)) begin
-        slot_frame[s] <= victim_frame[hand];
-        slot_dest[s] <= dest_entry[dest_read_pointer];
-        slot_timer[s] <= order_delay;
         next_burst[s] <= '0;
         passes[s] <= '0;
       end else begin
-        if (slot_timer[s] != '0) begin
-          slot_timer[s] <= slot_timer[s] - 8'd1;
-        end
         if (request_load && pick == SLOT_ID_W'(s) && pick_main) begin
           next_burst[s] <= next_burst[s] + 6'd1;
         end

@@ -143,6 +143,7 @@ module copy_path
   copy_control u_control (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .victim_valid     (victim_valid),
     .victim_frame     (victim_frame),
     .victim_pop       (victim_pop),
@@ -311,6 +312,7 @@ module copy_path
   commit_unit u_commit (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .done_valid       (done_valid),
     .done_slot        (done_slot),
     .done_abort       (done_abort),

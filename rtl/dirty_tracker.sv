@@ -84,6 +84,11 @@ module dirty_tracker
   logic                         read_enable;
   logic [63:0]                  read_data;
 
+  // gated clocks
+  logic                         scan_data_clk;
+  logic                         init_clk;
+  logic                         write_clk;
+
   // compare notes with the frames under copy
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -118,11 +123,29 @@ module dirty_tracker
       end else if (lane_hit[l] || !pending_live[l]) begin
         pending_valid[l] <= 1'b0;
       end
-      if (note_valid[l] && note_ready[l]) begin
-        pending_slot[l] <= note_slot[l];
-        pending_line[l] <= note_line[l];
-      end
     end
+  end
+
+  // noted slot and line, one gate a lane
+  for (genvar lane = 0; lane < 2; lane++) begin : g_pending
+    logic                 pending_clk;
+    logic [SLOT_ID_W-1:0] slot;
+    logic [LINE_W-1:0]    line;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (note_valid[lane] && note_ready[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      slot <= note_slot[lane];
+      line <= note_line[lane];
+    end
+
+    assign pending_slot[lane] = slot;
+    assign pending_line[lane] = line;
   end
 
   // re-copy scan sequence
@@ -167,9 +190,17 @@ module dirty_tracker
     if (scan_state == SCAN_IDLE && scan_valid) begin
       lock_word <= {scan_slot, scan_word};
     end
-    if (scan_state == SCAN_DATA) begin
-      scan_data <= read_data;
-    end
+  end
+
+  clock_gate u_scan_data_gate (
+    .clk         (clk),
+    .enable      (scan_state == SCAN_DATA),
+    .test_enable (scan_en),
+    .gated_clk   (scan_data_clk)
+  );
+
+  always_ff @(posedge scan_data_clk) begin
+    scan_data <= read_data;
   end
 
   // slot initialization
@@ -195,8 +226,20 @@ module dirty_tracker
   always_ff @(posedge clk) begin
     if (init_start) begin
       init_slot_q <= init_slot;
+    end
+  end
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_start || init_hit),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
+    if (init_start) begin
       init_cleared <= '0;
-    end else if (init_hit) begin
+    end else begin
       init_cleared[grant_word[3:0]] <= 1'b1;
     end
   end
@@ -263,26 +306,50 @@ module dirty_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      write_address <= grant_word;
-      write_data <= set_bits;
-      write_mask <= grant_mask;
-    end
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= grant_word;
+    write_data <= set_bits;
+    write_mask <= grant_mask;
   end
 
-  // summary of non-zero words
-  always_ff @(posedge clk) begin
-    if (init_start) begin
-      summary[init_slot] <= '0;
-    end
-    if (grant) begin
-      if (init_hit || clear_hit) begin
-        summary[grant_word[ADDRESS_W-1:4]][grant_word[3:0]] <= |lane_hit;
-      end else if (|lane_hit) begin
-        summary[grant_word[ADDRESS_W-1:4]][grant_word[3:0]] <= 1'b1;
+  // summary of non-zero words, one gate a slot
+  for (genvar slot = 0; slot < FRAME_SLOTS; slot++) begin : g_summary
+    logic        clear_row;
+    logic        write_row;
+    logic        row_clk;
+    logic [15:0] row;
+
+    assign clear_row = init_start && init_slot == SLOT_ID_W'(slot);
+    assign write_row = grant && grant_word[ADDRESS_W-1:4] == SLOT_ID_W'(slot);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear_row || write_row),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (clear_row) begin
+        row <= '0;
+      end
+      if (write_row) begin
+        if (init_hit || clear_hit) begin
+          row[grant_word[3:0]] <= |lane_hit;
+        end else if (|lane_hit) begin
+          row[grant_word[3:0]] <= 1'b1;
+        end
       end
     end
+
+    assign summary[slot] = row;
   end
 
   dirty_sram u_sram (
