@@ -105,7 +105,7 @@ proc place_beside {inst driver} {
   $inst setLocation [$box xMax] [$box yMin]
   $inst setPlacementStatus PLACED
 }
-set branch_cell BUFx6f_ASAP7_75t_L
+set branch_cell BUFx4_ASAP7_75t_L
 set branch 0
 set gate_buffer [dict create]
 foreach gate $sram_gates {
@@ -143,7 +143,7 @@ estimate_parasitics -placement
 # The SRAM inputs need 50 ps of hold at every corner, which took about five delay buffers on each
 # input while an SRAM was clocked with its registers. Move each gate's buffer up the tree, one net
 # at a time, until it clocks the SRAM 50 ps ahead of the mean of the registers that drive its inputs
-# (early arrivals at the fast corner), and take back a step that passes 70 ps or gains nothing.
+# (early arrivals at the fast corner), and take back a step that passes 80 ps or gains nothing.
 # The input paths have the setup slack to give, and the read paths gain the same.
 set sram_clock_lead 50
 proc register_arrival {macro} {
@@ -178,10 +178,16 @@ proc buffer_driven {net} {
 }
 set sram_levels [dict create]
 foreach gate $sram_gates {
+  dict set sram_levels $gate 0
+}
+
+# Walk twice, since the taps of later gates load the upper nets and slow the earlier ones.
+for {set pass 1} {$pass <= 2} {incr pass} {
+foreach gate $sram_gates {
   set buffer [dict get $gate_buffer $gate]
   set input [$buffer findITerm A]
   set lead [sram_lead $gate]
-  set level 0
+  set level [dict get $sram_levels $gate]
   while {$lead < $sram_clock_lead} {
     set tap [$input getNet]
     if {![buffer_driven $tap]} break
@@ -192,16 +198,20 @@ foreach gate $sram_gates {
     $input connect $upper
     place_beside $buffer [[$upper getFirstOutput] getInst]
     set moved [sram_lead $gate]
-    if {$moved <= $lead || $moved > $sram_clock_lead + 20} {
+    if {$moved <= $lead || $moved > $sram_clock_lead + 30} {
+      puts [format "cts: %s kept below %s, a move there gives %.1f ps of lead against %.1f" [$gate getName] \
+        [$upper getName] $moved $lead]
       $input disconnect
       $input connect $tap
       place_beside $buffer $driver
       break
     }
+    puts [format "cts: %s tapped on %s, lead %.1f to %.1f ps" [$gate getName] [$upper getName] $lead $moved]
     set lead $moved
     incr level
   }
   dict set sram_levels $gate $level
+}
 }
 detailed_placement
 estimate_parasitics -placement
