@@ -20,8 +20,9 @@ floorplan_inputs := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.t
 place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl flow/scan_reorder.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
+recover_inputs := $(BUILD)/routed.def $(SDC_FILES) $(FLOW_SETUP) flow/recover.tcl
 
-.PHONY: all synth floorplan place cts route gds views handoff signoff check-floorplan check-floorplan-case \
+.PHONY: all synth floorplan place cts routed route gds views handoff signoff check-floorplan check-floorplan-case \
   check-integration check-integration-case check-liberty check-liberty-case check-spares check-spares-case picture scan-hold \
   early hold-table clean FORCE
 .SECONDARY:
@@ -32,6 +33,7 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+routed: $(BUILD)/routed.odb
 route: $(BUILD)/route.odb
 
 # A stamp is rewritten only when the content of the stage's inputs or the tools change.
@@ -43,6 +45,7 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.v
 $(BUILD)/place.stamp: $(BUILD)/floorplan.def
 $(BUILD)/cts.stamp: $(BUILD)/place.def
 $(BUILD)/route.stamp: $(BUILD)/cts.def
+$(BUILD)/recover.stamp: $(BUILD)/routed.def
 
 # time each stage into the log of stage times
 timed = start=$$(date +%s); $(2) || { echo "$(1) failed, see $(BUILD)/$(1).log"; exit 1; }; \
@@ -67,9 +70,16 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
 	@$(call timed,cts,$(call pnr_run,$(BUILD),cts,flow/cts.tcl))
 	@cat $(BUILD)/cts.timing.txt
 
-$(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
+# The routing stage writes routed.odb, and the recovery stage after it writes the final route.odb,
+# route.def and route.spef, which sign-off and the analysis read.
+$(BUILD)/routed.odb $(BUILD)/routed.def &: $(BUILD)/route.stamp
 	@echo "routing of $(DESIGN)"
 	@$(call timed,route,$(call pnr_run,$(BUILD),route,flow/route.tcl))
+	@cat $(BUILD)/routed.timing.txt
+
+$(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route.spef &: $(BUILD)/recover.stamp
+	@echo "power and area recovery of $(DESIGN)"
+	@$(call timed,recover,$(call pnr_run,$(BUILD),recover,flow/recover.tcl))
 	@cat $(BUILD)/route.timing.txt
 
 # GDS of the routed layout, streamed by KLayout with the platform's layer map
@@ -77,8 +87,10 @@ PYTHON_EXE ?= python3
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS := $(BUILD)/$(DESIGN).gds
 LAYOUT_LEFS := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
-CELL_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef \
+  fakeregfile_128x64.lef)
+CELL_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+  asap7sc7p5t_28_R_220121a.gds)
 
 gds: $(GDS)
 

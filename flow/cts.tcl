@@ -235,12 +235,69 @@ source [file join $flow_dir scan_reorder.tcl]
 report_clock_skew
 report_stage_timing cts_tree
 
-# Repair slew and load, setup at the slow corner and hold at the fast one, with 10 ps of hold in
-# hand for the routed wires.
+# Give each cell and macro one tie cell of each kind, beside its pins. Placement split the ties of
+# synthesis into one for each tied pin, and repair splits a tie with many loads again unless it is
+# held, so each tie that stays is set dont_touch.
+set tie_groups {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master] || [string match spare_* [$inst getName]]} continue
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend tie_groups [list [$iterm getInst] $master] $iterm
+      }
+    }
+  }
+}
+set ties_removed 0
+dict for {key pins} $tie_groups {
+  set tie_net [[lindex $pins 0] getNet]
+  foreach iterm [lrange $pins 1 end] {
+    set net [$iterm getNet]
+    if {$net eq $tie_net} continue
+    $iterm disconnect
+    $iterm connect $tie_net
+    if {[llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]] == 0} {
+      set tie [[$net getFirstOutput] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr ties_removed
+    }
+  }
+
+  # move the tie to the mean place of its pins, for the legalizer to settle
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set tie [[$tie_net getFirstOutput] getInst]
+  set tie_master [$tie getMaster]
+  $tie setLocation [expr {$sum_x / [llength $pins] - [$tie_master getWidth] / 2}] \
+    [expr {$sum_y / [llength $pins] - [$tie_master getHeight] / 2}]
+  $tie setDoNotTouch 1
+}
+set ties 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    incr ties
+  }
+}
+if {$ties != [dict size $tie_groups]} {
+  error "cts: $ties tie cells for [dict size $tie_groups] cells and kinds with tied pins"
+}
+puts "cts: $ties tie cells, one for each cell and kind with tied pins, $ties_removed removed"
+
+# Repair slew and load, and setup at the slow corner. Hold is repaired once, on the global routes of
+# the routing stage. Repaired here too, on placement estimates, it left 141 more hold cells in the
+# routed layout for the same routed hold (4,063 against 3,922, 11.8 against 11.9 ps at the fast corner).
 repair_design
 repair_timing -setup
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 

@@ -49,16 +49,12 @@ if {[llength [info procs repair_routed]]} {
   repair_routed $bottom_layer $top_layer
 }
 
-# fill the rows in both thresholds and reconnect the supplies
-filler_placement [concat {*}[lmap vt {L SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt}]]
-global_connect
-check_placement
+# Write the layout before extraction, which drops the router's patches. The recovery stage
+# takes it from here and fills the rows.
+write_stage routed
 
-# Write the layout before extraction, which drops the router's patches.
-write_stage route
-
-extract_for_timing route
+extract_for_timing routed
 read_constraints
 set_propagated_clock [all_clocks]
 report_clock_skew
-report_stage_timing route
+report_stage_timing routed

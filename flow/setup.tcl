@@ -14,6 +14,7 @@ set_thread_count 8
 read_lef $lefs/asap7_tech_1x_201209.lef
 read_lef $lefs/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lefs/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lefs/asap7sc7p5t_28_R_1x_220121a.lef
 set macro_cells {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
 foreach macro $macro_cells {
   read_lef $lefs/$macro.lef
@@ -39,6 +40,36 @@ foreach corner $corners {
   }
   foreach macro $macro_cells {
     read_liberty -corner $corner $libs/$macro.lib
+  }
+}
+
+# RVT views, read once a layout holds RVT cells. Only the recovery stage after routing puts them
+# in, by swapping cells that have the slack for them. Loaded in the stages before, they moved the
+# placement (setup at the place stage 50.4 ps against 55.1) although set_dont_use kept every RVT
+# cell out, so a session reads them after a database that holds such cells.
+proc read_rvt_views {} {
+  global libs corners corner_process
+  if {[info exists ::rvt_views_read]} return
+  set ::rvt_views_read 1
+  foreach corner $corners {
+    set process [dict get $corner_process $corner]
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_RVT_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_RVT_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_RVT_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib
+  }
+}
+if {[info commands read_db_of_tool] eq ""} {
+  rename read_db read_db_of_tool
+}
+proc read_db {args} {
+  read_db_of_tool {*}$args
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+      read_rvt_views
+      break
+    }
   }
 }
 

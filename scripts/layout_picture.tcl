@@ -24,6 +24,7 @@ puts "layout_picture: reading views"
 read_lef $lefs/asap7_tech_1x_201209.lef
 read_lef $lefs/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lefs/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lefs/asap7sc7p5t_28_R_1x_220121a.lef
 foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $lefs/$macro.lef
 }

@@ -18,11 +18,11 @@ EQUIVALENCE_NETLIST := $(VERIFY)/$(basename $(notdir $(EQUIVALENCE_LAYOUT))).v
 SCAN_NETLIST := $(VERIFY)/$(basename $(notdir $(SCAN_LAYOUT))).v
 
 # kit views: slow-corner cells of both thresholds, macros, and the project's own models
-KIT_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+KIT_LIBS := $(foreach vt,LVT SLVT RVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-  fakeram_256x64.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
 SIM_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv \
   $(sort $(wildcard tb/cells/*.sv))
 
