@@ -28,10 +28,10 @@ rm -rf "$work/in"
 mkdir -p "$work/in"
 rm -f "$work/report.json" "$work/eqcheck.log" "$work/eqcheck.out"
 
-# libraries: slow corner of both thresholds, then the macros
+# libraries: slow corner of the three thresholds, then the macros
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 liberty=()
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
   liberty+=("$libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz" "$libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
             "$libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
             "$libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")

@@ -17,7 +17,7 @@ MACRO_PLACEMENT ?= $(BUILD)/views/$(DESIGN).macro_placement.tcl
 EQUIVALENCE_NETLIST := $(VERIFY)/$(basename $(notdir $(EQUIVALENCE_LAYOUT))).v
 SCAN_NETLIST := $(VERIFY)/$(basename $(notdir $(SCAN_LAYOUT))).v
 
-# kit views: slow-corner cells of both thresholds, macros, and the project's own models
+# kit views: slow-corner cells of the three thresholds, macros, and the project's own models
 KIT_LIBS := $(foreach vt,LVT SLVT RVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
