@@ -22,15 +22,31 @@ proc write_header {path open close title} {
 }
 
 if {[info exists ::env(FLOW_VIEWS)] && $::env(FLOW_VIEWS) eq "common"} {
-  # abstract, netlist and constraints
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  write_header $views_dir/$design.lef "#" "" "Abstract of $design"
+  # netlist and constraints
   write_verilog $views_dir/$design.v
   set ::clock_tree_built 1
   read_sdc $project_dir/constraints/${design}_func.sdc
   set_propagated_clock [all_clocks]
   write_sdc $views_dir/$design.sdc
-  puts "views: wrote $design.lef, $design.v and $design.sdc"
+
+  # Write the abstract with each RVT cell as its LVT twin, which has the same footprint and pins.
+  # Each threshold's implant layers join the abstract's obstructions, which the top's router never
+  # reads, and the top was built on the abstract without RVT layers.
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_R [$master getName]]} continue
+    set twin [$db findMaster [string replace [$master getName] end end L]]
+    if {$twin eq "NULL"} {
+      error "views: no LVT twin of [$master getName]"
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_header $views_dir/$design.lef "#" "" "Abstract of $design"
+  puts "views: wrote $design.lef, with $swapped RVT cells as their LVT twins, $design.v and $design.sdc"
 } else {
   # Time the block as sign-off does, in the functional mode with its scan enable held. The
   # driving cells of the ports are left out, because the model would count them into every
