@@ -1,9 +1,10 @@
 # SRAM clock lead by bank group at a layout stage
 
 # BUILD_DIR holds the stage's database (LEAD_STAGE, cts by default), timed on placement parasitics
-# with the flow's clock wire estimate at the fast corner alone. The lead of an SRAM clock pin is the
-# mean early arrival of the registers that drive the macro's inputs less the pin's own arrival.
-set ::env(FLOW_CORNER) fast
+# with the flow's clock wire estimate at one corner (LEAD_CORNER, fast by default). The lead of an
+# SRAM clock pin is the mean early arrival of the registers that drive the macro's inputs less the
+# pin's own arrival.
+set ::env(FLOW_CORNER) [expr {[info exists ::env(LEAD_CORNER)] ? $::env(LEAD_CORNER) : "fast"}]
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 set stage [expr {[info exists ::env(LEAD_STAGE)] ? $::env(LEAD_STAGE) : "cts"}]
 set ::clock_tree_built 1
@@ -53,7 +54,7 @@ foreach macro [$block getInsts] {
   }
 }
 
-puts "report_sram_lead: $stage stage of $build_dir, fast corner, placement parasitics"
+puts "report_sram_lead: $stage stage of $build_dir, $::env(FLOW_CORNER) corner, placement parasitics"
 puts [format "%-22s %5s %9s %9s %9s %9s" group pins "clock ps" "lead ps" "min ps" "slew ps"]
 foreach group [lsort [dict keys $groups]] {
   set rows [dict get $groups $group]
