@@ -228,3 +228,60 @@ These remain open:
   * The output data of lane 1's set queue with its load condition stuck at 1 also loads in a cycle with neither a push nor a
     spare entry. In that cycle the queue writes its output valid to 0, and the next rise of the valid loads the data again.
     The scheduler and the track walk read the data only with the valid.
+
+Release 2.0
+-----------
+
+The power and area recovery of release 2.0 was reviewed the same way before its layout, against the measured base (runs/019).
+Its findings are numbered R10 to R14 within this review. The plan was changed as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10
+     - A one-finger gate (ICGx1) in the SRAM wrapper drives the 25 fF clock pin in 67 ps at FF and 144 ps at SS. Four bank
+       pairs fall to 12 to 22 ps of clock lead and the staging macros to about none, and one more clock stage before the SRAMs
+       had more than doubled their hold cells (runs/014). The pin's slew leaves the macro view's table.
+     - high
+     - An ``ICGx8DC`` gate (``sram_clock_gate``) stands where the SRAM's branch buffer stood, behind a small buffer of its own
+       that is walked up the tree until the macro leads its registers by 50 ps, with the gate's delay counted.
+     - runs/020: lead, arrival and slew per bank group at the clock-tree stage against the base
+       (``scripts/report_sram_lead.tcl``); staging 61.8 against 20.4 ps, 12 of 16 bank groups below the base's lead;
+       SRAM input hold cells in runs/024
+   * - R11
+     - The staging read enable ``read_issue`` had 94 ps of setup slack at the macro. At the gate's clock pin, earlier by the
+       gate's delay and by the staging macros' raised lead, it falls to about -50 to -93 ps with a one-finger gate.
+     - high
+     - Every gate's enable is timed at the gate's own clock pin; the staging read enable is computed a cycle ahead where that
+       fails, and a pin whose gate can't be timed stays ungated.
+     - runs/020: setup at SS of all 50 gate enables on the recovered layout, worst 68.3 ps (staging write), 116.5 ps at the
+       staging read gates, so no enable moved; the locked bench and its gate-level runs in runs/024
+   * - R12
+     - Clocking the ``rd_*`` capture registers 20 ps before the mean moves them 31 ps at FF and about 50 ps at SS; the earliest
+       sits about 41 ps before the mean at SS, past the 30 ps port-register skew, and the 512 ``beat_data`` to ``write_data``
+       paths lose the same hold.
+     - medium
+     - Taken only if a layout what-if over the whole chain shows fewer hold cells with the skew met at SS, TT and FF.
+     - runs/023: the what-if put the earliest capture register 52.3 ps before the mean at SS and 36.8 ps at TT, so the
+       registers stay on the register tree
+   * - R13
+     - The 300 mW target is met by the bank gates alone at the plan's worst duty of 25%, and the workload's first phase has no
+       set traffic, so the staging and dirty gates and every standard-cell change could fail unnoticed.
+     - medium
+     - ``power_mw`` at most 300 mW and at most the base less 90% of the clock-pin power that the measured enable duties free,
+       less 2.5 mW.
+     - runs/020: duties of all 50 pins from the base's workload activity, goal 256.0 mW in the sign-off configuration; the
+       release run's ``power_mw`` in runs/024
+   * - R14
+     - 12,000 um2 of cell area can't be reached from the measured rows: 12,187 um2 before any feedback gate goes, and sized
+       SRAM gates add 35 um2.
+     - low
+     - ``cell_area_um2`` at most 12,100 um2 with the gate cells counted, and the gated RTL synthesized and counted once before
+       the layout.
+     - runs/021: cells, area, clock gates and feedback gates of each synthesis; the release run's ``cell_area_um2`` in runs/024

@@ -315,13 +315,21 @@ Signals use M1 to M7. M8 and M9 carry the power mesh, fed from the controller's 
 (5 mW a bank and 3 mW a two-port macro, estimates from the abstract models), so the mesh is densest over the ring. The static
 drop must stay within 3% on each rail. The clock enters at the south edge and runs as a trunk to the centre, then to the ring;
 SRAM clock pins hang on the register tree through their clock gates. Each gate stands beside its macro's clock pin and is
-driven from a net two to four levels above the leaf of its neighbouring registers, so that the macro is clocked up to 50 ps
-ahead of the registers that drive it, with the gate's own delay counted. That meets most of the 50 ps of hold that its inputs
-need without delay cells, and its read paths gain the same time. A gate that stays short of that lead is driven from a higher
-level through a buffer of its own placed beside that level's driver, so that its long wire does not load the upper tree, and
-that buffer is tapped higher still while the lead stays short and does not pass 70 ps. The gate's enable must meet the gate's
-setup at the gate's own clock pin, which is earlier than the macro's by the gate's delay. Hold repair uses the kit's hold delay
-cells (HB1xp67 to HB4xp67) for what remains.
+driven by a small buffer of its own (BUFx4), placed beside the driver of the tree net that it taps, so that the tree net carries
+one 0.6 fF pin and the long wire loads the buffer. The buffer's input starts on the net that drives the nearest leaf of the
+ungated tree and is moved up one net at a time until the macro is clocked 50 ps ahead of the mean of the registers that drive
+its inputs, with the gate's delay counted. A step that passes 80 ps or gains nothing is taken back, and the walk runs twice,
+because the taps made later load the nets near the root. That meets most of the 50 ps of hold that the macros' inputs need
+without delay cells, and their read paths gain the same time. The gate's enable must meet the gate's setup at the gate's own
+clock pin, which is earlier than the macro's by the gate's delay.
+
+Hold is repaired once, on global-route parasitics, with the kit's hold delay cells (HB1xp67 to HB4xp67) and a 10 ps margin.
+After detailed routing a recovery stage works on the extracted wires. It swaps to RVT the LVT cells whose every pin has more
+than 100 ps of setup slack, outside the clock network and the spare cells, and takes back those on any path left with under
+20 ps of setup at the slow corner or 10 ps of hold at either corner. It then takes out, in routed batches, each hold cell whose
+delay every path through it can spare at both corners with 10 ps in hand. Nets are held to 95% of the slew limit. Tied pins of
+one cell or macro share one tie cell, placed beside them. The Vt rule bounds SLVT cells to 28% of the cells; LVT and RVT are
+free, and the hand-off abstract is written with each RVT cell as its LVT twin, since the top's router reads no implant layer.
 
 Spare cells
 ~~~~~~~~~~~
@@ -486,6 +494,43 @@ Timing budgets
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip variation on cells and nets, early and late. Timing is
 closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner as well for hold.
+
+Power and area targets of release 2.0
+-------------------------------------
+
+Release 2.0 is a base-layer stepping of release 1.1's function in the same outline, pins and macro placement. Its targets
+stand beside the locked limits, none of which moves. Power is taken at the sign-off's corner (TT) with the activity of the
+workload's gate-level run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base of release 2.0
+     - release 2.0
+   * - power (``power_mw``)
+     - 368.8 mW
+     - at most 256.0 mW, the lower of 300 mW and the base less 90% of the SRAM clock-pin power that the base's measured
+       enable duties free (122.5 mW), less 2.5 mW
+   * - standard-cell power
+     - 25.74 mW
+     - at most 23.2 mW
+   * - cell area (``cell_area_um2``), gates counted
+     - 12,383 um2
+     - at most 12,100 um2
+   * - hold cells
+     - 4,289
+     - at most 1,800
+   * - setup slack at SS
+     - +24.7 ps
+     - at least +10 ps
+   * - hold slack at every corner
+     - +11.5 ps
+     - at least +5 ps
+
+The sign-off configuration holds the figures that the sign-off command measures. The project's targets check holds standard-cell
+power and the hold cells, from the power and hold tables of ``make analysis``. Power figures rest on the macros' abstract power
+model and are estimates.
 
 Rules from the protocol models
 ------------------------------

@@ -95,22 +95,22 @@ figure = "die_height_um"
 min = 216.539
 max = 216.541
 
-# release 2.0 power target of the specification, lowered by the SRAM clock power that the base's enable duties free
+# release 2.0 power target of the specification (Power and area targets of release 2.0), from the base's enable duties
 [[goal]]
 figure = "power_mw"
 max = 256.0
 
-# release 2.0 cell area target of the specification
+# release 2.0 cell area target of the specification (Power and area targets of release 2.0)
 [[goal]]
 figure = "cell_area_um2"
 max = 12100
 
-# release 2.0 setup slack target of the specification, at SS
+# release 2.0 setup slack target of the specification, at SS (Power and area targets of release 2.0)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
 
-# release 2.0 hold slack target of the specification, at every corner
+# release 2.0 hold slack target of the specification, at every corner (Power and area targets of release 2.0)
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
