@@ -181,8 +181,37 @@ foreach gate $sram_gates {
   dict set sram_levels $gate 0
 }
 
-# Walk twice, since the taps of later gates load the upper nets and slow the earlier ones.
-for {set pass 1} {$pass <= 2} {incr pass} {
+# Repeat a gate's branch wire every 70 um with buffers of the branch's cell, evenly from the gate
+# back to its buffer. A single buffer gave the farthest gates' clock pins up to 320 ps of slew at
+# the routed slow corner. The tool's own repair of long clock wires buffered the register tree too.
+proc repeat_branch {gate} {
+  global branch_cell
+  set load [$gate findITerm CLK]
+  set buffer [[[$load getNet] getFirstOutput] getInst]
+  lassign [$load getAvgXY] - gate_x gate_y
+  lassign [[$buffer findITerm Y] getAvgXY] - buffer_x buffer_y
+  set length [ord::dbu_to_microns [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]]
+  set count [expr {int($length / 70.0)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set x [expr {round($gate_x + ($buffer_x - $gate_x) * $share)}]
+    set y [expr {round($gate_y + ($buffer_y - $gate_y) * $share)}]
+    insert_buffer -buffer_cell $branch_cell -load_pins [list [get_pins [$load getName]]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_sram_repeat -net_name clk_sram_repeat
+    set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+  }
+}
+
+# Walk twice, since the taps of later gates load the upper nets and slow the earlier ones. Then
+# repeat the long branch wires and walk once more for the repeaters' delay.
+for {set pass 1} {$pass <= 3} {incr pass} {
+if {$pass == 3} {
+  foreach gate $sram_gates {
+    repeat_branch $gate
+  }
+  estimate_parasitics -placement
+}
 foreach gate $sram_gates {
   set buffer [dict get $gate_buffer $gate]
   set input [$buffer findITerm A]
