@@ -46,7 +46,7 @@ $(VERIFY)/%.v: $(BUILD)/%.def
 	  || { tail -5 $(VERIFY)/$*.netlist.log; rm -f $@; exit 1; }
 
 # simulation models of the kit's cells from Liberty; clock gates get none, so the project's own model serves
-$(VERIFY)/cells.v: $(KIT_LIBS)
+$(VERIFY)/cells.v: $(KIT_LIBS) tools/verify.mk
 	@mkdir -p $(VERIFY)
 	@$(SYNTH) models $(addprefix --lib ,$(KIT_LIBS)) -o $@ > $(VERIFY)/cells.log 2>&1 || { cat $(VERIFY)/cells.log; exit 1; }
 
