@@ -2,19 +2,19 @@ name,figure,value
 demotion_engine,bench_copy_lines_per_kcycle,981
 demotion_engine,bench_round_trip_cycles,5
 demotion_engine,bench_sweep_cycles,4102
-demotion_engine,cell_area_um2,12382.7
+demotion_engine,cell_area_um2,11597
 demotion_engine,core_area_um2,55139
 demotion_engine,die_area_um2,56162.2
-demotion_engine,excepted_endpoints,824
+demotion_engine,excepted_endpoints,856
 demotion_engine,exceptions,8
-demotion_engine,hold_slack_ns,0.011504
+demotion_engine,hold_slack_ns,0.008374
 demotion_engine,max_delays_ns,0.893
 demotion_engine,period_ns,0.893
-demotion_engine,power_mw,368.805
-demotion_engine,setup_slack_ns,0.024707
-demotion_engine,synth_cells,78509
-demotion_engine,timed_endpoints,68836
-demotion_engine,wire_length_um,758840
+demotion_engine,power_mw,235.631
+demotion_engine,setup_slack_ns,0.027054
+demotion_engine,synth_cells,72066
+demotion_engine,timed_endpoints,69354
+demotion_engine,wire_length_um,732911
 demotion_engine_eco,bench_copy_lines_per_kcycle,981
 demotion_engine_eco,bench_round_trip_cycles,5
 demotion_engine_eco,bench_sweep_cycles,4102
