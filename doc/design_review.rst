@@ -219,15 +219,17 @@ These remain open:
   set lane 1 ahead of lane 1's notifications. The specification allows this, and no test bounds how long lane 1 may wait.
 * At 16 banks the pops of ``test=regs`` come too close together for a write of ``DEST_LOW`` between two of them, so there it
   checks a write of ``DEST_LOW`` equal to the level once the FIFO is empty.
-* Two drawn mutants survive the sign-off's mutant check, in the draw of the current RTL and in the draw with the read engine's
-  failed flag. Neither can change a port in any cycle, so no test can catch them.
+* Three drawn mutants survive the sign-off's mutant check of release 2.0's RTL (28 of 30 and 19 of 20 caught, with 6 set aside
+  by the command's rule). The bench is locked for release 2.0, so none has a new test.
 
-  * Hand 3's request word with the start condition stuck at 0 also loads on a start that falls on a beat. A start writes the
-    request valid to 0, and the valid rises again only on the edge that loads the word from position 0. The scheduler, the
-    banks and the filter clear read the word only with that valid.
-  * The output data of lane 1's set queue with its load condition stuck at 1 also loads in a cycle with neither a push nor a
-    spare entry. In that cycle the queue writes its output valid to 0, and the next rise of the valid loads the data again.
-    The scheduler and the track walk read the data only with the valid.
+  * Hand 3's request word with the start condition stuck at 0 (``sweep_hand``) also loads on a start that falls on a beat. A
+    start writes the request valid to 0, and the valid rises again only on the edge that loads the word from position 0. The
+    scheduler, the banks and the filter clear read the word only with that valid. It can change no port.
+  * The clock gate of hand 3's victim queue entry 7 with its enable stuck at 0 never stores that entry, so a victim read from
+    it would come from the entry's old contents. No run queues eight victims on hand 3 and reads the eighth back. This is a
+    gap of the bench.
+  * A bank SRAM clock gate's test enable inverted keeps that macro's clock running in the functional mode. The macro's chip
+    enable still decides every access, so only power changes, and no port can show it.
 
 Release 2.0
 -----------
@@ -252,7 +254,7 @@ Its findings are numbered R10 to R14 within this review. The plan was changed as
      - An ``ICGx8DC`` gate (``sram_clock_gate``) stands where the SRAM's branch buffer stood, behind a small buffer of its own
        that is walked up the tree until the macro leads its registers by 50 ps, with the gate's delay counted.
      - runs/020: lead, arrival and slew per bank group at the clock-tree stage against the base
-       (``scripts/report_sram_lead.tcl``); staging 61.8 against 20.4 ps, 12 of 16 bank groups below the base's lead;
+       (``scripts/report_sram_lead.tcl``); staging 55.4 against 20.4 ps, 12 of 16 bank groups below the base's lead;
        SRAM input hold cells in runs/024
    * - R11
      - The staging read enable ``read_issue`` had 94 ps of setup slack at the macro. At the gate's clock pin, earlier by the
@@ -260,7 +262,7 @@ Its findings are numbered R10 to R14 within this review. The plan was changed as
      - high
      - Every gate's enable is timed at the gate's own clock pin; the staging read enable is computed a cycle ahead where that
        fails, and a pin whose gate can't be timed stays ungated.
-     - runs/020: setup at SS of all 50 gate enables on the recovered layout, worst 68.3 ps (staging write), 116.5 ps at the
+     - runs/020: setup at SS of all 50 gate enables on the recovered layout, worst 106.4 ps, at the
        staging read gates, so no enable moved; the locked bench and its gate-level runs in runs/024
    * - R12
      - Clocking the ``rd_*`` capture registers 20 ps before the mean moves them 31 ps at FF and about 50 ps at SS; the earliest

@@ -7,8 +7,9 @@ request pipeline on its north edge, the channel's DDR5 controller on the west, t
 address-translation block on the south. Its ports and registers are described in the interface description, and its structure in
 the specification.
 
-Every measured figure below names the run that gave it. A ``make`` target given as the source was run on the layout of release
-1.0, whose sign-off runs/016 records.
+Every measured figure below names the run that gave it. Release 2.0 keeps release 1.0's outline, pins, macro placement,
+keep-outs and power grid, so the tables of those name the layout of release 1.0 (runs/016). The timing, clock, power and scan
+figures are release 2.0's, whose sign-off runs/024 records, and a ``make`` target given as their source was run on its layout.
 
 Outline and orientation
 -----------------------
@@ -337,28 +338,31 @@ bounded by one core period, as in the block's constraints.
      - typical (TT)
      - fast (FF)
      - source
-   * - ``clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
-     - 177.7 to 337.3 ps
-     - 136.8 to 255.6 ps
-     - 112.8 to 209.9 ps
-     - ``make views`` on the layout of runs/016
+   * - ``clk`` insertion delay, earliest to latest sink
+     - 160.3 to 368.3 ps
+     - not measured
+     - 87.7 to 232.2 ps
+     - ``make verify`` (targets check) on the layout of runs/024
    * - ``clk`` mean arrival at the registers
-     - 307.5 ps
-     - 233.0 ps
-     - 191.5 ps
-     - runs/016
-   * - ``apb_clk`` insertion delay, earliest to latest sink, at a 40 ps transition at the pin
-     - 82.0 to 88.0 ps
-     - 62.4 to 66.8 ps
-     - 50.6 to 54.1 ps
-     - ``make views`` on the layout of runs/016
+     - 325.3 ps
+     - 245.4 ps
+     - 201.2 ps
+     - runs/024
+   * - ``apb_clk`` insertion delay, earliest to latest sink
+     - 126.4 to 149.9 ps
+     - not measured
+     - 73.8 to 87.0 ps
+     - ``make verify`` (targets check) on the layout of runs/024
    * - ``apb_clk`` mean arrival at the registers
-     - 97.5 ps
-     - 71.5 ps
-     - 56.8 ps
-     - runs/016
+     - 141.1 ps
+     - 103.3 ps
+     - 81.8 ps
+     - runs/024
 
-.. list-table:: Clock and port timing of the block (runs/016)
+The earliest ``clk`` sinks are the SRAM clock gates, which clock the macros ahead of their registers (the specification,
+section Floorplan).
+
+.. list-table:: Clock and port timing of the block (runs/024)
    :header-rows: 1
    :widths: 50 30 20
 
@@ -366,16 +370,16 @@ bounded by one core period, as in the block's constraints.
      - value
      - limit
    * - port-register skew, farthest register on a port path from the mean arrival
-     - 23.7 ps
-     - 44.65 ps
-   * - worst hold slack, every path and port (FF)
-     - +11.7 ps
-     - 0
-   * - worst setup slack (SS), from ``wr_awready`` on the east edge
-     - +18.5 ps
-     - 0
+     - 18.9 ps
+     - 30 ps (the specification's), 44.65 ps (the sign-off command's)
+   * - worst hold slack, every path and port (FF), into bank 1's SRAM
+     - +8.4 ps
+     - 0 (+5 ps, release 2.0's target)
+   * - worst setup slack (SS), from bank 9's SRAM read data, an estimate on the SRAM's typical-only view
+     - +27.1 ps
+     - 0 (+10 ps, release 2.0's target)
    * - clock slew at the registers (TT)
-     - 35.1 ps
+     - 35.0 ps
      - 60 ps
 
 Port budgets
@@ -562,21 +566,21 @@ power rests on their abstract models, draw most of it.
    * - figure
      - value
      - source
-   * - power, workload run
-     - 368.5 mW
-     - runs/016
+   * - power, workload run at TT
+     - 235.6 mW, of which the macros' own figures and views 220.9 mW and standard cells 14.9 mW
+     - runs/024
    * - mean current in each rail
-     - 526 mA
-     - runs/016, power over the supply
+     - 337 mA
+     - runs/024, power over the supply
    * - mean current in one M9 strap
-     - 22 mA
-     - runs/016, over 24 straps
+     - 14 mA
+     - runs/024, over 24 straps
    * - static drop in the block, worse rail
-     - 2.59% (18.1 mV)
-     - runs/016
+     - 1.66% (11.6 mV)
+     - runs/024
    * - left for the top, bumps to the block's straps
-     - 0.41% (2.9 mV)
-     - the limit less runs/016
+     - 1.34% (9.4 mV)
+     - the limit less runs/024
 
 The order delay
 ---------------
@@ -627,7 +631,7 @@ DDR5 controller returns read data within 40 cycles of the address and the slow-t
 and write responses 8 to 24 cycles after the last beat, while the lanes carry notifications. The sweep is measured while the
 lanes set frames.
 
-.. list-table:: Rates from the testbench (recorded by runs/016)
+.. list-table:: Rates from the testbench (recorded by runs/024)
    :header-rows: 1
    :widths: 34 16 18 32
 
@@ -660,7 +664,7 @@ shift cycles as the longest chain has flip-flops. Each flip-flop passes its stor
 inverts the data between its ports, and the test patterns must allow for it. The chain list that the clock tree stage writes names
 every flip-flop of each chain in order.
 
-.. list-table:: Scan chains (``make cts`` on the layout of runs/016)
+.. list-table:: Scan chains (``make verify``, scan shift, on the layout of runs/024)
    :header-rows: 1
    :widths: 34 14 20 32
 
@@ -668,11 +672,11 @@ every flip-flop of each chain in order.
      - clock
      - flip-flops each
      - data at ``scan_out``
-   * - 0, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13
+   * - 2, 7, 9, 11
      - ``clk``
      - 1,011
      - inverted
-   * - 1, 4, 9, 14
+   * - 0, 1, 3, 4, 5, 6, 8, 10, 12, 13, 14
      - ``clk``
      - 1,012
      - as shifted in
@@ -682,7 +686,7 @@ every flip-flop of each chain in order.
      - as shifted in
    * - all 16
      -
-     - 15,293 in total
+     - 15,300 in total
      -
 
 Spare cells
@@ -771,16 +775,16 @@ check looks the arc up at the total capacitance of the port's net.
 
 Time the engines with propagated clocks. A model's clock-to-output arcs include the engine's clock insertion delay, which the
 model also gives as the clock tree path of its clock pin, and with an ideal clock OpenROAD's timer took that delay out of the
-arc (152.11 ps from ``clk`` to a rising ``acc0_ready`` at the slow corner, where the model of runs/016 gives 479.32 ps).
+arc (152.11 ps from ``clk`` to a rising ``acc0_ready`` at the slow corner, where the model of release 1.0 gave 479.32 ps).
 
-Model and block must agree within 2 ps. On the layout of runs/016 the setup arcs agree within 0.01 ps and the delay arcs within
-0.57 ps at the slow corner, 0.41 ps at the typical one and 0.53 ps at the fast one. The check writes the block's paths to
+Model and block must agree within 2 ps. On the layout of runs/024 the setup arcs agree within 0.02 ps and the delay arcs within
+0.81 ps at the slow corner and 0.69 ps at the typical one (``make verify``). The check writes the block's paths to
 ``build/demotion_engine/check_liberty_CORNER.txt``. Since it reads the build, it fails after a layout change until the models are
 renewed with ``make handoff``. ``make check-liberty-case`` passes only when the check fails on a slow model in which
-``tests/cases/liberty_setup_tampered.sed`` has turned the rising setup of ``acc0_frame[3]`` at zero slew from -132.69 ps into
--9132.69 ps.
+``tests/cases/liberty_setup_tampered.sed`` has turned the rising setup of ``acc0_frame[3]`` at zero slew from -132.03 ps into
+-9132.03 ps.
 
-.. list-table:: Arcs at the slow corner (``make check-liberty`` on the layout of runs/016), model against block, in ps
+.. list-table:: Arcs at the slow corner (``make check-liberty`` on the layout of runs/024), model against block, in ps
    :header-rows: 1
 
    * - arc
@@ -789,41 +793,41 @@ renewed with ``make handoff``. ``make check-liberty-case`` passes only when the 
      - block
    * - ``acc0_frame[3]`` setup to ``clk``, rise and fall
      - north
-     - -132.69, -114.24
-     - -132.69, -114.24
+     - -132.03, -135.50
+     - -132.03, -135.50
    * - ``clk`` to ``acc0_ready``, rise and fall
      - north
-     - 479.32, 472.82
-     - 478.99, 472.78
+     - 458.63, 450.76
+     - 458.36, 450.63
    * - ``rd_rvalid`` setup to ``clk``, rise and fall
      - west
-     - -34.02, -21.05
-     - -34.02, -21.05
+     - 9.47, 13.47
+     - 9.47, 13.47
    * - ``clk`` to ``rd_arvalid``, rise and fall
      - west
-     - 582.50, 565.54
-     - 582.30, 565.22
+     - 587.19, 577.80
+     - 586.38, 577.06
    * - ``wr_wready`` setup to ``clk``, rise and fall
      - east
-     - 59.09, 67.38
-     - 59.09, 67.38
+     - 27.62, 25.34
+     - 27.62, 25.34
    * - ``clk`` to ``wr_wvalid``, rise and fall
      - east
-     - 474.98, 457.37
-     - 474.78, 457.03
+     - 636.71, 619.34
+     - 636.41, 618.85
    * - ``remap_ready`` setup to ``clk``, rise and fall
      - south
-     - 79.99, 51.69
-     - 79.99, 51.69
+     - 30.78, 40.95
+     - 30.78, 40.95
    * - ``clk`` to ``remap_valid``, rise and fall
      - south
-     - 477.83, 464.15
-     - 477.26, 463.83
+     - 514.67, 501.75
+     - 514.30, 501.30
    * - ``apb_pwdata[5]`` setup to ``apb_clk``, rise and fall
      - south
-     - 21.25, 21.23
-     - 21.25, 21.23
+     - 16.10, 14.65
+     - 16.10, 14.65
    * - ``apb_clk`` to ``apb_pready``, rise and fall
      - south
-     - 238.21, 226.52
-     - 238.44, 226.81
+     - 319.82, 305.29
+     - 319.92, 305.47

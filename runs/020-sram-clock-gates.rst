@@ -53,12 +53,18 @@ before, and hangs each where the SRAM's branch buffer stood. Three layouts decid
      - 3,922
      - 0.1 ps
    * - gate behind a BUFx4 of its own, walked up twice, steps up to 80 ps
-     - 51.5 ps mean
+     - 51.6 ps mean
      - 61.8 ps
      - see the recovery stage (runs/022)
      -
+   * - the same, with the branch wires repeated and a third walk (the release)
+     - 46.3 ps mean
+     - 55.4 ps
+     - see the recovery stage (runs/022)
+     -
 
-The gate's clock pin takes 6.8 fF, and fifty of them on the tree's nets, or BUFx12f branches in their place, skewed the
+The leads of the first two rows are the stage's own report, against the registers' arrivals before the moves; those of the
+last two come from ``scripts/report_sram_lead.tcl`` (below). The gate's clock pin takes 6.8 fF, and fifty of them on the tree's nets, or BUFx12f branches in their place, skewed the
 register tree. A small buffer of each gate's own, beside the driver of the net that it taps, leaves the tree net with one pin
 of 0.6 fF and puts the long wire on that buffer. The walk moves the buffer's input up one net at a time until the macro leads
 the mean of its input registers by 50 ps. Taps made later load the nets near the root and slow the gates walked before them
@@ -74,30 +80,45 @@ registers that drive the macro's inputs less the pin's own arrival, with the gat
 on the base's clock-tree stage gives the base's column, at the fast corner::
 
     group                 base lead   min   release 2.0 lead   min   slew ps, slow corner: base   2.0
-    banks 00-01                55.0   53.5               23.6  21.6                          38.6  34.2
-    banks 02-03                61.9   54.7               54.3  54.2                          37.5  34.7
-    banks 04-05                76.8   66.8               62.1  61.2                          36.6  34.7
-    banks 06-07                52.7   42.6               59.4  58.3                          37.5  36.4
-    banks 08-09                45.0   43.6               42.5  41.3                          66.5  37.3
-    banks 10-11                64.7   61.7               55.4  52.6                          44.5  35.6
-    banks 12-13                63.9   60.6               55.2  54.8                          44.2  37.1
-    banks 14-15                50.3   50.3               45.4  44.7                          37.0  34.2
-    banks 16-17                39.7   38.6               38.2  37.5                          37.3  34.9
-    banks 18-19                49.7   48.4               47.5  45.3                          37.3  34.8
-    banks 20-21                64.9   63.2               57.0  56.0                          26.1  34.9
-    banks 22-23                49.4   41.9               61.7  61.6                          35.9  34.4
-    banks 24-25                55.4   53.6               47.6  45.4                          35.9  34.9
-    banks 26-27                63.3   56.3               69.1  68.2                          36.0  35.1
-    banks 28-29                70.2   70.0               51.7  51.5                          38.0  33.5
-    banks 30-31                53.6   52.9               54.5  52.2                          38.9  35.5
-    fakeregfile_128x64         46.5   46.4               69.8  69.8                          68.1  34.2
-    fakeregfile_64x64          20.4   11.7               61.8  49.6                         122.0  36.4
+    banks 00-01                55.0  53.5               17.1   8.5                              38.6  34.2
+    banks 02-03                61.9  54.7               46.2  45.4                              37.5  34.2
+    banks 04-05                76.8  66.8               51.7  50.8                              36.6  34.0
+    banks 06-07                52.7  42.6               39.5  39.4                              37.5  34.1
+    banks 08-09                45.0  43.6               26.2  19.5                              66.5  34.3
+    banks 10-11                64.7  61.7               65.1  62.5                              44.5  34.4
+    banks 12-13                63.9  60.6               38.3  38.2                              44.2  34.7
+    banks 14-15                50.3  50.3               50.7  45.0                              37.0  35.0
+    banks 16-17                39.7  38.6               38.2  37.5                              37.3  34.9
+    banks 18-19                49.7  48.4               64.4  62.9                              37.3  33.7
+    banks 20-21                64.9  63.2               46.9  46.0                              26.1  34.3
+    banks 22-23                49.4  41.9               51.5  50.9                              35.9  33.7
+    banks 24-25                55.4  53.6               50.7  49.2                              35.9  34.1
+    banks 26-27                63.3  56.3               57.4  56.7                              36.0  35.0
+    banks 28-29                70.2  70.0               51.7  51.6                              38.0  33.5
+    banks 30-31                53.6  52.9               45.6  43.4                              38.9  34.9
+    fakeregfile_128x64         46.5  46.4               70.3  70.2                              68.1  34.7
+    fakeregfile_64x64          20.4  11.7               55.4  50.1                             122.0  38.5
 
-The staging macros now lead by 61.8 ps, the banks' lead, against 20.4 ps, and the dirty macro by 69.8 against 46.5 ps. The
-clock pins' slew at the slow corner is at most 37.3 ps, against 122 ps at the staging macros in the base. The banks keep the
-base's lead in four of 16 groups only. The walk stops at 50 ps, where the base's larger steps had overshot it, and banks 0 and 1
-gain nothing from a higher tap, whose wire is longer by as much as its buffer is earlier (34.0 against 34.8 ps). The miss of
-R10's row for 12 bank groups is listed in the README. The routed hold cells at SRAM inputs are in runs/022.
+The staging macros now lead by 55.4 ps, about the banks' lead, against 20.4 ps, and the dirty macro by 70.3 against 46.5 ps.
+The SRAM clock pins' slew at the slow corner is at most 38.5 ps, against 122 ps at the staging macros in the base. The banks
+keep the base's lead in four of 16 groups only (46.3 ps on average against 57.3). The walk stops at 50 ps, where the base's
+larger steps had overshot it; banks 0 and 1 gain nothing from a higher tap, whose wire is longer by as much as its buffer is
+earlier; and the repeaters below take 5 to 20 ps from the farthest banks (08-09 and 12-13). The miss of R10's row for 12 bank
+groups is listed in the README. The routed hold cells at SRAM inputs are in runs/024.
+
+Repeated branch wires
+---------------------
+
+A sign-off check of the first recovered layout failed ``electrical`` at SS on one pin::
+
+    fail slew/func/SS: 1 pins over; worst u_banks.g_bank[13].u_bank.u_sram.u_clock_gate.u_icg/CLK 0.3268 ns (at most 0.32)
+
+The flow's extraction gave 100 to 320 ps at eleven gates' clock pins, each at the end of one BUFx4's wire from a net near the
+root. Sizing that buffer up to BUFx12f left 132 ps and loaded the tapped nets (146 ps at their inputs). The tool's repair of
+long clock wires (``repair_clock_nets``) buffered the register tree as well, and the ``acc1_valid`` port paths fell to -2.6 ps.
+The stage now repeats each gate's branch wire every 70 um with buffers of the branch's cell, placed evenly from the gate back to
+its buffer, and walks a third time for their delay. Every gate's clock pin then sees 82 ps or less at the routed slow corner,
+with routed setup +19.9 ps and hold +10.1 ps after the recovery stage.
 
 Gate enables (R11)
 ------------------
@@ -105,14 +126,14 @@ Gate enables (R11)
 Setup at the slow corner of every SRAM gate's enable at the gate's own clock pin, on the recovered layout and the flow's
 extraction (``report_checks`` to each ``ENA`` pin), worst first::
 
-    ENA     68.3 ps  u_copy.u_staging.g_sram[5].u_sram.u_write_clock_gate.u_icg  from u_copy.u_staging.write_valid
-    ENA     68.7 ps  u_copy.u_staging.g_sram[4].u_sram.u_write_clock_gate.u_icg  from u_copy.u_staging.write_valid
+    ENA    106.4 ps  u_copy.u_staging.g_sram[0].u_sram.u_read_clock_gate.u_icg  from u_copy.u_staging.read_count[0]
+    ENA    109.7 ps  u_copy.u_staging.g_sram[1].u_sram.u_read_clock_gate.u_icg  from u_copy.u_staging.read_count[0]
     ...
-    ENA    116.5 ps  u_copy.u_staging.g_sram[4].u_sram.u_read_clock_gate.u_icg  from u_copy.u_staging.landed[6]
+    ENA    162.6 ps  u_copy.u_staging.g_sram[7].u_sram.u_write_clock_gate.u_icg  from u_copy.u_staging.write_valid
     ...
-    ENA    426.4 ps  (the last of 50)
+    ENA    424.6 ps  u_banks.g_bank[0].u_bank.u_sram.u_clock_gate.u_icg  from u_banks.g_bank[0].u_bank.u_rmw.write_valid
 
-The staging read enable (``read_issue``) keeps 116.5 ps at its gates, so it is not computed a cycle ahead; no pin stays
+The staging read enable (``read_issue``) keeps 106.4 ps at its gates, so it is not computed a cycle ahead; no pin stays
 ungated. The slack table of ``make analysis`` counts these enables as ``SRAM clock gate enable``.
 
 Sign-off of the first layout
