@@ -30,3 +30,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 018,release,18.4,0,11.7,0,0,36913,87740,make signoff --release on a clean clone of 1be9783: SIGNOFF PASS for both configurations with the record check; own checks pass; release 1.1
 019,signoff,24.7,0,11.5,0,0,37008,89506,make signoff --record on a clean clone of 060deb8: SIGNOFF PASS; own checks pass; base of release 2.0 with the folded RTL of release 1.1 and ID 0x44450002; pins from the committed abstract
 019,ci,24.7,0,11.5,0,0,37008,89506,.ci/run on a clean clone of 64262b1 with an empty HOME: passed in 1088 s; the run before failed the floorplan check on a scan link through CKINVDCx20
+020,signoff-part,22.8,0,12.0,,,,,SRAM clock gates alone (first tree structure): power 245.99 mW against 368.80; --only power slack clocks electrical passed; port skew 32.4 ps
+021,power,,,,,,,,register clock gates: power 239.87 mW with the first step and 236.30 mW with both; synthesis 72066 cells and 9713.8 um2 against 78509 and 10258.7
+022,route,30.4,0,8.7,0,0,,86044,recovery stage on the base netlist (sign-off slack check): hold cells 4289 to 1267; standard-cell power 25.743 to 25.028 mW; 69431 cells RVT
+023,cts,,,,,,,,rd_* capture registers a level up (what-if on the clock-tree stage): earliest 52.3 ps before the mean at SS; not taken
+024,signoff,27.1,0,8.4,0,0,36222,78923,make signoff --record on the build of 6d583a5: SIGNOFF PASS with 13 goals; power 235.63 mW; cell area 11597 um2; hold cells 1432; own checks pass after the cell models were rebuilt
+024,release,27.1,0,8.4,0,0,36222,78923,make signoff --release on a clean clone of adc3b67 with an empty HOME: SIGNOFF PASS with the record check; own checks and release targets pass; release 2.0; 39 min
