@@ -36,3 +36,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 023,cts,,,,,,,,rd_* capture registers a level up (what-if on the clock-tree stage): earliest 52.3 ps before the mean at SS; not taken
 024,signoff,27.1,0,8.4,0,0,36222,78923,make signoff --record on the build of 6d583a5: SIGNOFF PASS with 13 goals; power 235.63 mW; cell area 11597 um2; hold cells 1432; own checks pass after the cell models were rebuilt
 024,release,27.1,0,8.4,0,0,36222,78923,make signoff --release on a clean clone of adc3b67 with an empty HOME: SIGNOFF PASS with the record check; own checks and release targets pass; release 2.0; 39 min
+024,ci,19.9,0,10.1,0,0,,,.ci/run on a clean clone of 9d4afa5 with an empty HOME: passed in 1605 s; slack is the flow's after the recovery stage
