@@ -1,6 +1,8 @@
 // APB completer and register-domain registers
 
-module apb_interface (
+module apb_interface #(
+  parameter logic [31:0] ID = 32'h44450002
+) (
   input  logic        apb_clk,
   input  logic        apb_reset,
 
@@ -32,7 +34,6 @@ module apb_interface (
   input  logic        irq_level
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h44450002;
   localparam logic [5:0] CORE_LAST_WORD = 6'd24;
 
   typedef enum logic [1:0] {
@@ -94,7 +95,7 @@ module apb_interface (
     local_read_data = '0;
     if (!apb_pwrite) begin
       if (hit_id) begin
-        local_read_data = ID_VALUE;
+        local_read_data = ID;
       end
       if (hit_scratch) begin
         local_read_data = scratch;

@@ -1,7 +1,8 @@
 // Cold-page demotion engine
 
 module demotion_engine #(
-  parameter int NUM_BANKS = 32
+  parameter int NUM_BANKS = 32,
+  parameter logic [31:0] ID = 32'h44450002
 ) (
   // core clock and reset
   input  logic         clk,
@@ -284,7 +285,9 @@ module demotion_engine #(
   );
 
   // registers, their crossings and the interrupt
-  register_block u_registers (
+  register_block #(
+    .ID (ID)
+  ) u_registers (
     .clk            (clk),
     .core_reset     (core_reset),
     .scan_en        (scan_en),

@@ -42,4 +42,9 @@ module dirty_sram (
     .rdata_out (read_data)
   );
 
+  // Each port's clock must pulse only in a cycle that uses the port, or in scan shift. A gate that
+  // passes other edges changes no port, so only this check shows it.
+  assert property (@(posedge write_clk) write_enable || scan_en);
+  assert property (@(posedge read_clk) read_enable || scan_en);
+
 endmodule

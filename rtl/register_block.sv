@@ -2,7 +2,9 @@
 
 module register_block
   import de_pkg::*;
-(
+#(
+  parameter logic [31:0] ID = 32'h44450002
+) (
   // core domain
   input  logic                    clk,
   input  logic                    core_reset,
@@ -79,7 +81,9 @@ module register_block
   logic        irq_level;
 
   // register domain
-  apb_interface u_apb (
+  apb_interface #(
+    .ID (ID)
+  ) u_apb (
     .apb_clk         (apb_clk),
     .apb_reset       (apb_reset),
     .apb_psel        (apb_psel),

@@ -29,4 +29,8 @@ module state_sram (
     .rd_out  (read_data)
   );
 
+  // The macro's clock must pulse only in a cycle that accesses it, or in scan shift. A gate that
+  // passes other edges changes no port, so only this check shows it.
+  assert property (@(posedge sram_clk) enable || scan_en);
+
 endmodule
