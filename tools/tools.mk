@@ -2,7 +2,7 @@
 
 SYNTH := gatesyn
 PNR := laypnr
-THREADS := 8
+THREADS ?= 8
 
 # top parameters for synthesis as NAME=VALUE words, such as NUM_BANKS=16; empty keeps the RTL's defaults
 SYNTH_PARAMETERS ?=
