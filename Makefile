@@ -1,8 +1,26 @@
 # Demotion engine build
 
-DESIGN := demotion_engine
+# Two blocks build from this RTL: the 32-bank engine and the 16-bank derivative. Each has its own
+# design description, floorplan, hand-off folder and build folder, and its layout repeats exactly at
+# its own thread count. Give DESIGN=demotion_engine_16 to build the derivative.
+BLOCKS := demotion_engine demotion_engine_16
+DESIGN ?= demotion_engine
+ifeq ($(DESIGN),demotion_engine)
+DESIGN_JSON := design.json
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+HANDOFF := handoff
+THREADS := 8
+else ifeq ($(DESIGN),demotion_engine_16)
+DESIGN_JSON := designs/demotion_engine_16.json
+FLOORPLAN_SCRIPT := flow/floorplan_16.tcl
+HANDOFF := handoff/demotion_engine_16
+THREADS := 4
+else
+$(error DESIGN must be one of $(BLOCKS))
+endif
 BUILD := build/$(DESIGN)
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export FLOW_DESIGN := $(DESIGN)
 
 include tools/tools.mk
 include ci.mk
@@ -10,13 +28,15 @@ include tools/verify.mk
 include tb/bench.mk
 include protocol/model.mk
 
+export FLOW_THREADS = $(THREADS)
+
 STAMP := scripts/content_stamp.sh
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETUP := flow/setup.tcl $(PNR_HOOKS)
 
 # inputs of each stage, by content
 synth_inputs := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
-floorplan_inputs := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
+floorplan_inputs := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_SETUP) $(FLOORPLAN_SCRIPT) flow/scan_replace.tcl flow/pdn.tcl
 place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl flow/scan_reorder.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
@@ -58,7 +78,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.stamp
 	@echo "floorplan and power grid of $(DESIGN)"
-	@$(call timed,floorplan,$(call pnr_run,$(BUILD),floorplan,flow/floorplan.tcl))
+	@$(call timed,floorplan,$(call pnr_run,$(BUILD),floorplan,$(FLOORPLAN_SCRIPT)))
 
 $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.stamp
 	@echo "placement of $(DESIGN)"
@@ -123,7 +143,6 @@ $(VIEWS)/$(DESIGN).pin_order.txt $(VIEWS)/$(DESIGN).macro_placement.tcl &: $(BUI
 
 # The hand-off files that the controller's top builds on are committed under handoff/, and sign-off
 # holds each equal to the view just built ([[rebuilt]]). After a layout change, make handoff renews them.
-HANDOFF := handoff
 HANDOFF_VIEWS := $(addprefix $(DESIGN),.lef .pin_order.txt .macro_placement.tcl) \
   $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib)
 HANDOFF_BUILT := $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS))

@@ -5,7 +5,7 @@
 # resized: the touched nets lose their wires and are routed again, and every other wire stays.
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_db $::env(ECO_START)
+read_layout $::env(ECO_START)
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,6 +1,7 @@
 # Demotion engine layout setup
 
-set design demotion_engine
+# block and thread count from make; each block repeats exactly at its own count
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "demotion_engine"}]
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]
 set build_dir $::env(BUILD_DIR)
@@ -8,7 +9,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
 set lefs $platform/lef
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # technology, cells and macros
 read_lef $lefs/asap7_tech_1x_201209.lef
@@ -46,7 +47,8 @@ foreach corner $corners {
 # RVT views, read once a layout holds RVT cells. Only the recovery stage after routing puts them
 # in, by swapping cells that have the slack for them. Loaded in the stages before, they moved the
 # placement (setup at the place stage 50.4 ps against 55.1) although set_dont_use kept every RVT
-# cell out, so a session reads them after a database that holds such cells.
+# cell out, so every script opens a database by read_layout, which reads them only after a
+# database that holds such cells.
 proc read_rvt_views {} {
   global libs corners corner_process
   if {[info exists ::rvt_views_read]} return
@@ -60,11 +62,8 @@ proc read_rvt_views {} {
     read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib
   }
 }
-if {[info commands read_db_of_tool] eq ""} {
-  rename read_db read_db_of_tool
-}
-proc read_db {args} {
-  read_db_of_tool {*}$args
+proc read_layout {file} {
+  read_db $file
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
       read_rvt_views
@@ -97,7 +96,7 @@ proc read_constraints {} {
 # Start a stage from the database of the one before.
 proc read_stage {stage} {
   global build_dir
-  read_db $build_dir/$stage.odb
+  read_layout $build_dir/$stage.odb
   read_constraints
 }
 

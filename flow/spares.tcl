@@ -50,7 +50,9 @@ set half_width [expr {$cluster_width / 2}]
 # Give each window of the grid one cluster, nearest its centre on a row piece that holds half a
 # cluster. Windows of a fifth of the core height are centred on the bank rows, the side columns
 # and the corridor, so a window over a channel finds the channel's rows nearest its centre.
-set grid_columns 12
+# The grid scales with the block: 12 columns for the 32-bank engine's 79,000 cells, and 9 for the
+# derivative's 56,000, in a core of the same shape.
+set grid_columns [expr {$design eq "demotion_engine_16" ? 9 : 12}]
 set grid_rows 5
 set core [$block getCoreArea]
 set window_width [expr {([$core xMax] - [$core xMin]) / $grid_columns}]

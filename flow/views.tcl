@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set views_dir $build_dir/views
 file mkdir $views_dir
-read_db $build_dir/route.odb
+read_layout $build_dir/route.odb
 
 # Head a view with its generator, in place of the tool's own first line. The header holds nothing
 # that changes from run to run, so that the copy committed under handoff/ stays equal to a rebuilt one.

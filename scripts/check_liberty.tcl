@@ -159,7 +159,7 @@ set spef $build_dir/views/${design}_$corner.spef
 if {![file readable $build_dir/route.odb] || ![file readable $spef]} {
   stop "no routed database or SPEF in $build_dir"
 }
-read_db $build_dir/route.odb
+read_layout $build_dir/route.odb
 read_spef $spef
 set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_of_sdc

@@ -5,7 +5,7 @@
 # split, the wire from the scan ports to their flops and, once routed, the wire length.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 set stage $::env(LAYOUT_STAGE)
-read_db $build_dir/$stage.odb
+read_layout $build_dir/$stage.odb
 set block [ord::get_db_block]
 
 proc is_scan_flop {inst} {
