@@ -129,5 +129,13 @@ committed = "handoff/demotion_engine.macro_placement.tcl"
 built = "build/demotion_engine/views/demotion_engine.macro_placement.tcl"
 
 [[rebuilt]]
-committed = "handoff/demotion_engine_*.lib"
-built = "build/demotion_engine/views/demotion_engine_*.lib"
+committed = "handoff/demotion_engine_slow.lib"
+built = "build/demotion_engine/views/demotion_engine_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/demotion_engine_typical.lib"
+built = "build/demotion_engine/views/demotion_engine_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/demotion_engine_fast.lib"
+built = "build/demotion_engine/views/demotion_engine_fast.lib"
