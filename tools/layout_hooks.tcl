@@ -10,3 +10,10 @@ proc repair_routed {bottom_layer top_layer} {
   repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# Repair setup on global-route wires by changing only the cells of failing paths. Without
+# -few_cells the router's repair sizes every cell together, also on paths that met. The route
+# stage calls this for a block that asks for it.
+proc repair_setup_failing {} {
+  repair_timing -setup -few_cells
+}
