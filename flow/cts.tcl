@@ -105,7 +105,9 @@ proc place_beside {inst driver} {
   $inst setLocation [$box xMax] [$box yMin]
   $inst setPlacementStatus PLACED
 }
-set branch_cell BUFx4_ASAP7_75t_L
+# The derivative's branches are BUFx6f. A BUFx4 repeated every 70 um costs about 0.4 ps a micron
+# against the tree's 0.29, so a corner bank far from the root could not lead its registers.
+set branch_cell [expr {$design eq "demotion_engine_16" ? "BUFx6f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
 set branch 0
 set gate_buffer [dict create]
 foreach gate $sram_gates {
@@ -203,6 +205,7 @@ proc repeat_branch {gate} {
   }
 }
 
+if {$design ne "demotion_engine_16"} {
 # Walk twice, since the taps of later gates load the upper nets and slow the earlier ones. Then
 # repeat the long branch wires and walk once more for the repeaters' delay.
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -240,6 +243,81 @@ foreach gate $sram_gates {
     incr level
   }
   dict set sram_levels $gate $level
+}
+}
+} else {
+
+# Try each gate's taps from the top of the tree down to its first tap, since a one-step walk up
+# stopped where a single step lost lead. Rebuild the branch at every try, with the buffer beside
+# the tap's driver and the repeaters placed again from there, and keep the lowest tap that leads
+# by 50 to 80 ps; where none does, the tap nearest that window. Two passes, since later taps load
+# the upper nets.
+proc strip_branch {gate} {
+  set load [$gate findITerm CLK]
+  while {1} {
+    set net [$load getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_sram_repeat* [$driver getName]]} {
+      return $driver
+    }
+    set upper [[$driver findITerm A] getNet]
+    $load disconnect
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $load connect $upper
+  }
+}
+proc tap_branch {gate tap} {
+  set buffer [strip_branch $gate]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $tap
+  place_beside $buffer [[$tap getFirstOutput] getInst]
+  repeat_branch $gate
+}
+
+# the tree nets from the gate's first tap up to the root's output, top first
+set gate_taps [dict create]
+foreach gate $sram_gates {
+  set net [[[dict get $gate_buffer $gate] findITerm A] getNet]
+  set taps [list $net]
+  while {[buffer_driven $net]} {
+    set upper [[[$net getFirstOutput] getInst] findITerm A]
+    if {![buffer_driven [$upper getNet]]} break
+    set net [$upper getNet]
+    set taps [linsert $taps 0 $net]
+  }
+  dict set gate_taps $gate $taps
+}
+
+set sram_lead_limit [expr {$sram_clock_lead + 30}]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  foreach gate $sram_gates {
+    set taps [dict get $gate_taps $gate]
+    set best ""
+    set best_miss 1e9
+    for {set level 0} {$level < [llength $taps]} {incr level} {
+      tap_branch $gate [lindex $taps $level]
+      set lead [sram_lead $gate]
+      if {$lead >= $sram_clock_lead && $lead <= $sram_lead_limit} {
+        set miss 0
+      } elseif {$lead > $sram_lead_limit} {
+        set miss [expr {$lead - $sram_lead_limit}]
+      } else {
+        set miss [expr {$sram_clock_lead - $lead}]
+      }
+      if {$miss <= $best_miss} {
+        set best $level
+        set best_miss $miss
+      }
+    }
+    set tap [lindex $taps $best]
+    tap_branch $gate $tap
+    dict set sram_levels $gate [expr {[llength $taps] - 1 - $best}]
+    puts [format "cts: pass %d, %s tapped on %s, level %d of %d from the root, lead %.1f ps" $pass [$gate getName] \
+      [$tap getName] $best [llength $taps] [sram_lead $gate]]
+  }
 }
 }
 detailed_placement

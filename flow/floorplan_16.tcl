@@ -128,8 +128,9 @@ foreach slot $slots {
 
 # Staging buffer and dirty tracker in the middle of the corridor, with the dirty-line macro back
 # to back with the staging block's east end, its pins facing east into the open corridor. The
-# staging block is one row of four pairs along the corridor (STAGING_ROWS 1) or two rows of two.
-set staging_rows [expr {[info exists ::env(STAGING_ROWS)] ? $::env(STAGING_ROWS) : 1}]
+# staging block is one row of four pairs along the corridor. Two rows of two pairs, as in the
+# 32-bank engine, gave 3% more copy-path wire and twice the global-route overflow at placement.
+set staging_rows 1
 set row_files [expr {8 / $staging_rows}]
 set corridor_y [expr {($south_y + $bank_height + $north_y) / 2}]
 set block_width [expr {$row_files / 2 * $file_pair_width + $file_width}]

@@ -19,7 +19,36 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+
+# Repair setup, and list each cell that the repair resized or added. On the derivative the repair
+# changes only the cells of failing paths, where the layout tool offers that; run on every cell, it
+# resized about 1,000 cells with no path failing, which the recovery stage then took back.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {$design eq "demotion_engine_16" && [llength [info procs repair_setup_failing]]} {
+  repair_setup_failing
+} else {
+  repair_timing -setup
+}
+set changed 0
+set channel [open $build_dir/route.setup_repair.txt w]
+puts $channel "# Cells that setup repair on global-route wires resized or added, written by flow/route.tcl"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    puts $channel "added\t$name\t$master"
+    incr changed
+  } elseif {[dict get $masters $name] ne $master} {
+    puts $channel "resized\t$name\t[dict get $masters $name]\t$master"
+    incr changed
+  }
+}
+close $channel
+puts "route: setup repair changed $changed cells, listed in route.setup_repair.txt"
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
