@@ -42,7 +42,7 @@ cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl flow/sc
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl
 recover_inputs := $(BUILD)/routed.def $(SDC_FILES) $(FLOW_SETUP) flow/recover.tcl
 
-.PHONY: all synth floorplan place cts routed route gds views handoff signoff check-floorplan check-floorplan-case \
+.PHONY: all synth floorplan place cts routed route gds views handoff signoff signoff-block layout-views check-floorplan check-floorplan-case \
   check-integration check-integration-case check-liberty check-liberty-case check-spares check-spares-case picture scan-hold \
   early hold-table clean FORCE
 .SECONDARY:
@@ -151,17 +151,38 @@ handoff: $(HANDOFF_BUILT)
 	@mkdir -p $(HANDOFF)
 	@for view in $(HANDOFF_VIEWS); do cp $(VIEWS)/$$view $(HANDOFF)/$$view; echo "handoff: $(HANDOFF)/$$view"; done
 
-# Whole sign-off of the layout, with its GDS and hand-off views, then the project's own checks, and the
-# power, area and hold tables of the layout with the targets that they hold; from a clean checkout this
-# builds every stage first. Each part runs whatever the others give, and any failing fails the target.
-SIGNOFF_FLAGS ?=
+# $(call each_block,TARGETS): the targets of every block, side by side, each line marked with its block
+each_block = $(MAKE) --no-print-directory -j$(words $(BLOCKS)) $(foreach block,$(BLOCKS),$(1)@$(block))
 
-signoff: $(GDS) $(HANDOFF_BUILT)
+# TARGET@BLOCK runs TARGET for one block, in a make of its own
+define block_rule
+%@$(1): FORCE
+	@bash -o pipefail -c '$$(MAKE) --no-print-directory DESIGN=$(1) $$* 2>&1 | sed -u "s/^/$(1): /"'
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_rule,$(block))))
+
+# Whole sign-off of both blocks. Their layouts, GDS and hand-off views are built side by side; then
+# each block in turn is signed off, with the project's own checks, and the power, area and hold
+# tables of the layout with the targets that they hold. From a clean checkout this builds every
+# stage first. Each part runs whatever the others give, and any failing fails the target.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS := 8
+
+signoff:
+	@$(call each_block,layout-views)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for block in $(BLOCKS); do $(MAKE) --no-print-directory DESIGN=$$block signoff-block || status=1; done; \
+	echo "sign-off of $(BLOCKS): $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+layout-views: $(GDS) $(HANDOFF_BUILT)
+
+signoff-block: $(GDS) $(HANDOFF_BUILT)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory verify || status=1; \
 	$(MAKE) --no-print-directory analysis && $(MAKE) --no-print-directory targets-release targets-tables-case || status=1; \
-	echo "own checks and sign-off: $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	echo "own checks and sign-off of $(DESIGN): $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 # own check of the placed layout against the floorplan targets

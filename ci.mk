@@ -7,11 +7,18 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # every mode and corner, and the routing changes no port, clock or exception.
 CI_ROUTED_CHECKS ?= macros,grid,routing,slack
 
-.PHONY: ci ci-function ci-layout ci-routed
+.PHONY: ci ci-block ci-function ci-layout ci-routed
 
-# The testbench runs at 16 banks beside the sign-off command's bench at 32, with the walk over the
-# whole table, the bench's own bad case (a wrong ID), and the faults its tests must catch.
-ci: ci-function bench-16 bench-walk bench-id-case bench-faults ci-layout ci-routed check-spares check-spares-case verify verify-cases eco-case
+# Both blocks side by side, each line marked with its block: the sign-off command's function checks,
+# the flow at full size with its own checks, and the checks of the routed layout. The engine also
+# runs the metal-only change of release 1.1. Then the testbench's own runs at both bank counts: the
+# walk over the whole table, the bench's bad case (a wrong ID), and the faults its tests must catch.
+ci:
+	@$(call each_block,ci-block)
+	@$(MAKE) --no-print-directory bench-16 bench-walk bench-id-case bench-faults
+
+ci-block: ci-function ci-layout ci-routed check-spares check-spares-case verify verify-cases \
+  $(if $(filter demotion_engine,$(DESIGN)),eco-case)
 
 # lock, design rules, the testbench, coverage and mutants on the RTL
 ci-function:
