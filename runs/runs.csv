@@ -37,3 +37,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 024,signoff,27.1,0,8.4,0,0,36222,78923,make signoff --record on the build of 6d583a5: SIGNOFF PASS with 13 goals; power 235.63 mW; cell area 11597 um2; hold cells 1432; own checks pass after the cell models were rebuilt
 024,release,27.1,0,8.4,0,0,36222,78923,make signoff --release on a clean clone of adc3b67 with an empty HOME: SIGNOFF PASS with the record check; own checks and release targets pass; release 2.0; 39 min
 024,ci,19.9,0,10.1,0,0,,,.ci/run on a clean clone of 9d4afa5 with an empty HOME: passed in 1605 s; slack is the flow's after the recovery stage
+025,synth,-405,,,,,20404.1,51584,derivative first synthesis; cells 7286.8 um2 beside 13389.4 um2 of macros; sizes its outline to 202.230 x 168.750 um
+025,place,55.8,0,-14.7,,,21764,,derivative with the staging block in one row of four pairs; two rows of two gave 48.9 ps and 17 global-route edges over capacity against 9
+025,route,21.7,0,10.2,0,0,,,derivative first layout: release 2.0's walk-up SRAM taps and full setup repair at global route (1011 cells resized); 1031 hold cells
+025,route,20.4,0,10.1,0,0,,,derivative with top-down SRAM taps on BUFx6f branches and setup repair of failing paths (24 cells); leads 33.8 to 60.4 ps at the tree; 821 hold cells
