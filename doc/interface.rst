@@ -348,8 +348,9 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
    * - 0x000
      - ``ID``
      - RO
-     - 0x44450002
-     - bits 31:8 block code 0x444500, bits 7:4 metal stepping, bits 3:0 base-layer stepping (section Stepping)
+     - 0x44450002 or 0x44451001
+     - bits 31:8 block code, 0x444500 for ``demotion_engine`` and 0x444510 for ``demotion_engine_16``; bits 7:4 metal
+       stepping, bits 3:0 base-layer stepping (section Stepping)
    * - 0x004
      - ``SCRATCH``
      - RW
@@ -516,15 +517,15 @@ are, like every core-domain register.
 Stepping
 --------
 
-The low byte of ``ID`` tells software which stepping it reads. Bits 3:0 count base-layer steppings from 1, and bits 7:4 count the
-metal-only steppings on that base from 0. Software can meet any of the parts below.
+Bits 31:8 of ``ID`` tell software which block it reads, and the low byte which stepping of that block. Bits 3:0 count base-layer
+steppings from 1, and bits 7:4 count the metal-only steppings on that base from 0. Software can meet any of the parts below.
 
 .. list-table::
    :header-rows: 1
 
    * - release
      - ``ID``
-     - stepping
+     - block and stepping
      - low-water interrupt
    * - 1.0
      - 0x44450001
@@ -536,10 +537,15 @@ metal-only steppings on that base from 0. Software can meet any of the parts bel
      - added in metal on spare cells
    * - 2.0
      - 0x44450002
-     - second base layers, no metal stepping
+     - ``demotion_engine``, second base layers, no metal stepping
+     - in the base layers
+   * - 2.1
+     - 0x44451001
+     - ``demotion_engine_16``, first base layers, no metal stepping
      - in the base layers
 
-Releases 1.1 and 2.0 differ at the ports and registers only in ``ID``, and this page describes both. Release 1.0 has no
+Releases 1.1, 2.0 and 2.1 differ at the ports and registers only in ``ID`` and, for 2.1, the bank count (table Frame number split),
+and this page describes them all. Release 1.0 has no
 ``DEST_LOW``, ``IRQ_STATUS.dest_low`` or ``IRQ_ENABLE.dest_low``. On it, a read or write of 0x160 completes with ``pslverr`` 1,
 and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes. Apart from these and ``ID``, release 1.0 behaves as
 this page describes.

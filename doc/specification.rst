@@ -532,6 +532,98 @@ The sign-off configuration holds the figures that the sign-off command measures.
 power and the hold cells, from the power and hold tables of ``make analysis``. Power figures rest on the macros' abstract power
 model and are estimates.
 
+The 16-bank derivative
+----------------------
+
+A controller whose channels carry 4 GiB of fast tier places ``demotion_engine_16``, a hard block of its own built from the same
+RTL beside ``demotion_engine``. Its top module has the engine's ports and holds one engine, ``u_engine``, at ``NUM_BANKS`` 16 and
+``ID`` 0x44451001, so that software tells the two blocks apart by ``ID`` alone. It tracks frames 0 to 65,535 and sweeps them in
+2,048 word-cycles. It keeps release 2.0's SRAM clock gates, register clock gates, hold repair at global route and recovery stage,
+and has its own outline, floorplan, sign-off configuration and hand-off views. Build it with ``DESIGN=demotion_engine_16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``demotion_engine``
+     - ``demotion_engine_16``
+   * - banks, tracked frames
+     - 32, 131,072
+     - 16, 65,536
+   * - ``ID``
+     - 0x44450002
+     - 0x44451001
+   * - macros
+     - 41, 24,625 um2
+     - 25, 13,389.4 um2
+   * - first synthesis
+     - 9,552.6 um2 of cells
+     - 51,584 cells, 7,286.8 um2 of cells
+   * - die
+     - 259.362 x 216.540 um
+     - 202.230 x 168.750 um
+   * - layout threads
+     - 8
+     - 4
+
+Outline
+~~~~~~~
+
+The outline follows the engine's rule: 62% starting utilization over the first synthesis and the macros, a core 1.2 times as
+wide as it is tall on the site and row grid, and a margin of 1.08 um. The core takes (7,286.8 + 13,389.4) / 0.62 = 33,348.7 um2,
+so it is sqrt(33,348.7 x 1.2) = 200.046 um wide, 200.070 um on the 0.054 um sites, and sqrt(33,348.7 / 1.2) = 166.705 um tall,
+166.590 um on the 0.27 um rows. The die is 202.230 x 168.750 um, 34,126.3 um2 at an aspect of 1.198.
+
+Floorplan
+~~~~~~~~~
+
+The 16 banks stand in two rows of four pairs, banks 0 to 7 along the north edge from west to east and banks 8 to 15 along the
+south edge from east to west, so that each hand's four banks lie together. A pair is 43.578 um wide, so a row is 174.3 um. The
+band between the rows, 82.6 um tall, holds the copy corridor at mid-height with the read engine at the west end, the staging
+block and the dirty tracker in the middle and the write engine at the east end. The scheduler, hands and victim queues sit at
+the centre, the ingress under the north row, and the registers and the commit unit over the south row. The staging block is one
+row of four pairs along the corridor with the dirty-line macro at its east end, facing east. Two rows of two pairs, as in the
+engine, gave 3% more copy-path wire and twice the global-route overflow at placement.
+
+The pins keep the engine's edges. The fast-tier read pins lie on the west edge and the slow-tier write pins on the east edge,
+both within the band between the bank rows (y from 44.1 to 124.7 um). The access lanes lie on the north edge, and the rest on
+the south edge, with ``clk`` within 2 um of the middle. The farthest bank lies about 90 um across and 60 um up from the centre,
+closer than in the engine, so the 5-cycle round trip holds.
+
+The clock enters at the south edge and trunks to the centre, as in the engine. The SRAM gates hang on the register tree through
+BUFx6f branches, repeated every 70 um. Each gate tries every tap from the root's net down to the net that drives its nearest
+leaf, with its branch and repeaters placed again at each try, and keeps the lowest tap that clocks the macro 50 to 80 ps ahead
+of its input registers, or the tap nearest that window. A BUFx4 branch, as in the engine, costs about 0.40 ps a micron against
+the tree's 0.29, and from a corner far from the root it could not lead the registers. Setup repair on global-route wires changes
+only the cells of failing paths. The mesh keeps the engine's pitch on M8 and M9, and the fixed macro power is 16 x 5 + 9 x 3 =
+107 mW.
+
+Targets
+~~~~~~~
+
+The locked limits of the derivative hold the clocks, modes, port budgets, IR drop, layers, the round trip (6 cycles), the full
+sweep (2,064 cycles), the copy rate (950 lines per 1,000 cycles), and the die area (32,800 to 36,200 um2) and aspect (1.19 to
+1.21). Its sign-off configuration and the project's targets check hold the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - setup slack at SS
+     - at least +10 ps
+   * - hold slack at every corner
+     - at least +5 ps
+   * - power (``power_mw``), sign-off corner and workload
+     - at most 160 mW (about 107 mW of fixed macro power, 29 mW on the gated SRAM clock pins, 3 mW of macro leakage and 12 mW of
+       standard cells)
+   * - cell area (``cell_area_um2``)
+     - at most 9,500 um2
+   * - die width and height
+     - 202.230 x 168.750 um
+   * - port-register skew, clock slew, SLVT share
+     - at most 30 ps, 60 ps and 28%
+
 Rules from the protocol models
 ------------------------------
 
