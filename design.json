@@ -88,6 +88,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "defines": {
+      "BENCH_ENGINE": "demotion_engine",
+      "BENCH_NUM_BANKS": "32",
       "EXPECTED_ID": "32'h44450002"
     },
     "data": []

@@ -89,6 +89,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "defines": {
+      "BENCH_ENGINE": "demotion_engine_16",
+      "BENCH_NUM_BANKS": "16",
       "EXPECTED_ID": "32'h44451001"
     },
     "data": []

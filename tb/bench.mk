@@ -9,30 +9,39 @@ BENCH_FILES := tb/reference_model.sv tb/access_lane.sv tb/axi_read_memory.sv tb/
                tb/remap_receiver.sv tb/apb_requester.sv tb/demotion_engine_tb.sv
 BENCH_HEADERS := tb/demotion_engine_tests.svh
 
-# one run per entry of design.json's bench plusargs; commas separate the plusargs of a run
-# the simulator's own closing lines start with a dash and are skipped
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(w[1:] for w in e.split()) \
-                for e in json.load(open("design.json"))["bench"]["plusargs"]))')
+# design descriptions of the engine and the 16-bank derivative
+BENCH_DESIGN := design.json
+BENCH16_DESIGN := designs/demotion_engine_16.json
 
-# The bench's defines come from design.json alone (its "defines", then its bench's), as the sign-off passes them, so
-# that the expected ID, and any other setting of the bench, is written once. Each build folder keeps the defines it
-# was built with in a stamp, which changes, and so rebuilds the bench, only when they change.
-BENCH_DEFINES := $(shell python3 tb/bench_defines.py)
+# $(call bench_plusargs,DESCRIPTION): one run per entry of the bench's plusargs; commas separate the plusargs of a run
+# the simulator's own closing lines start with a dash and are skipped
+bench_plusargs = $(shell python3 -c 'import json; print(" ".join(",".join(w[1:] for w in e.split()) \
+                   for e in json.load(open("$(1)"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(call bench_plusargs,$(BENCH_DESIGN))
+
+# The bench's defines come from the design description alone (its "defines", then its bench's), as the sign-off passes
+# them, so that the engine's name, its bank count and the expected ID are each written once. Each build folder keeps
+# the defines it was built with in a stamp, which changes, and so rebuilds the bench, only when they change.
+BENCH_DEFINES := $(shell python3 tb/bench_defines.py --design $(BENCH_DESIGN))
 
 # Split functions as the sign-off command does, so that code the split breaks fails here too.
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
                -Wno-INITIALDLY -Wno-ZERODLY --top-module $(BENCH_TOP) -Itb --output-split-cfuncs 1000
 
-# The bench at 16 banks, in a folder of its own, with every run of the bench. Frames from 65,536 up are untracked
-# there, which test=regs counts in UNTRACKED_COUNT.
+# The derivative's bench, in a folder of its own, with every run of its description. Frames from 65,536 up are
+# untracked there, which test=regs counts in UNTRACKED_COUNT.
 BENCH16_DIR := build/bench-16
-BENCH16_RUNS := $(BENCH_RUNS)
+BENCH16_RUNS := $(call bench_plusargs,$(BENCH16_DESIGN))
+BENCH16_DEFINES := $(shell python3 tb/bench_defines.py --design $(BENCH16_DESIGN))
 
 .PHONY: bench-defines-force
 bench-defines-force:
 
-$(BENCH_DIR)/defines $(BENCH16_DIR)/defines: bench-defines-force
-	@python3 tb/bench_defines.py --stamp $@
+$(BENCH_DIR)/defines: bench-defines-force
+	@python3 tb/bench_defines.py --design $(BENCH_DESIGN) --stamp $@
+
+$(BENCH16_DIR)/defines: bench-defines-force
+	@python3 tb/bench_defines.py --design $(BENCH16_DESIGN) --stamp $@
 
 # $(call bench_build,FOLDER,RTL FILES,MORE FLAGS): the bench in FOLDER/obj/bench, its log in FOLDER/build.log
 bench_build = mkdir -p $(1); \
@@ -43,7 +52,7 @@ $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADE
 	$(call bench_build,$(BENCH_DIR),$(BENCH_RTL),$(BENCH_DEFINES))
 
 $(BENCH16_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH16_DIR)/defines
-	$(call bench_build,$(BENCH16_DIR),$(BENCH_RTL),$(BENCH_DEFINES) -DBENCH_NUM_BANKS=16)
+	$(call bench_build,$(BENCH16_DIR),$(BENCH_RTL),$(BENCH16_DEFINES))
 
 # $(call bench_runs,FOLDER,RUNS): each run with its time and figures; fails when any run fails
 bench_runs = failed=0; \
@@ -65,7 +74,7 @@ bench_runs = failed=0; \
 	test $$failed -eq 0
 
 # A track walk over the whole table takes at least 131,072 cycles, far more than a bench run may, so it runs here
-# alone at both bank counts and is not among the runs of design.json.
+# alone on both blocks and is not among the runs of either description.
 BENCH_WALK_RUN := test=walk,seed=13
 
 .PHONY: bench bench-16 bench-walk
@@ -77,66 +86,96 @@ bench-16: $(BENCH16_DIR)/obj/bench
 
 bench-walk: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
 	@status=0; \
-	echo "32 banks:"; $(call bench_runs,$(BENCH_DIR),$(BENCH_WALK_RUN)) || status=1; \
-	echo "16 banks:"; $(call bench_runs,$(BENCH16_DIR),$(BENCH_WALK_RUN)) || status=1; \
+	echo "demotion_engine, 32 banks:"; $(call bench_runs,$(BENCH_DIR),$(BENCH_WALK_RUN)) || status=1; \
+	echo "demotion_engine_16, 16 banks:"; $(call bench_runs,$(BENCH16_DIR),$(BENCH_WALK_RUN)) || status=1; \
 	exit $$status
 
-# The bench must fail an engine whose ID is not the expected one. bench-id-case builds it expecting release 1.1's ID,
-# which the engine no longer reads, and passes only when test=regs then fails on the ID. It also checks that a bench
-# built without EXPECTED_ID stops at its build, so that no default of the value can stand in the bench.
+# The bench must fail a block whose ID is not the expected one. bench-id-case builds each block expecting another's ID
+# (the engine release 1.1's, which it no longer reads, and the derivative the engine's), and passes only when test=regs
+# then fails on the ID. It also checks that a bench built without any one of its required defines stops at its build,
+# so that no default of the value can stand in the bench.
 BENCH_ID_CASE_DIR := build/bench_id_case
 BENCH_ID_CASE_WRONG := 32'h44450011
+BENCH16_ID_CASE_DIR := build/bench_id_case-16
+BENCH16_ID_CASE_WRONG := 32'h44450002
 BENCH_ID_CASE_RUN := test=regs,seed=11
+BENCH_REQUIRED_DEFINES := EXPECTED_ID BENCH_ENGINE BENCH_NUM_BANKS
 
 $(BENCH_ID_CASE_DIR)/defines: bench-defines-force
-	@python3 tb/bench_defines.py --stamp $@ "EXPECTED_ID=$(BENCH_ID_CASE_WRONG)"
+	@python3 tb/bench_defines.py --design $(BENCH_DESIGN) --stamp $@ "EXPECTED_ID=$(BENCH_ID_CASE_WRONG)"
+
+$(BENCH16_ID_CASE_DIR)/defines: bench-defines-force
+	@python3 tb/bench_defines.py --design $(BENCH16_DESIGN) --stamp $@ "EXPECTED_ID=$(BENCH16_ID_CASE_WRONG)"
 
 $(BENCH_ID_CASE_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_ID_CASE_DIR)/defines
-	$(call bench_build,$(BENCH_ID_CASE_DIR),$(BENCH_RTL),$(shell python3 tb/bench_defines.py "EXPECTED_ID=$(BENCH_ID_CASE_WRONG)"))
+	$(call bench_build,$(BENCH_ID_CASE_DIR),$(BENCH_RTL),$(shell python3 tb/bench_defines.py --design $(BENCH_DESIGN) \
+	  "EXPECTED_ID=$(BENCH_ID_CASE_WRONG)"))
 
-.PHONY: bench-id-case
-bench-id-case: $(BENCH_ID_CASE_DIR)/obj/bench
-	@mkdir -p $(BENCH_ID_CASE_DIR)/no_define; \
-	if verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Itb $(shell python3 tb/bench_defines.py EXPECTED_ID) tb/reference_model.sv \
-	     > $(BENCH_ID_CASE_DIR)/no_define/lint.log 2>&1; then \
-	  echo "the bench builds without EXPECTED_ID, see $(BENCH_ID_CASE_DIR)/no_define/lint.log"; exit 1; \
+$(BENCH16_ID_CASE_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH16_ID_CASE_DIR)/defines
+	$(call bench_build,$(BENCH16_ID_CASE_DIR),$(BENCH_RTL),$(shell python3 tb/bench_defines.py --design $(BENCH16_DESIGN) \
+	  "EXPECTED_ID=$(BENCH16_ID_CASE_WRONG)"))
+
+# $(call bench_no_define,NAME): passes when the bench, linted with every define of design.json but NAME, stops on NAME
+bench_no_define = log=$(BENCH_ID_CASE_DIR)/no_define/$(1).log; \
+	if verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module $(BENCH_TOP) -Itb \
+	     $(shell python3 tb/bench_defines.py --design $(BENCH_DESIGN) $(1)) $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) \
+	     > $$log 2>&1; then \
+	  echo "the bench builds without $(1), see $$log"; exit 1; \
 	fi; \
-	grep -q "EXPECTED_ID" $(BENCH_ID_CASE_DIR)/no_define/lint.log || \
-	  { echo "the bench without EXPECTED_ID fails for another reason:"; cat $(BENCH_ID_CASE_DIR)/no_define/lint.log; exit 1; }; \
-	echo "a bench without EXPECTED_ID stops at its build: $$(grep -m1 EXPECTED_ID $(BENCH_ID_CASE_DIR)/no_define/lint.log)"; \
-	if $(call bench_runs,$(BENCH_ID_CASE_DIR),$(BENCH_ID_CASE_RUN)); then \
-	  echo "the bench passes an engine that does not read the expected ID $(BENCH_ID_CASE_WRONG)"; exit 1; \
+	grep -q "%Error.*$(1)" $$log || { echo "the bench without $(1) fails for another reason:"; head -20 $$log; exit 1; }; \
+	echo "a bench without $(1) stops at its build: $$(grep -m1 "%Error.*$(1)" $$log)"
+
+# $(call bench_wrong_id,FOLDER,WRONG ID AS HEX): passes when test=regs fails on the ID read in FOLDER's bench
+bench_wrong_id = if $(call bench_runs,$(1),$(BENCH_ID_CASE_RUN)); then \
+	  echo "the bench passes a block that does not read the expected ID 0x$(2)"; exit 1; \
 	fi; \
-	log=$(BENCH_ID_CASE_DIR)/$$(echo $(BENCH_ID_CASE_RUN) | tr '=,' '-_').log; \
-	if grep -q "BENCH FAIL: .* ID: register 0x000 reads 0x[0-9a-f]*, expected 0x44450011" $$log; then \
+	log=$(1)/$$(echo $(BENCH_ID_CASE_RUN) | tr '=,' '-_').log; \
+	if grep -q "BENCH FAIL: .* ID: register 0x000 reads 0x[0-9a-f]*, expected 0x$(2)" $$log; then \
 	  grep -m1 "BENCH FAIL: .* ID: register 0x000" $$log; \
 	  echo "bench fails a wrong ID, as it must"; \
 	else \
 	  echo "the run failed, but not on the ID; see $$log"; exit 1; \
 	fi
 
-# Faults that the tests of the cases release 1.1 left open must catch. Each is a copy of the RTL in
-# build/bench_faults/NAME/rtl with one change made by sed; the bench is built against the copy and the run that holds
-# the case must fail with the case's message. The same runs pass on the RTL itself (make bench, make bench-16).
+.PHONY: bench-id-case
+bench-id-case: $(BENCH_ID_CASE_DIR)/obj/bench $(BENCH16_ID_CASE_DIR)/obj/bench
+	@mkdir -p $(BENCH_ID_CASE_DIR)/no_define; \
+	$(foreach name,$(BENCH_REQUIRED_DEFINES),$(call bench_no_define,$(name)); ) \
+	echo "demotion_engine expecting $(BENCH_ID_CASE_WRONG):"; \
+	$(call bench_wrong_id,$(BENCH_ID_CASE_DIR),$(subst 32'h,,$(BENCH_ID_CASE_WRONG))); \
+	echo "demotion_engine_16 expecting $(BENCH16_ID_CASE_WRONG):"; \
+	$(call bench_wrong_id,$(BENCH16_ID_CASE_DIR),$(subst 32'h,,$(BENCH16_ID_CASE_WRONG)))
+
+# Faults that the bench must catch. Each is a copy of the RTL in build/bench_faults/NAME/rtl with one change made by
+# sed; the bench is built against the copy and the run that holds the case must fail with the case's message, or on
+# an assertion of the changed file. The same runs pass on the RTL itself (make bench, make bench-16).
 BENCH_FAULTS_DIR := build/bench_faults
 comma := ,
 
-# $(call bench_fault,NAME,FILE,SED EXPRESSION,RUN,MESSAGE): passes when RUN fails on the copy with MESSAGE
-bench_fault = dir=$(BENCH_FAULTS_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+# $(call bench_fault_case,NAME,FILE,SED EXPRESSION,RUN,PATTERN): passes when RUN fails on the copy with a line that
+# matches PATTERN
+bench_fault_case = dir=$(BENCH_FAULTS_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	sed -i '$(3)' $$dir/rtl/$(2); \
 	if cmp -s rtl/$(2) $$dir/rtl/$(2); then echo "$(1): the change leaves $(2) as it is"; exit 1; fi; \
 	echo "$(1): rtl/$(2) becomes:"; diff rtl/$(2) $$dir/rtl/$(2) | sed 's/^/  /'; \
 	$(call bench_build,$$dir,$$dir/rtl/de_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v /de_pkg.sv) $$(ls $$dir/rtl/macros/*.sv),$(BENCH_DEFINES)); \
 	if $(call bench_runs,$$dir,$(4)); then echo "$(1): $(4) passes on the fault"; exit 1; fi; \
 	log=$$dir/$$(echo $(4) | tr '=,' '-_').log; \
-	if grep -q "BENCH FAIL: .*$(5)" $$log; then \
-	  grep "BENCH FAIL: .*$(5)" $$log | sed 's/^/  /'; echo "$(1): $(4) fails on the fault, as it must"; \
+	if grep -q "$(5)" $$log; then \
+	  grep "$(5)" $$log | head -5 | sed 's/^/  /'; echo "$(1): $(4) fails on the fault, as it must"; \
 	else \
-	  echo "$(1): $(4) failed, but not with \"$(5)\"; see $$log"; exit 1; \
+	  echo "$(1): $(4) failed, but with no line matching \"$(5)\"; see $$log"; exit 1; \
 	fi
 
+# $(call bench_fault,NAME,FILE,SED EXPRESSION,RUN,MESSAGE): RUN must fail with the bench's MESSAGE
+bench_fault = $(call bench_fault_case,$(1),$(2),$(3),$(4),BENCH FAIL: .*$(5))
+
+# $(call bench_fault_assertion,NAME,FILE,SED EXPRESSION,RUN): RUN must fail on an assertion of FILE
+bench_fault_assertion = $(call bench_fault_case,$(1),$(2),$(3),$(4),%Error: .*$(2):[0-9]*: Assertion failed in)
+
+.PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults
+
 # A push and a pop of the destination FIFO in one cycle counted as a fall (test=r6, sub-test dest_push_pop).
-.PHONY: bench-fault-push-pop bench-fault-release bench-faults
 bench-fault-push-pop:
 	@$(call bench_fault,push_pop_fall,copy_control.sv,s/assign dest_fall = start && !dest_write;/assign dest_fall = start;/,test=r6$(comma)seed=9,moved the push from after the pop to before it)
 
@@ -144,4 +183,16 @@ bench-fault-push-pop:
 bench-fault-release:
 	@$(call bench_fault,release_meet_drop,rmw_unit.sv,s/if (taken && unpark) begin/if (taken \&\& unpark \&\& !sweep) begin/,test=r4$(comma)seed=7,released frames taken again)
 
-bench-faults: bench-fault-push-pop bench-fault-release
+# The clock-gate enable of hand 3's victim queue entry 7 stuck at 0, so the entry keeps its old word (test=r2,
+# sub-test queue_entries). The entries are a generate loop, so the change names the hand and the entry. The
+# expression sits in a variable because its parentheses do not pair up.
+BENCH_FAULT_QUEUE_ENTRY := s/\(write_pointer == POINTER_W.(entry)\))/\1 \&\& !(HAND == 3 \&\& entry == 7))/
+bench-fault-queue-entry:
+	@$(call bench_fault,queue_entry_gate,victim_queue.sv,$(BENCH_FAULT_QUEUE_ENTRY),test=r2$(comma)seed=5,queue_entries: hand 3 read back frame 0x[0-9a-f]* from queue position 8 (entry 7))
+
+# The state bank's SRAM clock gate open outside scan shift, so the macro is clocked in idle cycles. No port changes,
+# and only the wrapper's assertion shows it (test=workload).
+bench-fault-state-gate:
+	@$(call bench_fault_assertion,state_gate_open,state_sram.sv,s/\.test_enable (scan_en)/.test_enable (!scan_en)/,test=workload)
+
+bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Bench defines from design.json."""
+"""Bench defines from a design description."""
 
-# Arguments NAME=VALUE replace or add a define, and NAME alone removes one. With --stamp FILE first, the
-# defines go to FILE only when they differ from what it holds, so that a bench is rebuilt exactly when
-# its defines change.
+# The description is design.json unless --design FILE names another. Arguments NAME=VALUE replace or
+# add a define, and NAME alone removes one. With --stamp FILE, the defines go to FILE only when they
+# differ from what it holds, so that a bench is rebuilt exactly when its defines change.
 
 import json
 import os
@@ -22,9 +22,16 @@ def listed(table):
 
 def main(arguments):
     stamp = None
-    if arguments[:1] == ["--stamp"]:
-        stamp, arguments = arguments[1], arguments[2:]
-    design = json.load(open("design.json"))
+    description = "design.json"
+    while arguments[:1] in (["--stamp"], ["--design"]):
+        if len(arguments) < 2:
+            sys.exit(f"bench_defines.py: {arguments[0]} needs a file name")
+        if arguments[0] == "--stamp":
+            stamp = arguments[1]
+        else:
+            description = arguments[1]
+        arguments = arguments[2:]
+    design = json.load(open(description))
     words = listed(design) + listed(design.get("bench") or {})
     for change in arguments:
         name = change.split("=", 1)[0]
