@@ -287,3 +287,52 @@ Its findings are numbered R10 to R14 within this review. The plan was changed as
      - ``cell_area_um2`` at most 12,100 um2 with the gate cells counted, and the gated RTL synthesized and counted once before
        the layout.
      - runs/021: cells, area, clock gates and feedback gates of each synthesis; the release run's ``cell_area_um2`` in runs/024
+
+Release 2.1
+-----------
+
+The 16-bank derivative ``demotion_engine_16`` was reviewed the same way before its layout, given the requirements, the plan,
+the derivative's locked limits and the built project with its runs. Its findings are numbered R15 to R18 within this review.
+The plan was changed as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - The register block's ``ID`` was a fixed constant, 0x44450002, so the same RTL at 16 banks read as the 32-bank engine,
+       software could not tell the two apart, and a bench of the derivative that expects its own value failed on the first
+       register read.
+     - high
+     - ``ID`` is a parameter of ``demotion_engine``, carried down to the register block, 0x44450002 by default;
+       ``demotion_engine_16`` sets 0x44451001, listed in the interface description. The engine's netlist does not change.
+     - The derivative's bench runs with its own ``EXPECTED_ID`` and its wrong-ID case (``make bench-id-case``); the engine's
+       synthesized netlist equals release 2.0's byte for byte (runs/026)
+   * - R16
+     - The bench instantiated ``demotion_engine #(...) dut``. With ``demotion_engine_16`` as the top, the sign-off's bench check
+       finds no ``dut`` of the top and the gate-level runs can't build on a flat netlist that has no ``demotion_engine``; with the
+       engine as the top and the bank count overridden, the parameter check fails (runs/012).
+     - high
+     - The bench takes the engine's module name and bank count from defines and overrides no parameter. The derivative's design
+       description names ``demotion_engine_16`` and 16 banks.
+     - The derivative's sign-off bench, gate-level, coverage and mutant checks on ``demotion_engine_16`` (runs/027)
+   * - R17
+     - The engine's ``[[rebuilt]]`` pattern ``handoff/demotion_engine_*.lib`` also matches the derivative's
+       ``demotion_engine_16_*.lib``, so release 2.0's check counts 6 committed files against 3 built and fails.
+     - medium
+     - The derivative's hand-off views stand in ``handoff/demotion_engine_16/``, and the engine's configuration names its own
+       three corner files.
+     - Both configurations' ``rebuilt`` checks in the release run (runs/028)
+   * - R18
+     - The locked die-area window (32,800 to 36,200 um2) admits 58.8% to 64.9% starting utilization at the expected 7,400 um2
+       of cells, where the engine's die is fixed to about 1 um2, so the exact outline stood nowhere.
+     - low
+     - The derivative's first synthesis is recorded and its exact die width and height stand as goals in its sign-off
+       configuration and in its floorplan script, with the arithmetic in the specification.
+     - runs/025: 51,584 cells and 7,286.8 um2 at the first synthesis, die 202.230 x 168.750 um; the goals in
+       ``signoff/demotion_engine_16.toml``
