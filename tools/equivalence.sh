@@ -1,6 +1,6 @@
 #!/bin/bash
 # Equivalence of a layout netlist with the RTL
-# Usage: equivalence.sh WORK_DIR NETLIST STAGES [RTL_ROOT]
+# Usage: EQUIVALENCE_DESIGN=TOP EQUIVALENCE_DESIGN_JSON=FILE equivalence.sh WORK_DIR NETLIST STAGES [RTL_ROOT]
 
 set -euo pipefail
 project=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,7 +10,13 @@ stages=$3
 rtl_root=${4:-$project}
 threads=4
 budget_s=900
-design=demotion_engine
+
+# the block's top and its design description, as the project's root names it
+if [ -z "${EQUIVALENCE_DESIGN:-}" ] || [ -z "${EQUIVALENCE_DESIGN_JSON:-}" ]; then
+  echo "equivalence: FAIL set EQUIVALENCE_DESIGN and EQUIVALENCE_DESIGN_JSON"
+  exit 3
+fi
+design=$EQUIVALENCE_DESIGN
 
 if [ ! -s "$netlist" ]; then
   echo "equivalence: FAIL no netlist $netlist"
@@ -56,17 +62,17 @@ fi
 # netlist, which repair has resized and restructured, ran out of time.
 cp -r "$stages" "$work/in/stages"
 
-# Reference of the RTL. A copy of the sources with a design.json of its own, whose paths count
-# from the project's root, gives its own file list. A bare copy of rtl/ takes the project's.
+# Reference of the RTL. A copy of the sources with a design description of its own, whose paths
+# count from the project's root, gives its own file list. A bare copy of rtl/ takes the project's.
 rtl_root=$(realpath "$rtl_root")
-if [ "$rtl_root" != "$(realpath "$project")" ] && [ -f "$rtl_root/design.json" ]; then
-  design_json=$rtl_root/design.json
+if [ "$rtl_root" != "$(realpath "$project")" ] && [ -f "$rtl_root/$EQUIVALENCE_DESIGN_JSON" ]; then
+  design_json=$rtl_root/$EQUIVALENCE_DESIGN_JSON
   mapfile -t sources < <(python3 -c 'import json, os, sys
 for path in json.load(open(sys.argv[1]))["files"]:
     print(os.path.relpath(os.path.realpath(os.path.join(sys.argv[2], path)), sys.argv[3]))' \
     "$design_json" "$project" "$rtl_root")
 else
-  design_json=$project/design.json
+  design_json=$project/$EQUIVALENCE_DESIGN_JSON
   mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
     "$design_json")
 fi

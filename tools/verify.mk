@@ -33,7 +33,7 @@ verify: equivalence reset-x scan-shift targets check-integration check-liberty
 verify-cases: equivalence-case reset-x-case scan-shift-case targets-case check-integration-case check-liberty-case
 
 # $(call simulate,BENCH,FILE_LIST,LOG,OPTIONS) passes when the simulator ends well and the bench's last line is a pass.
-simulate = $(SIM) sim -f $(2) --top $(1)_tb --threads $(VERIFY_THREADS) $(4) > $(3) 2>&1; status=$$?; \
+simulate = $(SIM) sim -f $(2) --top $(1)_tb --threads $(VERIFY_THREADS) +define+BLOCK=$(DESIGN) $(4) > $(3) 2>&1; status=$$?; \
   grep "^$(1):" $(3); [ $$status -eq 0 ] && [ "$$(tail -1 $(3))" = "$(1): PASS" ]
 
 # $(call must_fail,CHECK,COMMAND) passes when the command fails.
@@ -61,16 +61,18 @@ $(VERIFY)/synth_stages/synth.v: $(BUILD)/synth.v $(SYNTH_SCRIPT)
 	@cmp -s $@ $(BUILD)/synth.v && echo "equivalence: stages of a synthesis equal to the flow's" \
 	  || echo "equivalence: the stages come from a netlist other than $(BUILD)/synth.v"
 
-# equivalence of the last netlist of the flow with the RTL
+# equivalence of the last netlist of the flow with the RTL of the block
+EQUIVALENCE := EQUIVALENCE_DESIGN=$(DESIGN) EQUIVALENCE_DESIGN_JSON=$(DESIGN_JSON) tools/equivalence.sh
+
 equivalence: $(EQUIVALENCE_NETLIST) $(VERIFY)/synth_stages/synth.v
-	@tools/equivalence.sh $(VERIFY)/equivalence $< $(VERIFY)/synth_stages/stages $(EQUIVALENCE_RTL_ROOT)
+	@$(EQUIVALENCE) $(VERIFY)/equivalence $< $(VERIFY)/synth_stages/stages $(EQUIVALENCE_RTL_ROOT)
 
 equivalence-case: $(EQUIVALENCE_NETLIST) $(VERIFY)/synth_stages/synth.v
 	@rm -rf $(VERIFY)/equivalence_case
 	@mkdir -p $(VERIFY)/equivalence_case
 	@cp -r rtl $(VERIFY)/equivalence_case/
 	@patch -s -p1 -d $(VERIFY)/equivalence_case < tests/cases/equivalence_status_error.patch
-	@tools/equivalence.sh $(VERIFY)/equivalence_case/work $< $(VERIFY)/synth_stages/stages $(VERIFY)/equivalence_case; status=$$?; \
+	@$(EQUIVALENCE) $(VERIFY)/equivalence_case/work $< $(VERIFY)/synth_stages/stages $(VERIFY)/equivalence_case; status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "equivalence fails its deliberately bad case, as it must"; \
 	  else echo "equivalence ended with $$status on its deliberately bad case, not with a difference"; exit 1; fi
 
@@ -125,7 +127,8 @@ TARGETS_POWER_TABLE ?= $(ANALYSIS_DIR)/power.txt
 TARGETS_HOLD_TABLE ?= $(ANALYSIS_DIR)/hold.txt
 
 # $(call check_targets,MACRO_PLACEMENT[,POWER_TABLE,HOLD_TABLE])
-check_targets = python3 scripts/check_targets.py --def $(LAYOUT_DEF) --lef $(TARGETS_LEFS) --floorplan-script flow/floorplan.tcl \
+check_targets = python3 scripts/check_targets.py --design $(DESIGN) --def $(LAYOUT_DEF) --lef $(TARGETS_LEFS) \
+  --floorplan-script $(FLOORPLAN_SCRIPT) \
   --clock-reports $(VERIFY)/clocks --pin-order $(PIN_ORDER) --macro-placement $(1) \
   $(if $(2),--power-table $(2) --hold-table $(3))
 
@@ -136,7 +139,7 @@ targets-release: $(LAYOUT_DEF) $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER) $(
 	@$(call check_targets,$(MACRO_PLACEMENT),$(TARGETS_POWER_TABLE),$(TARGETS_HOLD_TABLE))
 
 targets-case: $(LAYOUT_DEF) $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER)
-	@$(call check_targets,tests/cases/targets_macro_placement_bad.tcl) > $(VERIFY)/targets_case.log; \
+	@$(call check_targets,$(TARGETS_MACRO_CASE)) > $(VERIFY)/targets_case.log; \
 	  grep "FAIL macro placement" $(VERIFY)/targets_case.log || { echo "check_targets passed its deliberately bad case"; exit 1; }; \
 	  echo "check_targets fails its deliberately bad case, as it must"
 
@@ -157,8 +160,8 @@ targets-tables-case: $(LAYOUT_DEF) $(VERIFY)/clocks/latency.slow.txt $(PIN_ORDER
 	  echo "check_targets on the tables $$fault:"; \
 	  grep "FAIL standard-cell power\|FAIL hold cells" $$folder/$$fault.log; \
 	done
-	@grep -q "FAIL standard-cell power: 23.201 mW" $(VERIFY)/targets_tables_case/over.log \
-	  && grep -q "FAIL hold cells: 1801 " $(VERIFY)/targets_tables_case/over.log \
+	@grep -q "$(TARGETS_TABLES_OVER) standard-cell power: 23.201 mW" $(VERIFY)/targets_tables_case/over.log \
+	  && grep -q "$(TARGETS_TABLES_OVER) hold cells: 1801 " $(VERIFY)/targets_tables_case/over.log \
 	  && grep -q "FAIL standard-cell power: not read: .* 0 lines of standard-cell power" $(VERIFY)/targets_tables_case/garbled.log \
 	  && grep -q "FAIL hold cells: not read: .* 0 rows of all causes" $(VERIFY)/targets_tables_case/garbled.log \
 	  || { echo "check_targets passed a deliberately bad table, or failed it for another reason"; exit 1; }
