@@ -185,21 +185,49 @@ signoff-block: $(GDS) $(HANDOFF_BUILT)
 	echo "own checks and sign-off of $(DESIGN): $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
-# own check of the placed layout against the floorplan targets
-check-floorplan: $(BUILD)/place.def
-	$(call pnr_script,scripts/check_floorplan.tcl,LAYOUT_DEF=$(BUILD)/place.def)
+# What the own checks take of each block: the engine's place in its hierarchy, the release 2.0 targets
+# that only the 32-bank engine has, and the deliberately bad cases that name instances. The derivative's
+# standard-cell power and hold cells are reported without a limit, so its tables just above the engine's
+# targets must pass. Each floorplan case turns bank 5 to R180 and puts rd_arvalid on the north edge.
+ifeq ($(DESIGN),demotion_engine)
+ENGINE_PREFIX :=
+FLOORPLAN_CASE := tests/cases/floorplan_bad.def
+TARGETS_MACRO_CASE := tests/cases/targets_macro_placement_bad.tcl
+TARGETS_TABLES_OVER := FAIL
+SRAM_CLOCKS_CASE := tests/cases/sram_clocks_enable_garbled.sed
+SRAM_CLOCKS_OPTIONS :=
+else
+ENGINE_PREFIX := u_engine.
+FLOORPLAN_CASE := tests/cases/floorplan_16_bad.def
+TARGETS_MACRO_CASE := tests/cases/targets_macro_placement_16_bad.tcl
+TARGETS_TABLES_OVER := FIGURE
+SRAM_CLOCKS_CASE := tests/cases/sram_clocks_enable_garbled_16.sed
+SRAM_CLOCKS_OPTIONS := --instance-prefix $(ENGINE_PREFIX) --no-power-goal
+endif
 
-# the check must fail on its deliberately bad case
+# own check of the placed layout against the floorplan targets
+check_floorplan = $(call pnr_script,scripts/check_floorplan.tcl,LAYOUT_DEF=$(1) FLOW_DESIGN=$(DESIGN) FLOORPLAN_SCRIPT=$(FLOORPLAN_SCRIPT))
+
+check-floorplan: $(BUILD)/place.def
+	$(call check_floorplan,$(BUILD)/place.def)
+
+# the check must fail on its deliberately bad case, with the faults that the case plants
 check-floorplan-case:
-	@if $(call pnr_script,scripts/check_floorplan.tcl,LAYOUT_DEF=tests/cases/floorplan_bad.def) > $(BUILD)/check_floorplan_case.log 2>&1; then \
-	  echo "check_floorplan passed tests/cases/floorplan_bad.def"; exit 1; \
+	@mkdir -p $(BUILD)
+	@if $(call check_floorplan,$(FLOORPLAN_CASE)) > $(BUILD)/check_floorplan_case.log 2>&1; then \
+	  echo "check_floorplan passed $(FLOORPLAN_CASE)"; exit 1; \
 	else \
-	  grep "check_floorplan: FAIL" $(BUILD)/check_floorplan_case.log; echo "check_floorplan fails the bad case, as it must"; \
+	  grep "check_floorplan: FAIL" $(BUILD)/check_floorplan_case.log; \
+	  grep -qxF "check_floorplan: FAIL $(ENGINE_PREFIX)u_banks.g_bank\[5\].u_bank.u_sram.u_macro stands in R180" $(BUILD)/check_floorplan_case.log \
+	    && grep -qxF "check_floorplan: FAIL pin rd_arvalid lies on the north edge, not west" $(BUILD)/check_floorplan_case.log \
+	    || { echo "check_floorplan failed $(FLOORPLAN_CASE), but not on its turned bank and moved pin"; exit 1; }; \
+	  echo "check_floorplan fails the bad case, as it must"; \
 	fi
 
 # Own check of the committed abstract and pin order in the top's arrangement of four engines. It reads
 # the committed files alone, so it runs without a build.
-check_integration = $(call pnr_script,scripts/check_integration.tcl,HANDOFF_LEF=$(1) PIN_ORDER=$(HANDOFF)/$(DESIGN).pin_order.txt)
+check_integration = $(call pnr_script,scripts/check_integration.tcl,HANDOFF_LEF=$(1) PIN_ORDER=$(HANDOFF)/$(DESIGN).pin_order.txt \
+  FLOW_DESIGN=$(DESIGN) FLOORPLAN_SCRIPT=$(FLOORPLAN_SCRIPT))
 
 check-integration:
 	@mkdir -p $(BUILD)

@@ -19,7 +19,7 @@ analysis_table = python3 scripts/analysis_tables.py $(1) --analysis $(ANALYSIS_D
 SRAM_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeregfile_64x64.lib \
   fakeregfile_128x64.lib)
 sram_clocks = python3 scripts/sram_clock_gating.py --activity $(1) --netlist $(BUILD)/synth.v --liberty $(SRAM_LIBERTY) \
-  --out $(2)
+  --out $(2) $(SRAM_CLOCKS_OPTIONS)
 
 .PHONY: analysis analysis-case analysis-sram-case
 
@@ -65,9 +65,9 @@ analysis-case: analysis-sram-case
 
 analysis-sram-case:
 	@mkdir -p $(ANALYSIS_DIR)/case
-	@sed -f tests/cases/sram_clocks_enable_garbled.sed $(ANALYSIS_SIGNOFF)/activity/activity.tcl > $(ANALYSIS_DIR)/case/sram_activity.tcl
+	@sed -f $(SRAM_CLOCKS_CASE) $(ANALYSIS_SIGNOFF)/activity/activity.tcl > $(ANALYSIS_DIR)/case/sram_activity.tcl
 	@! cmp -s $(ANALYSIS_SIGNOFF)/activity/activity.tcl $(ANALYSIS_DIR)/case/sram_activity.tcl \
-	  || { echo "tests/cases/sram_clocks_enable_garbled.sed changed nothing"; exit 1; }
+	  || { echo "$(SRAM_CLOCKS_CASE) changed nothing"; exit 1; }
 	@if $(call sram_clocks,$(ANALYSIS_DIR)/case/sram_activity.tcl,$(ANALYSIS_DIR)/case/sram_clocks.txt) \
 	  > $(ANALYSIS_DIR)/case/sram_clocks.log 2>&1; then \
 	  echo "sram_clock_gating passed a garbled activity"; exit 1; \

@@ -192,7 +192,9 @@ Run the top's M9 straps over these places, at x0 + 3.08 + n x 10.8 um for VSS an
 
 ``make check-integration`` tries the committed abstract and pin order as the top uses them. It reads the technology, cell and SRAM
 LEFs and ``handoff/demotion_engine.lef`` into a fresh database, places four engines from (32.4 um, 43.2 um) at the pitch above in
-a top of its own with the platform's routing tracks, and checks every pin. It needs no build.
+a top of its own with the platform's routing tracks, and checks every pin. It needs no build. With ``DESIGN=demotion_engine_16``
+it reads ``handoff/demotion_engine_16/`` and places four 16-bank derivatives at a pitch of 237.6 um (22 times the strap pitch),
+the least that leaves 32 um between two of them.
 
 .. list-table:: What the integration check shows
    :header-rows: 1

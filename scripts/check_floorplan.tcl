@@ -1,6 +1,7 @@
 # Floorplan check of a placed layout
 
-# The layout comes as LAYOUT_DEF; the flow's own settings are read from flow/.
+# The layout comes as LAYOUT_DEF, the block as FLOW_DESIGN, and the block's floorplan script as
+# FLOORPLAN_SCRIPT; the flow's own settings are read from flow/.
 set script_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $script_dir]
 set failures 0
@@ -35,6 +36,24 @@ set edges {
 }
 set edge_ports {north 60 west 560 east 577 south 192}
 
+# macros and facing pairs of each block: its banks, 8 staging macros and the dirty-line macro
+set block_macros {
+  demotion_engine {macros 41 pairs 20}
+  demotion_engine_16 {macros 25 pairs 12}
+}
+foreach name {FLOW_DESIGN FLOORPLAN_SCRIPT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "set $name"
+  }
+}
+set design $::env(FLOW_DESIGN)
+set floorplan_script $::env(FLOORPLAN_SCRIPT)
+if {![dict exists $block_macros $design]} {
+  stop "no floorplan targets for the block $design"
+}
+set macro_count [dict get $block_macros $design macros]
+set pair_count [dict get $block_macros $design pairs]
+
 # read the flow's settings
 proc setting {file name} {
   global project_dir
@@ -52,12 +71,12 @@ proc setting {file name} {
 }
 puts "check_floorplan: reading the flow's settings"
 set signal_layers [setting flow/setup.tcl signal_layers]
-set first_cell_area [setting flow/floorplan.tcl first_cell_area]
-set flow_utilization [setting flow/floorplan.tcl utilization]
-set flow_aspect [setting flow/floorplan.tcl aspect]
-set flow_channel [setting flow/floorplan.tcl channel]
-set halo_x [setting flow/floorplan.tcl halo_x]
-set halo_y [setting flow/floorplan.tcl halo_y]
+set first_cell_area [setting $floorplan_script first_cell_area]
+set flow_utilization [setting $floorplan_script utilization]
+set flow_aspect [setting $floorplan_script aspect]
+set flow_channel [setting $floorplan_script channel]
+set halo_x [setting $floorplan_script halo_x]
+set halo_y [setting $floorplan_script halo_y]
 foreach value [list $first_cell_area $flow_utilization $flow_aspect $flow_channel $halo_x $halo_y] {
   if {![string is double -strict $value]} {
     stop "setting $value is no number"
@@ -102,6 +121,9 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} {
   stop "the DEF holds no design"
 }
+if {[$block getName] ne $design} {
+  fail "the DEF holds [$block getName], not $design"
+}
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
@@ -137,8 +159,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "check_floorplan: [llength $macros] macros, [llength $cells] cells"
-if {[llength $macros] != 41} {
-  fail "[llength $macros] macros, not 41"
+if {[llength $macros] != $macro_count} {
+  fail "[llength $macros] macros, not $macro_count"
 }
 
 # starting and placed utilization
@@ -223,10 +245,10 @@ foreach inst $macros {
     }
   }
 }
-if {$pairs != 20} {
-  fail "$pairs macro pairs with a $target_channel um channel, not 20"
+if {$pairs != $pair_count} {
+  fail "$pairs macro pairs with a $target_channel um channel, not $pair_count"
 } elseif {!$narrow} {
-  pass "20 macro pairs face $target_channel um channels, and no pin edge faces less"
+  pass "$pair_count macro pairs face $target_channel um channels, and no pin edge faces less"
 }
 
 # keep-outs: no row and no cell within the halo of a macro

@@ -2,7 +2,8 @@
 
 # Places the committed abstract as the controller's top does, four engines side by side at R0, and
 # checks every pin against the top's routing tracks and power mesh. HANDOFF_LEF and PIN_ORDER name
-# the hand-off files; the power grid and core margin are read from flow/.
+# the hand-off files and FLOW_DESIGN the block; the power grid is read from flow/ and the core margin
+# from the block's floorplan script, FLOORPLAN_SCRIPT.
 set script_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $script_dir]
 set failures 0
@@ -21,11 +22,22 @@ proc stop {text} {
   exit 1
 }
 
-# Arrangement of the integration notes: engine k at (32.4 + k x 291.6, 43.2) um in the top, so that
-# every channel between two engines is at least 32 um wide.
-set design demotion_engine
+# Arrangement of the integration notes: engine k at (32.4 + k x pitch, 43.2) um in the top, so that
+# every channel between two engines is at least 32 um wide. Each block's pitch is the least multiple
+# of the 10.8 um M9 strap pitch that leaves that channel.
+foreach name {FLOW_DESIGN FLOORPLAN_SCRIPT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "set $name"
+  }
+}
+set design $::env(FLOW_DESIGN)
+set floorplan_script $::env(FLOORPLAN_SCRIPT)
+set engine_pitches {demotion_engine 291.6 demotion_engine_16 237.6}
+if {![dict exists $engine_pitches $design]} {
+  stop "no arrangement in the top for the block $design"
+}
 set engines 4
-set engine_pitch 291.6
+set engine_pitch [dict get $engine_pitches $design]
 set first_origin {32.4 43.2}
 set min_channel 32.0
 
@@ -51,8 +63,8 @@ proc read_text {file} {
   return $text
 }
 puts "check_integration: reading the power grid and core margin of flow/"
-if {![regexp -line {^set margin ([0-9.]+)$} [read_text flow/floorplan.tcl] -> margin]} {
-  stop "no core margin in flow/floorplan.tcl"
+if {![regexp -line {^set margin ([0-9.]+)$} [read_text $floorplan_script] -> margin]} {
+  stop "no core margin in $floorplan_script"
 }
 set pdn [read_text flow/pdn.tcl]
 if {![regexp -line {^define_pdn_grid -name core .*-pins \{?([^\}]+)\}?$} $pdn -> supply_pin_layers]} {

@@ -10,8 +10,9 @@ import sys
 TARGET_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.005
 MAX_SLVT_SHARE = 0.28
-MAX_STANDARD_CELL_POWER_MW = 23.2
-MAX_HOLD_CELLS = 1800
+# Standard-cell power and hold cells are targets of release 2.0 of the 32-bank engine; the derivative
+# has none, so its tables are read and reported only.
+TABLE_TARGETS = {"demotion_engine": {"power_mw": 23.2, "hold_cells": 1800}, "demotion_engine_16": None}
 THRESHOLDS = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_R": "RVT"}
 CLOCKS = ("clk", "apb_clk")
 CORNERS = ("slow", "fast")
@@ -242,18 +243,27 @@ def read_hold_table(path):
     return int(rows[0].group(1))
 
 
-def check_analysis_tables(power_table, hold_table, layout_cells):
+def check_analysis_tables(power_table, hold_table, layout_cells, design):
     # Either table failing to read fails its own target, and the other is still checked.
+    targets = TABLE_TARGETS[design]
     try:
         power = read_power_table(power_table, layout_cells)
-        record("PASS" if power <= MAX_STANDARD_CELL_POWER_MW else "FAIL", "standard-cell power",
-               f"{power:.3f} mW at TT with the workload activity ({power_table}), at most {MAX_STANDARD_CELL_POWER_MW} mW")
+        text = f"{power:.3f} mW at TT with the workload activity ({power_table})"
+        if targets is None:
+            print(f"check_targets: FIGURE standard-cell power: {text}, no target for {design}")
+        else:
+            record("PASS" if power <= targets["power_mw"] else "FAIL", "standard-cell power",
+                   f"{text}, at most {targets['power_mw']} mW")
     except (Unreadable, OSError, ValueError) as error:
         record("FAIL", "standard-cell power", f"not read: {error}")
     try:
         cells = read_hold_table(hold_table)
-        record("PASS" if cells <= MAX_HOLD_CELLS else "FAIL", "hold cells",
-               f"{cells} of all causes ({hold_table}), at most {MAX_HOLD_CELLS}")
+        text = f"{cells} of all causes ({hold_table})"
+        if targets is None:
+            print(f"check_targets: FIGURE hold cells: {text}, no target for {design}")
+        else:
+            record("PASS" if cells <= targets["hold_cells"] else "FAIL", "hold cells",
+                   f"{text}, at most {targets['hold_cells']}")
     except (Unreadable, OSError, ValueError) as error:
         record("FAIL", "hold cells", f"not read: {error}")
 
@@ -428,6 +438,7 @@ def check_macro_placement(path, components, units, blocks):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True, choices=sorted(TABLE_TARGETS), help="the block of the layout")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan-script", required=True)
@@ -451,6 +462,9 @@ def main():
         die_match = None
         with open(args.layout) as source:
             for line in source:
+                design = re.match(r"^DESIGN (\S+) ;", line)
+                if design and design.group(1) != args.design:
+                    raise Unreadable(f"{args.layout} holds {design.group(1)}, not {args.design}")
                 die_match = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
                 if die_match:
                     break
@@ -467,7 +481,7 @@ def main():
         if args.power_table is None:
             print("check_targets: standard-cell power and hold cells left to the run with the analysis tables")
         else:
-            check_analysis_tables(args.power_table, args.hold_table, len(components))
+            check_analysis_tables(args.power_table, args.hold_table, len(components), args.design)
     except (Unreadable, OSError, ValueError) as error:
         record("FAIL", "input", str(error))
 

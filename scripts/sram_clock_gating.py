@@ -155,9 +155,9 @@ def read_macros(path, cells):
     return macros
 
 
-def group_of(name):
+def group_of(name, prefix):
     pattern = re.sub(r"\[\d+\]", "[*]", name)
-    return GROUP_LABELS.get(pattern, pattern)
+    return GROUP_LABELS.get(pattern.removeprefix(prefix), pattern)
 
 
 def index_key(name):
@@ -170,6 +170,9 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist that names the macro instances")
     parser.add_argument("--liberty", nargs="+", required=True, help="the macros' Liberty views")
     parser.add_argument("--out", help="file for the table, which otherwise goes to the standard output")
+    parser.add_argument("--instance-prefix", default="", help="hierarchy above the engine in the block, such as u_engine.")
+    parser.add_argument("--no-power-goal", action="store_true",
+                        help="leave out the release 2.0 power goal, which holds for the 32-bank engine alone")
     options = parser.parse_args()
     try:
         energies = {}
@@ -177,6 +180,9 @@ def main():
             energies.update(read_liberty(path))
         cells = {cell for cell, _ in energies}
         macros = read_macros(options.netlist, cells)
+        outside = sorted(name for name in macros if not name.startswith(options.instance_prefix))
+        if outside:
+            fail(f"{len(outside)} macros lie outside {options.instance_prefix}, such as {outside[0]}")
         activity = read_activity(options.activity)
         if "clk" not in activity:
             fail(f"{options.activity} has no activity of the port clk")
@@ -201,10 +207,11 @@ def main():
                 if not 0.0 <= duty <= 1.0 or toggles < 0:
                     fail(f"{options.activity}: {name} has a duty of {duty} or {toggles} toggles per second")
                 ungated = energy * clock_rate * 1e3
-                rows[group_of(name)].append({
+                rows[group_of(name, options.instance_prefix)].append({
                     "name": name, "pin": pin, "enable": ENABLES[pin], "duty": duty, "rate": toggles / clock_rate,
                     "now": energy * toggles * 1e3, "ungated": ungated, "freed": ungated * (1.0 - duty)})
 
+        width = max(44, max(len(name) for name in macros) + 3)
         per_pin = sorted({f"{cell} {pin} {energy * 1e12:.3f} pJ" for (cell, pin), energy in energies.items()
                           if cell in macros.values()})
         lines = [
@@ -212,13 +219,13 @@ def main():
             f"activity of {options.activity}, clk at {clock_rate:.6g} toggles per second",
             "energy per clock transition from the macros' Liberty views: " + ", ".join(per_pin),
             "",
-            f"{'macro':<44}{'pin':<6}{'enable':<8}{'enable':>8}{'clock':>8}{'pin':>9}{'ungated':>9}{'freed':>9}",
-            f"{'':<44}{'':<6}{'':<8}{'duty':>8}{'/ clk':>8}{'mW':>9}{'mW':>9}{'mW':>9}",
+            f"{'macro':<{width}}{'pin':<6}{'enable':<8}{'enable':>8}{'clock':>8}{'pin':>9}{'ungated':>9}{'freed':>9}",
+            f"{'':<{width}}{'':<6}{'':<8}{'duty':>8}{'/ clk':>8}{'mW':>9}{'mW':>9}{'mW':>9}",
         ]
 
         def summary(label, selected):
             count = len(selected)
-            return (f"{label:<58}{sum(row['duty'] for row in selected) / count:>8.4f}"
+            return (f"{label:<{width + 14}}{sum(row['duty'] for row in selected) / count:>8.4f}"
                     f"{sum(row['rate'] for row in selected) / count:>8.4f}{sum(row['now'] for row in selected):>9.3f}"
                     f"{sum(row['ungated'] for row in selected):>9.3f}{sum(row['freed'] for row in selected):>9.3f}")
 
@@ -230,7 +237,7 @@ def main():
             count = len({row["name"] for row in selected})
             lines += ["", f"{group}: {count} {'macro' if count == 1 else 'macros'} ({', '.join(masters)})"]
             for row in selected:
-                lines.append(f"{row['name']:<44}{row['pin']:<6}{row['enable']:<8}{row['duty']:>8.4f}{row['rate']:>8.4f}"
+                lines.append(f"{row['name']:<{width}}{row['pin']:<6}{row['enable']:<8}{row['duty']:>8.4f}{row['rate']:>8.4f}"
                              f"{row['now']:>9.3f}{row['ungated']:>9.3f}{row['freed']:>9.3f}")
             for pin in sorted({row["pin"] for row in selected}) if count > 1 else []:
                 pins = [row for row in selected if row["pin"] == pin]
@@ -244,13 +251,16 @@ def main():
             "",
             "pin: the clock pin's power at its own toggle rate in this activity; ungated: at the rate of clk; freed: the",
             "ungated power times the share of time that the enable is low.",
-            "",
-            f"Power goal: min({POWER_CAP_MW:.0f}, {BASE_POWER_MW} - {GATING_CREDIT} x {freed:.3f} - {POWER_MARGIN_MW}) = "
-            f"{goal:.3f} mW, at most {math.floor(goal * 10) / 10:.1f} mW for the sign-off's power_mw.",
         ]
+        if not options.no_power_goal:
+            lines += [
+                "",
+                f"Power goal: min({POWER_CAP_MW:.0f}, {BASE_POWER_MW} - {GATING_CREDIT} x {freed:.3f} - {POWER_MARGIN_MW}) = "
+                f"{goal:.3f} mW, at most {math.floor(goal * 10) / 10:.1f} mW for the sign-off's power_mw.",
+            ]
         if options.out:
             Path(options.out).write_text("\n".join(lines) + "\n")
-            say(f"wrote {options.out}, power goal {goal:.3f} mW")
+            say(f"wrote {options.out}" + ("" if options.no_power_goal else f", power goal {goal:.3f} mW"))
         else:
             print("\n".join(lines), flush=True)
     except (GatingError, OSError) as error:

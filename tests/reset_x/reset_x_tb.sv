@@ -37,8 +37,9 @@ module reset_x_tb;
   logic         irq;
   logic [15:0]  scan_out;
 
-  // Every input but the clocks and resets stays idle at 0.
-  demotion_engine dut (
+  // Every input but the clocks and resets stays idle at 0. BLOCK names the block under check,
+  // demotion_engine or demotion_engine_16, and the run fails without it.
+  `BLOCK dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .apb_clk     (apb_clk),

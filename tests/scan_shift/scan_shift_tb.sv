@@ -15,8 +15,9 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  // Functional inputs stay at 0; the resets are asserted, which a shift must not see.
-  demotion_engine dut (
+  // Functional inputs stay at 0; the resets are asserted, which a shift must not see. BLOCK names
+  // the block under check, demotion_engine or demotion_engine_16, and the run fails without it.
+  `BLOCK dut (
     .clk         (clk),
     .rst_n       (1'b0),
     .apb_clk     (apb_clk),
