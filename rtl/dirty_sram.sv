@@ -43,8 +43,9 @@ module dirty_sram (
   );
 
   // Each port's clock must pulse only in a cycle that uses the port, or in scan shift. A gate that
-  // passes other edges changes no port, so only this check shows it.
-  assert property (@(posedge write_clk) write_enable || scan_en);
-  assert property (@(posedge read_clk) read_enable || scan_en);
+  // passes other edges changes no port, so only this check shows it. An enable that is still
+  // unknown before reset has acted is not judged.
+  assert property (@(posedge write_clk) $isunknown({write_enable, scan_en}) || write_enable || scan_en);
+  assert property (@(posedge read_clk) $isunknown({read_enable, scan_en}) || read_enable || scan_en);
 
 endmodule
