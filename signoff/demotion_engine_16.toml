@@ -115,6 +115,15 @@ min = 0.010
 figure = "hold_slack_ns"
 min = 0.005
 
+# port-register skew and clock slew of the derivative's targets; the command's own bar on skew is 5% of the period
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 60
+
 # hand-off files that the controller's top builds on, committed under handoff/demotion_engine_16/
 [[rebuilt]]
 committed = "handoff/demotion_engine_16/demotion_engine_16.lef"
