@@ -76,8 +76,18 @@ foreach layer {M8 M9} {
     stop "no $layer straps of the core grid in flow/pdn.tcl"
   }
   foreach name {width spacing pitch offset} {
-    if {![regexp -- "-$name (\[0-9.\]+)" $options -> value]} {
+    if {![regexp -- "-$name (\\S+)" $options -> value]} {
       stop "no -$name of the $layer straps in flow/pdn.tcl"
+    }
+
+    # a value set for each block, as $top_offset($design)
+    if {[regexp {^\$(\w+)\(\$design\)$} $value -> array]} {
+      if {![regexp -line "^set ${array}\\($design\\) (\[0-9.\]+)$" $pdn -> value]} {
+        stop "no $array of $design for the -$name of the $layer straps in flow/pdn.tcl"
+      }
+    }
+    if {![string is double -strict $value]} {
+      stop "-$name $value of the $layer straps in flow/pdn.tcl is not a number"
     }
     dict set straps $layer $name $value
   }
