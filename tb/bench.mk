@@ -173,7 +173,8 @@ bench_fault = $(call bench_fault_case,$(1),$(2),$(3),$(4),BENCH FAIL: .*$(5))
 # $(call bench_fault_assertion,NAME,FILE,SED EXPRESSION,RUN): RUN must fail on an assertion of FILE
 bench_fault_assertion = $(call bench_fault_case,$(1),$(2),$(3),$(4),%Error: .*$(2):[0-9]*: Assertion failed in)
 
-.PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults
+.PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults \
+        bench-fault-filter-clear bench-fault-pass-count
 
 # A push and a pop of the destination FIFO in one cycle counted as a fall (test=r6, sub-test dest_push_pop).
 bench-fault-push-pop:
@@ -195,4 +196,15 @@ bench-fault-queue-entry:
 bench-fault-state-gate:
 	@$(call bench_fault_assertion,state_gate_open,state_sram.sv,s/\.test_enable (scan_en)/.test_enable (!scan_en)/,test=workload)
 
-bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate
+# Hand 1's filter clears registered with bit 0 of the word inverted, so each clears the entries of the word beside
+# its own, two cycles early or late (test=model_cex, sub-test cex_filter_entries).
+bench-fault-filter-clear:
+	@$(call bench_fault,filter_clear_word,recent_frame_filter.sv,s/clear_word_q <= sweep_clear_word;/clear_word_q <= sweep_clear_word; clear_word_q[1][0] <= !sweep_clear_word[1][0];/,test=model_cex$(comma)seed=12,filter offsets: [0-9]* hits at)
+
+# Bit 3 of MAX_PASSES stuck at 1 in the pass count's pulse, so the pass that exhausts a frame counts as one more
+# re-copy (test=model_cex, sub-test cex_exhausted_passes).
+bench-fault-pass-count:
+	@$(call bench_fault,pass_count_limit,copy_control.sv,s/passes\[end_slot\] != max_passes/passes[end_slot] != (max_passes | 8)/,test=model_cex$(comma)seed=12,RECOPY_COUNT after three passes)
+
+bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate \
+              bench-fault-filter-clear bench-fault-pass-count
