@@ -729,6 +729,82 @@ connects them in metal, so the cells and the base layers stay as they are. The p
 controller's wiring to the engine stays the same, but the hand-off views are written again from the changed layout and the
 controller takes the new netlist and timing views.
 
+The 16-bank derivative
+----------------------
+
+A controller whose channels carry 4 GiB of fast tier places ``demotion_engine_16`` in place of ``demotion_engine``, four of
+them, one for each channel. It has the engine's ports, budgets, clocks, resets, scan and registers, with 16 banks, and reads
+``ID`` 0x44451001, by which software tells it from the 32-bank engine. It tracks frames 0 to 65,535. A notification of a
+higher frame is counted in ``UNTRACKED_COUNT`` and dropped, so the request pipeline must not count on the engine to demote
+frames past 4 GiB. Its hand-off files stand in ``handoff/demotion_engine_16/``, under the same names with its cell name, and are
+built and checked as the engine's are (``make views``, ``make handoff`` and ``make check-integration`` with
+``DESIGN=demotion_engine_16``). Its layout is release 2.1's (runs/027).
+
+.. list-table:: Outline of the derivative (runs/025)
+   :header-rows: 1
+
+   * - figure
+     - width x height
+     - area
+   * - die
+     - 202.230 x 168.750 um
+     - 34,126.3 um2
+   * - core
+     - 200.070 x 166.590 um
+     - 33,329.7 um2
+   * - margin, core to die
+     - 1.08 um on each side
+     -
+
+Place every derivative at R0, for the same reason as the engine. Its abstract blocks M1 to M9 over the whole outline.
+
+.. list-table:: Pins of the derivative by edge (``handoff/demotion_engine_16/demotion_engine_16.pin_order.txt``)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - closest pitch
+     - extent along the edge
+   * - north
+     - ``acc0_*``, ``acc1_*``
+     - 60
+     - M5
+     - 0.096 um
+     - x 88.332 to 106.092 um
+   * - west
+     - ``rd_*``
+     - 560
+     - M6
+     - 0.128 um
+     - y 44.176 to 116.112 um, between the bank rows
+   * - east
+     - ``wr_*``
+     - 577
+     - M6
+     - 0.128 um
+     - y 44.176 to 117.904 um, between the bank rows
+   * - south
+     - ``remap_*``, ``apb_*``, ``irq``, clocks, resets, scan
+     - 192
+     - M5
+     - 0.096 um
+     - x 2.028 to 200.172 um, ``clk`` at 102.924 um
+
+The 25 macros stand as ``handoff/demotion_engine_16/demotion_engine_16.macro_placement.tcl`` gives them. Banks 0 to 7 stand
+along the north edge with their origins at y 125.664 um and banks 8 to 15 along the south edge at y 1.104 um, in pairs from x
+13.986 um at a pitch of 43.578 um, the even bank of each pair at MY. The staging macros stand in one row at y 70.368 um from x
+43.308 to 150.542 um, and the dirty-line macro at (150.660, 67.584) um, at MY. Each macro keeps a keep-out of 1.08 um at its
+sides and 0.54 um at its top and bottom.
+
+The derivative takes its supply on M9 only, through 19 VSS straps centred at 2.315 + n x 10.8 um and 19 VDD straps centred at
+5.515 + n x 10.8 um from its west edge, each 1.6 um wide and as tall as the core. These are centred on its core, so they lie
+0.765 um west of where the engine's offset would put them. Give derivative k its origin at (x0 + k x 237.6 um, y0), with x0 a
+multiple of 10.8 um and y0 a multiple of 0.064 um, which leaves 35.37 um between two derivatives and puts the straps of all
+four on one grid of the top, at x0 + 2.315 + n x 10.8 um for VSS and x0 + 5.515 + n x 10.8 um for VDD.
+``make check-integration DESIGN=demotion_engine_16`` places four derivatives so and checks every pin.
+
 Hand-off files
 --------------
 
@@ -754,6 +830,9 @@ generator and says that it comes from the routed layout of the commit that holds
    * - ``handoff/demotion_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at the three corners, ``flow/views.tcl``
      - 3.6 to 3.7 MB each
+
+The derivative's files stand in ``handoff/demotion_engine_16/`` under the same names with ``demotion_engine_16`` in place of
+``demotion_engine``, and its sign-off configuration names them apart from the engine's.
 
 Sign-off holds each of them equal to the view that ``make views`` has just built from the routed layout (its rebuilt check, with
 the Liberty figures allowed to differ by 1% or 0.5 ps), and ``make signoff`` builds the views before it runs. A layout change that

@@ -41,3 +41,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 025,place,55.8,0,-14.7,,,21764,,derivative with the staging block in one row of four pairs; two rows of two gave 48.9 ps and 17 global-route edges over capacity against 9
 025,route,21.7,0,10.2,0,0,,,derivative first layout: release 2.0's walk-up SRAM taps and full setup repair at global route (1011 cells resized); 1031 hold cells
 025,route,20.4,0,10.1,0,0,,,derivative with top-down SRAM taps on BUFx6f branches and setup repair of failing paths (24 cells); leads 33.8 to 60.4 ps at the tree; 821 hold cells
+026,bench,,,,,,,,bench takes BENCH_ENGINE and BENCH_NUM_BANKS; queue_entries and SRAM clock assertion; engine synthesis equal to release 2.0 byte for byte; mutants engine 29/30 19/20 and derivative 24/30 to 26/30 after cex_exhausted_passes and filter_clear_offsets
+027,signoff,29.0,0,7.5,0,0,34126,51559,make signoff-block DESIGN=demotion_engine_16 --record on 84be20f: all checks pass but mutants (24/30 on the bench before 8507781); 17 goals; power 151.0 mW; cell area 8785 um2; IR 2.03%; own checks pass
