@@ -805,6 +805,23 @@ multiple of 10.8 um and y0 a multiple of 0.064 um, which leaves 35.37 um between
 four on one grid of the top, at x0 + 2.315 + n x 10.8 um for VSS and x0 + 5.515 + n x 10.8 um for VDD.
 ``make check-integration DESIGN=demotion_engine_16`` places four derivatives so and checks every pin.
 
+.. list-table:: Figures of the derivative's sign-off (runs/027)
+   :header-rows: 1
+
+   * - figure
+     - derivative
+   * - power at TT with the workload's activity, an estimate from the macros' abstract power
+     - 151.0 mW, of which 107 mW the fixed macro figures and 12.6 mW the standard cells
+   * - static IR drop, worse rail
+     - 2.03% (14.2 mV)
+   * - setup slack at SS, hold slack at the worst corner
+     - +29.0 ps, +7.5 ps
+   * - port-register skew, clock slew
+     - 12.8 ps, 31.3 ps
+
+Its timing models are written and checked as the engine's are, so the clocking and port budget rules of the sections above
+hold for it unchanged.
+
 Hand-off files
 --------------
 
