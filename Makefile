@@ -36,7 +36,7 @@ FLOW_SETUP := flow/setup.tcl $(PNR_HOOKS)
 
 # inputs of each stage, by content
 synth_inputs := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
-floorplan_inputs := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_SETUP) $(FLOORPLAN_SCRIPT) flow/scan_replace.tcl flow/pdn.tcl
+floorplan_inputs := $(BUILD)/synth.v $(SDC_FILES) $(FLOW_SETUP) $(FLOORPLAN_SCRIPT) flow/floorplan_outline.tcl flow/floorplan_taps.tcl flow/scan_replace.tcl flow/pdn.tcl
 place_inputs := $(BUILD)/floorplan.def $(SDC_FILES) $(FLOW_SETUP) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 cts_inputs := $(BUILD)/place.def $(SDC_FILES) $(FLOW_SETUP) flow/cts.tcl flow/scan_reorder.tcl
 route_inputs := $(BUILD)/cts.def $(SDC_FILES) $(FLOW_SETUP) flow/route.tcl

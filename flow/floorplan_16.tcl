@@ -6,99 +6,10 @@ read_verilog $build_dir/synth.v
 link_design $design
 read_constraints
 
-set block [ord::get_db_block]
-set site asap7sc7p5t
-set site_width 0.054
-set row_height 0.27
-
-# Size the outline from the derivative's first synthesis: its cell area and the macros at 62% of
-# the core, in a rectangle 1.2 times as wide as it is tall.
+# outline from the derivative's first synthesis
 set first_cell_area 7286.8
-set utilization 0.62
-set aspect 1.2
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-}
-set core_area [expr {($first_cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: macros %.1f um2, cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $macro_area $first_cell_area $core_width $core_height $die_width $die_height]
-
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
-
-# find the macros by their cells, banks in index order
-proc bank_index {inst} {
-  regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index
-  return $index
-}
-proc staging_index {inst} {
-  regexp {g_sram\\?\[([0-9]+)\\?\]} [$inst getName] -> index
-  return $index
-}
-set banks {}
-set staging {}
-set dirty {}
-foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeram_256x64 { lappend banks $inst }
-    fakeregfile_64x64 { lappend staging $inst }
-    fakeregfile_128x64 { lappend dirty $inst }
-  }
-}
-set banks [lsort -command {apply {{a b} {expr {[bank_index $a] - [bank_index $b]}}}} $banks]
-set staging [lsort -command {apply {{a b} {expr {[staging_index $a] - [staging_index $b]}}}} $staging]
-if {[llength $banks] != 16 || [llength $staging] != 8 || [llength $dirty] != 1} {
-  error "floorplan: expected 16 banks, 8 staging and 1 dirty-line macro, found [llength $banks], [llength $staging] and [llength $dirty]"
-}
-
-set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
-set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
-set file_width [ord::dbu_to_microns [[[lindex $staging 0] getMaster] getWidth]]
-set file_height [ord::dbu_to_microns [[[lindex $staging 0] getMaster] getHeight]]
-set dirty_height [ord::dbu_to_microns [[[lindex $dirty 0] getMaster] getHeight]]
-
-# Macro corners snap to the M4 track grid (0.048 um) in y, so that the pins on the left edge
-# lie on tracks, and to the site grid in x; away from the edge that they are flush with.
-proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-6) * $step}]
-}
-proc snap_down {value step} {
-  return [expr {floor($value / $step + 1e-6) * $step}]
-}
-
-# A pair is two macros whose pin edges face a shared channel: MY on the left, R0 on the right.
-set channel 10.0
-set bank_step [snap_up [expr {$bank_width + $channel}] $site_width]
-set file_step [snap_up [expr {$file_width + $channel}] $site_width]
-
-# Macros that stand back to back keep 0.1 um apart, over the spacing of their M1 to M4 obstructions.
-set clearance 0.1
-set pair_width [snap_up [expr {$bank_step + $bank_width + $clearance}] $site_width]
-set file_pair_width [snap_up [expr {$file_step + $file_width + $clearance}] $site_width]
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
-set track 0.048
-
-proc place_pair {left right x y} {
-  global channel site_width
-  set left_width [ord::dbu_to_microns [[$left getMaster] getWidth]]
-  place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY -exact
-  set right_x [snap_up [expr {$x + $left_width + $channel}] $site_width]
-  place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0 -exact
-}
+set bank_count 16
+source [file join $flow_dir floorplan_outline.tcl]
 
 # Banks 0 to 7 along the north edge west to east, banks 8 to 15 along the south edge east to west,
 # four pairs a row, so that each hand's four banks lie together.
@@ -159,44 +70,7 @@ foreach inst [concat $banks $staging $dirty] {
   $inst setPlacementStatus FIRM
 }
 
-# Keep rows 1.08 um clear of the macro sides and 0.54 um of their tops and bottoms, and tap them
-# every 25 um, well inside the kit's 30 um.
-set halo_x 1.08
-set halo_y 0.54
-set tap_cell TAPCELL_ASAP7_75t_L
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y
-
-# Rows under 14 um beside a macro, as in every channel, may get no tap from the tool; give
-# each row piece that has none a tap in its middle.
-set tapped_rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    dict lappend tapped_rows [[$inst getBBox] yMin] [[$inst getBBox] xMin]
-  }
-}
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set added_taps 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set tapped 0
-  if {[dict exists $tapped_rows [$box yMin]]} {
-    foreach x [dict get $tapped_rows [$box yMin]] {
-      if {$x >= [$box xMin] && $x < [$box xMax]} {
-        set tapped 1
-        break
-      }
-    }
-  }
-  if {$tapped} continue
-  set site_dbu [[$row getSite] getWidth]
-  set x [expr {[$box xMin] + (([$box xMax] - [$box xMin] - [$tap_master getWidth]) / 2 / $site_dbu) * $site_dbu}]
-  set tap [odb::dbInst_create $block $tap_master "row_tap_$added_taps"]
-  $tap setOrient [$row getOrient]
-  $tap setLocation $x [$box yMin]
-  $tap setPlacementStatus LOCKED
-  incr added_taps
-}
-puts "floorplan: [llength [$block getRows]] row pieces, $added_taps of them tapped here"
+source [file join $flow_dir floorplan_taps.tcl]
 
 # Pins by edge: access lanes north, the fast-tier read west and the slow-tier write east within
 # the band between the bank rows, and the remap commit, registers, interrupt, clocks, resets and

@@ -72,11 +72,11 @@ proc setting {file name} {
 puts "check_floorplan: reading the flow's settings"
 set signal_layers [setting flow/setup.tcl signal_layers]
 set first_cell_area [setting $floorplan_script first_cell_area]
-set flow_utilization [setting $floorplan_script utilization]
-set flow_aspect [setting $floorplan_script aspect]
-set flow_channel [setting $floorplan_script channel]
-set halo_x [setting $floorplan_script halo_x]
-set halo_y [setting $floorplan_script halo_y]
+set flow_utilization [setting flow/floorplan_outline.tcl utilization]
+set flow_aspect [setting flow/floorplan_outline.tcl aspect]
+set flow_channel [setting flow/floorplan_outline.tcl channel]
+set halo_x [setting flow/floorplan_taps.tcl halo_x]
+set halo_y [setting flow/floorplan_taps.tcl halo_y]
 foreach value [list $first_cell_area $flow_utilization $flow_aspect $flow_channel $halo_x $halo_y] {
   if {![string is double -strict $value]} {
     stop "setting $value is no number"

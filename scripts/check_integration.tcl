@@ -63,8 +63,8 @@ proc read_text {file} {
   return $text
 }
 puts "check_integration: reading the power grid and core margin of flow/"
-if {![regexp -line {^set margin ([0-9.]+)$} [read_text $floorplan_script] -> margin]} {
-  stop "no core margin in $floorplan_script"
+if {![regexp -line {^set margin ([0-9.]+)$} [read_text flow/floorplan_outline.tcl] -> margin]} {
+  stop "no core margin in flow/floorplan_outline.tcl"
 }
 set pdn [read_text flow/pdn.tcl]
 if {![regexp -line {^define_pdn_grid -name core .*-pins \{?([^\}]+)\}?$} $pdn -> supply_pin_layers]} {
