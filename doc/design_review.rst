@@ -231,6 +231,22 @@ These remain open:
   * A bank SRAM clock gate's test enable inverted keeps that macro's clock running in the functional mode. The macro's chip
     enable still decides every access, so only power changes, and no port can show it.
 
+* Release 2.1 opened the bench again (runs/026). ``queue_entries`` in ``test=r2`` reads back every entry of every hand's victim
+  queue and fails on the entry 7 gate stuck off. An assertion in each SRAM wrapper fails on a gate's test enable inverted in
+  every RTL run, but the sign-off's mutants are drawn and run without assertions, so that survivor stays in its count. With
+  ``cex_exhausted_passes`` and ``filter_clear_offsets`` in ``test=model_cex`` the engine's draw gives 29 of 30 and 19 of 20, and
+  the derivative's 26 of 30 and 18 of 20. The derivative's survivors:
+
+  * ``mark_loaded`` inverted in the ingress changes only the busy term of the fence's drain, which then ends a cycle early or
+    late. Sets and the park mark stay in order on set lane 0, so no port shows a value that the interface forbids. Not tested.
+  * The ``start_crossing`` match stuck at 1 in ``apb_interface`` reloads ``apb_prdata`` in cycles where ``apb_pready`` is 0, and
+    neither APB nor the interface description defines ``apb_prdata`` then.
+  * ``datapath_enable`` stuck at 1 in the copy path is a clock-gate enable, so only power changes.
+  * ``reserved[1]`` stuck at 0 in the victim queue's ``reserved == 2'd1`` differs only at a count of 3, which a take never
+    reaches, since a take needs a count of 0 or 1.
+  * Two control mutants, in the dirty tracker's initialization hit and in the copy control's abort finish, were not targeted,
+    since the control bar is met.
+
 Release 2.0
 -----------
 
