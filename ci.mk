@@ -7,15 +7,20 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # every mode and corner, and the routing changes no port, clock or exception.
 CI_ROUTED_CHECKS ?= macros,grid,routing,slack
 
-.PHONY: ci ci-block ci-function ci-layout ci-routed
+.PHONY: ci ci-block ci-bench ci-bench-marked ci-function ci-layout ci-routed
 
 # Both blocks side by side, each line marked with its block: the sign-off command's function checks,
 # the flow at full size with its own checks, and the checks of the routed layout. The engine also
-# runs the metal-only change of release 1.1. Then the testbench's own runs at both bank counts: the
-# walk over the whole table, the bench's bad case (a wrong ID), and the faults its tests must catch.
+# runs the metal-only change of release 1.1. Beside them run the testbench's own runs of the
+# derivative, the walk over the whole table on both blocks, the bench's bad case (a wrong ID), and
+# the faults its tests must catch.
 ci:
-	@$(call each_block,ci-block)
-	@$(MAKE) --no-print-directory bench-16 bench-walk bench-id-case bench-faults
+	@$(MAKE) --no-print-directory -j$(words $(BLOCKS) bench) $(foreach block,$(BLOCKS),ci-block@$(block)) ci-bench-marked
+
+ci-bench: bench-16 bench-walk bench-id-case bench-faults
+
+ci-bench-marked:
+	@bash -o pipefail -c '$(MAKE) --no-print-directory ci-bench 2>&1 | sed -u "s/^/bench: /"'
 
 ci-block: ci-function ci-layout ci-routed check-spares check-spares-case verify verify-cases \
   $(if $(filter demotion_engine,$(DESIGN)),eco-case)
