@@ -42,6 +42,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 025,route,21.7,0,10.2,0,0,,,derivative first layout: release 2.0's walk-up SRAM taps and full setup repair at global route (1011 cells resized); 1031 hold cells
 025,route,20.4,0,10.1,0,0,,,derivative with top-down SRAM taps on BUFx6f branches and setup repair of failing paths (24 cells); leads 33.8 to 60.4 ps at the tree; 821 hold cells
 026,bench,,,,,,,,bench takes BENCH_ENGINE and BENCH_NUM_BANKS; queue_entries and SRAM clock assertion; engine synthesis equal to release 2.0 byte for byte; mutants engine 29/30 19/20 and derivative 24/30 to 26/30 after cex_exhausted_passes and filter_clear_offsets
-027,signoff,29.0,0,7.5,0,0,34126,51559,make signoff-block DESIGN=demotion_engine_16 --record on 84be20f: all checks pass but mutants (24/30 on the bench before 8507781); 17 goals; power 151.0 mW; cell area 8785 um2; IR 2.03%; own checks pass
-028,release,29.0,0,7.5,0,0,34126,51559,demotion_engine_16: make signoff --release on a clean clone of 5f86e99 with an empty HOME: SIGNOFF PASS 30 checks with record and 17 goals; own checks pass; release 2.1
-028,release,27.1,0,8.4,0,0,56162,72066,demotion_engine in the same run: SIGNOFF PASS 30 checks with record and 13 goals; own checks and release targets pass; 70 min for both blocks
+027,signoff,29.0,0,7.5,0,0,22174,51559,make signoff-block DESIGN=demotion_engine_16 --record on 84be20f: all checks pass but mutants (24/30 on the bench before 8507781); 17 goals; power 151.0 mW; cell area 8785 um2; IR 2.03%; own checks pass
+028,release,29.0,0,7.5,0,0,22174,51559,demotion_engine_16: make signoff --release on a clean clone of 5f86e99 with an empty HOME: SIGNOFF PASS 30 checks with record and 17 goals; own checks pass; release 2.1
+028,release,27.1,0,8.4,0,0,36222,72066,demotion_engine in the same run: SIGNOFF PASS 30 checks with record and 13 goals; own checks and release targets pass; 70 min for both blocks
