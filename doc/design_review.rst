@@ -336,7 +336,8 @@ The plan was changed as the fix column says.
      - high
      - The bench takes the engine's module name and bank count from defines and overrides no parameter. The derivative's design
        description names ``demotion_engine_16`` and 16 banks.
-     - The derivative's sign-off bench, gate-level, coverage and mutant checks on ``demotion_engine_16`` (runs/027)
+     - The derivative's sign-off bench, gate-level, coverage and mutant checks on ``demotion_engine_16``: all pass in the
+       release run (runs/028), mutants 26 of 30 with the tests of runs/026
    * - R17
      - The engine's ``[[rebuilt]]`` pattern ``handoff/demotion_engine_*.lib`` also matches the derivative's
        ``demotion_engine_16_*.lib``, so release 2.0's check counts 6 committed files against 3 built and fails.
