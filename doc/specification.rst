@@ -587,8 +587,8 @@ engine, gave 3% more copy-path wire and twice the global-route overflow at place
 
 The pins keep the engine's edges. The fast-tier read pins lie on the west edge and the slow-tier write pins on the east edge,
 both within the band between the bank rows (y from 44.1 to 124.7 um). The access lanes lie on the north edge, and the rest on
-the south edge, with ``clk`` within 2 um of the middle. The farthest bank lies about 90 um across and 60 um up from the centre,
-closer than in the engine, so the 5-cycle round trip holds.
+the south edge, with ``clk`` within 2 um of the middle. Every bank lies closer to the centre than the engine's
+corner banks, and the bank pipeline keeps its depth, so the round trip stays 5 cycles.
 
 The clock enters at the south edge and trunks to the centre, as in the engine. The SRAM gates hang on the register tree through
 BUFx6f branches, repeated every 70 um. Each gate tries every tap from the root's net down to the net that drives its nearest
