@@ -45,3 +45,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027,signoff,29.0,0,7.5,0,0,22174,51559,make signoff-block DESIGN=demotion_engine_16 --record on 84be20f: all checks pass but mutants (24/30 on the bench before 8507781); 17 goals; power 151.0 mW; cell area 8785 um2; IR 2.03%; own checks pass
 028,release,29.0,0,7.5,0,0,22174,51559,demotion_engine_16: make signoff --release on a clean clone of 5f86e99 with an empty HOME: SIGNOFF PASS 30 checks with record and 17 goals; own checks pass; release 2.1
 028,release,27.1,0,8.4,0,0,36222,72066,demotion_engine in the same run: SIGNOFF PASS 30 checks with record and 13 goals; own checks and release targets pass; 70 min for both blocks
+028,ci,,,,,,,,.ci/run on a clean clone of 3467da0 with an empty HOME: both blocks and the bench's own runs side by side; passed in 1384 s (1990 s on 5aa2cc8 with the bench runs after the blocks)
