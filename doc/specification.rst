@@ -595,7 +595,8 @@ BUFx6f branches, repeated every 70 um. Each gate tries every tap from the root's
 leaf, with its branch and repeaters placed again at each try, and keeps the lowest tap that clocks the macro 50 to 80 ps ahead
 of its input registers, or the tap nearest that window. A BUFx4 branch, as in the engine, costs about 0.40 ps a micron against
 the tree's 0.29, and from a corner far from the root it could not lead the registers. Setup repair on global-route wires changes
-only the cells of failing paths. The mesh keeps the engine's pitch on M8 and M9, and the fixed macro power is 16 x 5 + 9 x 3 =
+only the cells of failing paths. The spare cells keep the engine's clusters on a grid of 9 by 5 windows in place of 12 by 5,
+scaled to the derivative's cell count, which gives 39 clusters and 546 cells where the engine has 49 and 686. The mesh keeps the engine's pitch on M8 and M9, and the fixed macro power is 16 x 5 + 9 x 3 =
 107 mW.
 
 Targets
