@@ -206,21 +206,27 @@ SRAM_CLOCKS_OPTIONS := --instance-prefix $(ENGINE_PREFIX) --no-power-goal
 endif
 
 # own check of the placed layout against the floorplan targets
-check_floorplan = $(call pnr_script,scripts/check_floorplan.tcl,LAYOUT_DEF=$(1) FLOW_DESIGN=$(DESIGN) FLOORPLAN_SCRIPT=$(FLOORPLAN_SCRIPT))
+check_floorplan = $(call pnr_script,scripts/check_floorplan.tcl,LAYOUT_DEF=$(1) FLOW_DESIGN=$(DESIGN) FLOORPLAN_SCRIPT=$(FLOORPLAN_SCRIPT) \
+  DESIGN_DESCRIPTION=$(2))
 
 check-floorplan: $(BUILD)/place.def
-	$(call check_floorplan,$(BUILD)/place.def)
+	$(call check_floorplan,$(BUILD)/place.def,$(DESIGN_JSON))
 
-# the check must fail on its deliberately bad case, with the faults that the case plants
+# The check must fail on its deliberately bad case, with the faults that the case plants. The case's
+# design description has its core clock moved to 800 ps, away from the block's constraints.
+PERIOD_CASE := $(BUILD)/design_period_moved.json
 check-floorplan-case:
 	@mkdir -p $(BUILD)
-	@if $(call check_floorplan,$(FLOORPLAN_CASE)) > $(BUILD)/check_floorplan_case.log 2>&1; then \
+	@sed -f tests/cases/design_period_moved.sed $(DESIGN_JSON) > $(PERIOD_CASE)
+	@if $(call check_floorplan,$(FLOORPLAN_CASE),$(PERIOD_CASE)) > $(BUILD)/check_floorplan_case.log 2>&1; then \
 	  echo "check_floorplan passed $(FLOORPLAN_CASE)"; exit 1; \
 	else \
 	  grep "check_floorplan: FAIL" $(BUILD)/check_floorplan_case.log; \
 	  grep -qxF "check_floorplan: FAIL $(ENGINE_PREFIX)u_banks.g_bank\[5\].u_bank.u_sram.u_macro stands in R180" $(BUILD)/check_floorplan_case.log \
 	    && grep -qxF "check_floorplan: FAIL pin rd_arvalid lies on the north edge, not west" $(BUILD)/check_floorplan_case.log \
-	    || { echo "check_floorplan failed $(FLOORPLAN_CASE), but not on its turned bank and moved pin"; exit 1; }; \
+	    && grep -qxF "check_floorplan: FAIL func constraints time clk at 893 ps, the design description at 800 ps" $(BUILD)/check_floorplan_case.log \
+	    && grep -qxF "check_floorplan: FAIL shift constraints time clk at 893 ps, the design description at 800 ps" $(BUILD)/check_floorplan_case.log \
+	    || { echo "check_floorplan failed $(FLOORPLAN_CASE), but not on its turned bank, moved pin and moved period"; exit 1; }; \
 	  echo "check_floorplan fails the bad case, as it must"; \
 	fi
 

@@ -106,7 +106,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/demotion_engine_func.sdc"
+      "constraints/demotion_engine_16_func.sdc"
     ]
   },
   "goal": {

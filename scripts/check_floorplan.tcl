@@ -585,6 +585,43 @@ if {!$scan_flops} {
   pass "16 scan chains, 15 on clk and one on apb_clk, hold all $scan_flops scan flops"
 }
 
+# core period of the block's constraints against its design description
+if {![info exists ::env(DESIGN_DESCRIPTION)] || ![file readable $::env(DESIGN_DESCRIPTION)]} {
+  stop "set DESIGN_DESCRIPTION to the block's readable design description"
+}
+set description [open $::env(DESIGN_DESCRIPTION)]
+set description_text [read $description]
+close $description
+if {![regexp {"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $description_text -> description_period_ns]} {
+  stop "no period_ns for clk in $::env(DESIGN_DESCRIPTION)"
+}
+set description_period [expr {1000.0 * $description_period_ns}]
+
+# Read one library for the units only, then each mode's constraints in turn. The crossings of
+# both modes are bounded by the core period, so both must carry it.
+read_liberty [lindex [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_*.lib*] 0]
+foreach mode {func shift} {
+  set sdc [file join $project_dir constraints ${design}_$mode.sdc]
+  unset -nocomplain ::core_period
+  puts "check_floorplan: reading $sdc"
+  if {[catch {read_sdc $sdc} message]} {
+    stop "cannot read $sdc: $message"
+  }
+  if {![info exists ::core_period]} {
+    fail "$sdc sets no core period"
+    continue
+  }
+  set constraint_period $::core_period
+  if {$mode eq "func"} {
+    set constraint_period [get_property [get_clocks clk] period]
+  }
+  if {abs($constraint_period - $description_period) > 0.5} {
+    fail "$mode constraints time clk at [format %g $constraint_period] ps, the design description at [format %g $description_period] ps"
+  } else {
+    pass "$mode constraints time clk at [format %g $constraint_period] ps, as the design description"
+  }
+}
+
 if {$failures} {
   puts "check_floorplan: FAILED, $failures findings"
   exit 1
