@@ -353,3 +353,59 @@ The plan was changed as the fix column says.
        configuration and in its floorplan script, with the arithmetic in the specification.
      - runs/025: 51,584 cells and 7,286.8 um2 at the first synthesis, die 202.230 x 168.750 um; the goals in
        ``signoff/demotion_engine_16.toml``
+
+Release 3.0
+-----------
+
+The plan for the 1.25 GHz grade of ``demotion_engine`` (800 ps in release 2.0's outline, pins and macro placement) was
+reviewed the same way, given the requirements, the plan, the draft limits and the built project. Its findings are numbered
+R19 to R22 within this review. The plan was changed as the fix column says. The bench is opened for R19 and R20 in the base of
+release 3.0 and then held fixed while the RTL and layout change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - The bench assumed 893 ps. ``release_meets_grant`` set ``apb_clk`` 446 ps after a core edge and released frames at
+       ``2 x order + 34 + i - 2`` cycles after it, where 34 stood for the time in ns that the sweep command takes to cross. At
+       800 ps the sweep starts about 4 cycles later, all four releases come before their grants, and the run fails on
+       release 2.0's RTL. The bench's own runs also fixed 893 ps for both blocks. A bench held fixed takes no new test for a
+       mutant that the changed RTL lets survive, and the derivative passed at exactly 26 of 30.
+     - high
+     - Offsets that assumed a period are taken from the period or from an event that the bench observes, and the bench's
+       own runs take each block's period from its design description. Each timed test prints the step at which it reaches
+       its case. The survivors that a test can reach get tests before the bench is held fixed.
+     - runs/029: the 12 runs at 893 and 800 ps at both bank counts with the steps of the timed tests, ``make bench-faults``
+       at both periods, and the sign-off's mutant counts of both blocks
+   * - R20
+     - The derivative's constraints sourced the engine's, which set the core period. Moving the engine to 800 ps would move
+       the derivative to 800 ps in synthesis, repair, sign-off and its timing views without any flag, since a locked period is
+       a maximum, and its +29.0 ps would fall to about -64 ps.
+     - medium
+     - Each block sets its core period in its own file (``constraints/demotion_engine_period.sdc`` and
+       ``constraints/demotion_engine_16_period.sdc``) and sources the shared mode constraints. The floorplan check fails when
+       a block's constraint period differs from its design description.
+     - runs/030: the check on both blocks and its bad case (design description at 800 ps), both blocks rebuilt byte for
+       byte; the derivative's sign-off at 893 ps
+   * - R21
+     - The plan scaled the access lanes to 65% of 800 ps, 520 ps. The request pipeline decodes the address in the same cycle,
+       and its 580 ps does not shrink with the engine's clock, so 580 + 253 + 27 = 860 ps against 800 and the top misses by
+       60 ps where the block's sign-off cannot see it.
+     - medium
+     - The access lanes' budget is the larger of 580 ps and 65% of the period, 580.45 ps at 893 ps and 580 ps at 800 ps
+       (193 ps inside the block after the uncertainty).
+     - runs/031: the trial's north input and output paths against 580 ps. Release 3.0's sign-off timing in ``func`` at
+       800 ps covers it in full; that run is not made yet.
+   * - R22
+     - The copy rate in time rises by 11.6% only while read data returns within 40 cycles, which is 32.0 ns at 1.25 GHz
+       against 35.7 ns at 1.12 GHz. A DDR5 controller that returns in 33 to 35 ns gives no gain.
+     - low
+     - The specification and integration notes state the latency condition in ns for each grade and claim the faster rate
+       only under it.
+     - Release 3.0's documents. Not covered yet, since the 1.25 GHz grade is not built.

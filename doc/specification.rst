@@ -465,7 +465,7 @@ Timing budgets
      - inside the block
    * - access lanes
      - north
-     - 580 ps (65%)
+     - 580 ps (the larger of 580 ps and 65% of the period, 580.45 ps at 893 ps)
      - 286 ps after 27 ps uncertainty
    * - fast-tier read
      - west
@@ -494,6 +494,12 @@ Timing budgets
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip variation on cells and nets, early and late. Timing is
 closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner as well for hold.
+
+Each block sets its core period once, in its own period file under ``constraints/``, and its functional and shift constraints
+both read it (the shift mode bounds the crossings by it). The value must equal the core clock's period in the block's design
+description, and the floorplan check fails when it does not, so that a period moved for one block never moves the other. The
+access lanes do not scale below 580 ps, because the request pipeline decodes the address in the same cycle and that time does
+not shrink with the engine's clock. At 800 ps they keep 193 ps inside the block.
 
 Power and area targets of release 2.0
 -------------------------------------
