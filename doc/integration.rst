@@ -407,7 +407,7 @@ mode times the paths of ``scan_en`` itself, so the test program must let it sett
    * - ``acc0_*``, ``acc1_*``
      - north
      - ``clk``
-     - 580 ps (580.45 ps, 65% of 893 ps; never less than 580 ps)
+     - 580.45 ps (65% of the period, and never under 580 ps)
      - 4.5 ns
    * - ``rd_*``
      - west
