@@ -57,6 +57,12 @@ global_route -end_incremental -congestion_report_file $build_dir/route.congestio
 repair_antennas -ratio_margin 30
 write_stage global_route
 
+# Stop at the global-route database for a trial that needs no detailed routing.
+if {[info exists ::env(FLOW_STOP_AT_GLOBAL_ROUTE)] && $::env(FLOW_STOP_AT_GLOBAL_ROUTE)} {
+  puts "route: stopped after the global-route database"
+  exit
+}
+
 # Route signals and clocks on M2 to M7; M1 serves the cells' own pins.
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
