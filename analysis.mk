@@ -77,3 +77,34 @@ analysis-sram-case:
 	  || { echo "sram_clock_gating failed, but not on the garbled line"; exit 1; }
 	@rm -f $(ANALYSIS_DIR)/case/sram_activity.tcl
 	@echo "sram_clock_gating fails its deliberately bad case, as it must"
+
+# Setup slack of one stage's layout by endpoint class: flops by unit and each bank's merge, clock
+# gate enables, SRAM inputs and the port interfaces, with the worst path of each class. It reads
+# the stage's database as it stands (place, cts or global_route) and builds nothing. SLVT_PATHS=1
+# also swaps the cells of the global-route paths under +10 ps to SLVT and writes the tables again.
+CLASSES_STAGE ?= global_route
+CLASSES_DIR ?= $(BUILD)/classes
+SLVT_PATHS ?= 0
+.PHONY: endpoint-classes endpoint-classes-case
+
+endpoint_classes = $(subst -threads $(THREADS) ,-threads $(ANALYSIS_THREADS) ,$(call pnr_script,scripts/endpoint_classes.tcl, \
+  BUILD_DIR=$(BUILD) LAYOUT_STAGE=$(CLASSES_STAGE) CLASSES_DIR=$(1) ANALYSIS_THREADS=$(ANALYSIS_THREADS) \
+  FLOW_THREADS=$(ANALYSIS_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(2)))
+
+endpoint-classes:
+	@mkdir -p $(CLASSES_DIR)
+	@$(call endpoint_classes,$(CLASSES_DIR),SLVT_PATHS=$(SLVT_PATHS)) > $(CLASSES_DIR)/$(CLASSES_STAGE).log 2>&1 \
+	  || { grep -h "FAIL\|Error" $(CLASSES_DIR)/$(CLASSES_STAGE).log | tail -3; \
+	       echo "endpoint_classes failed, see $(CLASSES_DIR)/$(CLASSES_STAGE).log"; exit 1; }
+	@grep "^endpoint_classes:" $(CLASSES_DIR)/$(CLASSES_STAGE).log
+
+# The tables must fail on a bank count one above the layout's, whose last merge has no endpoints.
+endpoint-classes-case:
+	@mkdir -p $(CLASSES_DIR)/case
+	@if $(call endpoint_classes,$(CLASSES_DIR)/case,BANKS=33) > $(CLASSES_DIR)/case/run.log 2>&1; then \
+	  echo "endpoint_classes passed a layout without bank 32"; exit 1; \
+	fi
+	@grep "endpoint_classes: FAIL" $(CLASSES_DIR)/case/run.log
+	@grep -q "endpoint_classes: FAIL no endpoints of class D: merge, bank 32" $(CLASSES_DIR)/case/run.log \
+	  || { echo "endpoint_classes failed, but not on the missing bank"; exit 1; }
+	@echo "endpoint_classes fails its deliberately bad case, as it must"
