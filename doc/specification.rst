@@ -609,8 +609,8 @@ Targets
 ~~~~~~~
 
 The locked limits of the derivative hold the clocks, modes, port budgets, IR drop, layers, the round trip (6 cycles), the full
-sweep (2,064 cycles), the copy rate (950 lines per 1,000 cycles), and the die area (34,125.8 to 34,126.9 um2, the outline of its first synthesis) and aspect (1.19 to
-1.21). Its sign-off configuration and the project's targets check hold the rest:
+sweep (2,064 cycles), the copy rate (950 lines per 1,000 cycles), and the die area (34,125.8 to 34,126.9 um2, the outline of its
+first synthesis) and aspect (1.19 to 1.21). Its sign-off configuration and the project's targets check hold the rest:
 
 .. list-table::
    :header-rows: 1
