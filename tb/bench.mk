@@ -2,7 +2,6 @@
 
 BENCH_DIR := build/bench
 BENCH_TOP := demotion_engine_tb
-BENCH_PERIOD := 0.893
 BENCH_RTL := rtl/de_pkg.sv $(filter-out rtl/de_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.sv))
 BENCH_CELLS := $(sort $(wildcard tb/cells/*.sv))
 BENCH_FILES := tb/reference_model.sv tb/access_lane.sv tb/axi_read_memory.sv tb/axi_write_memory.sv \
@@ -19,6 +18,14 @@ bench_plusargs = $(shell python3 -c 'import json; print(" ".join(",".join(w[1:] 
                    for e in json.load(open("$(1)"))["bench"]["plusargs"]))')
 BENCH_RUNS := $(call bench_plusargs,$(BENCH_DESIGN))
 
+# Each block runs at the period of its description's first clock, as the sign-off runs it, unless BENCH_PERIOD_NS
+# gives another (make bench BENCH_PERIOD_NS=0.800). bench-periods and bench-faults also run every block at
+# BENCH_NEXT_PERIOD, the period of the next release.
+bench_period = $(shell python3 -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_NS ?=
+BENCH_NEXT_PERIOD := 0.800
+BENCH_PERIOD := $(or $(BENCH_PERIOD_NS),$(call bench_period,$(BENCH_DESIGN)))
+
 # The bench's defines come from the design description alone (its "defines", then its bench's), as the sign-off passes
 # them, so that the engine's name, its bank count and the expected ID are each written once. Each build folder keeps
 # the defines it was built with in a stamp, which changes, and so rebuilds the bench, only when they change.
@@ -32,6 +39,7 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 # untracked there, which test=regs counts in UNTRACKED_COUNT.
 BENCH16_DIR := build/bench-16
 BENCH16_RUNS := $(call bench_plusargs,$(BENCH16_DESIGN))
+BENCH16_PERIOD := $(or $(BENCH_PERIOD_NS),$(call bench_period,$(BENCH16_DESIGN)))
 BENCH16_DEFINES := $(shell python3 tb/bench_defines.py --design $(BENCH16_DESIGN))
 
 .PHONY: bench-defines-force
@@ -54,40 +62,58 @@ $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADE
 $(BENCH16_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH16_DIR)/defines
 	$(call bench_build,$(BENCH16_DIR),$(BENCH_RTL),$(BENCH16_DEFINES))
 
-# $(call bench_runs,FOLDER,RUNS): each run with its time and figures; fails when any run fails
-bench_runs = failed=0; \
+# $(call bench_runs,FOLDER,RUNS,PERIOD): each run at PERIOD ns with its time, figures and the cases of the timed
+# tests, its log in FOLDER/at-PERIOD; fails when any run fails, and when no period is given
+bench_runs = failed=0; total=0; \
+	if [ -z "$(3)" ]; then echo "no clock period for the runs in $(1)"; exit 1; fi; \
+	mkdir -p $(1)/at-$(3); \
 	for run in $(2); do \
 	  args=$$(echo $$run | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
-	  log=$(1)/$$(echo $$run | tr '=,' '-_').log; \
+	  log=$(1)/at-$(3)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s.%N); \
-	  $(1)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(1)/obj/bench $$args +period_ns=$(3) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  seconds=$$(printf "%.1f" $$(echo "$$end - $$start" | bc)); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	    echo "PASS $$run ($$seconds s)"; \
+	    echo "PASS $$run at $(3) ns ($$seconds s)"; \
 	  else \
-	    echo "FAIL $$run ($$seconds s), see $$log"; failed=$$((failed + 1)); \
+	    echo "FAIL $$run at $(3) ns ($$seconds s), see $$log"; failed=$$((failed + 1)); \
 	  fi; \
-	  grep '^FIGURE' $$log | sed 's/^/  /'; \
+	  grep '^FIGURE\|^CASE' $$log | sed 's/^/  /'; \
 	done; \
+	echo "$$(echo $(2) | wc -w) runs at $(3) ns in $$total s, $$failed failed"; \
 	test $$failed -eq 0
 
 # A track walk over the whole table takes at least 131,072 cycles, far more than a bench run may, so it runs here
 # alone on both blocks and is not among the runs of either description.
 BENCH_WALK_RUN := test=walk,seed=13
 
-.PHONY: bench bench-16 bench-walk
+.PHONY: bench bench-16 bench-walk bench-periods
 bench: $(BENCH_DIR)/obj/bench
-	@$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS))
+	@$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS),$(BENCH_PERIOD))
 
 bench-16: $(BENCH16_DIR)/obj/bench
-	@$(call bench_runs,$(BENCH16_DIR),$(BENCH16_RUNS))
+	@$(call bench_runs,$(BENCH16_DIR),$(BENCH16_RUNS),$(BENCH16_PERIOD))
 
 bench-walk: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
 	@status=0; \
-	echo "demotion_engine, 32 banks:"; $(call bench_runs,$(BENCH_DIR),$(BENCH_WALK_RUN)) || status=1; \
-	echo "demotion_engine_16, 16 banks:"; $(call bench_runs,$(BENCH16_DIR),$(BENCH_WALK_RUN)) || status=1; \
+	echo "demotion_engine, 32 banks:"; $(call bench_runs,$(BENCH_DIR),$(BENCH_WALK_RUN),$(BENCH_PERIOD)) || status=1; \
+	echo "demotion_engine_16, 16 banks:"; $(call bench_runs,$(BENCH16_DIR),$(BENCH_WALK_RUN),$(BENCH16_PERIOD)) || status=1; \
+	exit $$status
+
+# the runs of both blocks at their descriptions' periods and at the next release's, four sets in all
+bench-periods: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
+	@status=0; \
+	for period in $(BENCH_PERIOD) $(BENCH_NEXT_PERIOD); do \
+	  echo "demotion_engine, 32 banks, at $$period ns:"; \
+	  $(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS),$$period) || status=1; \
+	done; \
+	for period in $(BENCH16_PERIOD) $(BENCH_NEXT_PERIOD); do \
+	  echo "demotion_engine_16, 16 banks, at $$period ns:"; \
+	  $(call bench_runs,$(BENCH16_DIR),$(BENCH16_RUNS),$$period) || status=1; \
+	done; \
 	exit $$status
 
 # The bench must fail a block whose ID is not the expected one. bench-id-case builds each block expecting another's ID
@@ -125,11 +151,11 @@ bench_no_define = log=$(BENCH_ID_CASE_DIR)/no_define/$(1).log; \
 	grep -q "%Error.*$(1)" $$log || { echo "the bench without $(1) fails for another reason:"; head -20 $$log; exit 1; }; \
 	echo "a bench without $(1) stops at its build: $$(grep -m1 "%Error.*$(1)" $$log)"
 
-# $(call bench_wrong_id,FOLDER,WRONG ID AS HEX): passes when test=regs fails on the ID read in FOLDER's bench
-bench_wrong_id = if $(call bench_runs,$(1),$(BENCH_ID_CASE_RUN)); then \
+# $(call bench_wrong_id,FOLDER,WRONG ID AS HEX,PERIOD): passes when test=regs fails on the ID read in FOLDER's bench
+bench_wrong_id = if $(call bench_runs,$(1),$(BENCH_ID_CASE_RUN),$(3)); then \
 	  echo "the bench passes a block that does not read the expected ID 0x$(2)"; exit 1; \
 	fi; \
-	log=$(1)/$$(echo $(BENCH_ID_CASE_RUN) | tr '=,' '-_').log; \
+	log=$(1)/at-$(3)/$$(echo $(BENCH_ID_CASE_RUN) | tr '=,' '-_').log; \
 	if grep -q "BENCH FAIL: .* ID: register 0x000 reads 0x[0-9a-f]*, expected 0x$(2)" $$log; then \
 	  grep -m1 "BENCH FAIL: .* ID: register 0x000" $$log; \
 	  echo "bench fails a wrong ID, as it must"; \
@@ -142,30 +168,33 @@ bench-id-case: $(BENCH_ID_CASE_DIR)/obj/bench $(BENCH16_ID_CASE_DIR)/obj/bench
 	@mkdir -p $(BENCH_ID_CASE_DIR)/no_define; \
 	$(foreach name,$(BENCH_REQUIRED_DEFINES),$(call bench_no_define,$(name)); ) \
 	echo "demotion_engine expecting $(BENCH_ID_CASE_WRONG):"; \
-	$(call bench_wrong_id,$(BENCH_ID_CASE_DIR),$(subst 32'h,,$(BENCH_ID_CASE_WRONG))); \
+	$(call bench_wrong_id,$(BENCH_ID_CASE_DIR),$(subst 32'h,,$(BENCH_ID_CASE_WRONG)),$(BENCH_PERIOD)); \
 	echo "demotion_engine_16 expecting $(BENCH16_ID_CASE_WRONG):"; \
-	$(call bench_wrong_id,$(BENCH16_ID_CASE_DIR),$(subst 32'h,,$(BENCH16_ID_CASE_WRONG)))
+	$(call bench_wrong_id,$(BENCH16_ID_CASE_DIR),$(subst 32'h,,$(BENCH16_ID_CASE_WRONG)),$(BENCH16_PERIOD))
 
 # Faults that the bench must catch. Each is a copy of the RTL in build/bench_faults/NAME/rtl with one change made by
 # sed; the bench is built against the copy and the run that holds the case must fail with the case's message, or on
-# an assertion of the changed file. The same runs pass on the RTL itself (make bench, make bench-16).
+# an assertion of the changed file, both at the description's period and at the next release's. The same runs pass
+# on the RTL itself (make bench-periods).
 BENCH_FAULTS_DIR := build/bench_faults
 comma := ,
 
 # $(call bench_fault_case,NAME,FILE,SED EXPRESSION,RUN,PATTERN): passes when RUN fails on the copy with a line that
-# matches PATTERN
+# matches PATTERN at both periods
 bench_fault_case = dir=$(BENCH_FAULTS_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	sed -i '$(3)' $$dir/rtl/$(2); \
 	if cmp -s rtl/$(2) $$dir/rtl/$(2); then echo "$(1): the change leaves $(2) as it is"; exit 1; fi; \
 	echo "$(1): rtl/$(2) becomes:"; diff rtl/$(2) $$dir/rtl/$(2) | sed 's/^/  /'; \
 	$(call bench_build,$$dir,$$dir/rtl/de_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v /de_pkg.sv) $$(ls $$dir/rtl/macros/*.sv),$(BENCH_DEFINES)); \
-	if $(call bench_runs,$$dir,$(4)); then echo "$(1): $(4) passes on the fault"; exit 1; fi; \
-	log=$$dir/$$(echo $(4) | tr '=,' '-_').log; \
-	if grep -q "$(5)" $$log; then \
-	  grep "$(5)" $$log | head -5 | sed 's/^/  /'; echo "$(1): $(4) fails on the fault, as it must"; \
-	else \
-	  echo "$(1): $(4) failed, but with no line matching \"$(5)\"; see $$log"; exit 1; \
-	fi
+	for period in $(BENCH_PERIOD) $(BENCH_NEXT_PERIOD); do \
+	  if $(call bench_runs,$$dir,$(4),$$period); then echo "$(1): $(4) passes on the fault at $$period ns"; exit 1; fi; \
+	  log=$$dir/at-$$period/$$(echo $(4) | tr '=,' '-_').log; \
+	  if grep -q "$(5)" $$log; then \
+	    grep "$(5)" $$log | head -5 | sed 's/^/  /'; echo "$(1): $(4) fails on the fault at $$period ns, as it must"; \
+	  else \
+	    echo "$(1): $(4) failed at $$period ns, but with no line matching \"$(5)\"; see $$log"; exit 1; \
+	  fi; \
+	done
 
 # $(call bench_fault,NAME,FILE,SED EXPRESSION,RUN,MESSAGE): RUN must fail with the bench's MESSAGE
 bench_fault = $(call bench_fault_case,$(1),$(2),$(3),$(4),BENCH FAIL: .*$(5))
@@ -174,7 +203,7 @@ bench_fault = $(call bench_fault_case,$(1),$(2),$(3),$(4),BENCH FAIL: .*$(5))
 bench_fault_assertion = $(call bench_fault_case,$(1),$(2),$(3),$(4),%Error: .*$(2):[0-9]*: Assertion failed in)
 
 .PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults \
-        bench-fault-filter-clear bench-fault-pass-count
+        bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish
 
 # A push and a pop of the destination FIFO in one cycle counted as a fall (test=r6, sub-test dest_push_pop).
 bench-fault-push-pop:
@@ -206,5 +235,17 @@ bench-fault-filter-clear:
 bench-fault-pass-count:
 	@$(call bench_fault,pass_count_limit,copy_control.sv,s/passes\[end_slot\] != max_passes/passes[end_slot] != (max_passes | 8)/,test=model_cex$(comma)seed=12,RECOPY_COUNT after three passes)
 
+# Every write of a lane to the word of a slot under initialization taken as an initialization write, also on words
+# already cleared, so that a set wipes the sets before it in its word (test=model_cex, sub-test cex_init_writes; the
+# sign-off's control mutant 96 of the derivative).
+bench-fault-init-hit:
+	@$(call bench_fault,init_hit_cleared,dirty_tracker.sv,s/ \&\& !init_cleared\[grant_word\[3:0\]\];/;/,test=model_cex$(comma)seed=12,cex_init_writes: line [0-9]* of frame 0x[0-9a-f]* written at [0-9]* is not copied again)
+
+# The copy control's abort flag of a slot loaded in every cycle, not only at its pass end, so that a write taken
+# while a clean pass end waits for the commit unit turns the frame into an abort (test=r5, sub-test
+# commit_behind_aborts; the sign-off's control mutant 102 of the derivative).
+bench-fault-abort-finish:
+	@$(call bench_fault,abort_finish_live,copy_control.sv,s/^      if (end_valid \&\& end_slot == SLOT_ID_W.(s)) begin$$/      if (1) begin/,test=r5$(comma)seed=8,commit_behind_aborts)
+
 bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate \
-              bench-fault-filter-clear bench-fault-pass-count
+              bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish
