@@ -284,6 +284,10 @@ When a pass ends with the bitmap empty, the commit fence goes up (one slot at a 
 again. If it is still empty, the frame is parked through set lane 0 and the remap commit is sent. Otherwise the fence drops and
 another re-copy pass runs, counted against ``MAX_PASSES``.
 
+The cycle in which the drain ends is left free, and with it the number of cycles from the drop of ready to ``remap_valid``. The
+drain ends once the notifications accepted before the fence have reached the bitmap and the frame states, which no port shows.
+You can see only that ready is 0 and, later, the commit, so you must not rely on the time between them.
+
 .. list-table:: Remap commit
    :header-rows: 1
 
