@@ -11,13 +11,13 @@ CI_ROUTED_CHECKS ?= macros,grid,routing,slack
 
 # Both blocks side by side, each line marked with its block: the sign-off command's function checks,
 # the flow at full size with its own checks, and the checks of the routed layout. The engine also
-# runs the metal-only change of release 1.1. Beside them run the testbench's own runs of the
-# derivative, the walk over the whole table on both blocks, the bench's bad case (a wrong ID), and
-# the faults its tests must catch.
+# runs the metal-only change of release 1.1. Beside them run the testbench's own runs of both blocks
+# at their own period and at the next release's, the walk over the whole table on both blocks, the
+# bench's bad case (a wrong ID), and the faults its tests must catch at both periods.
 ci:
 	@$(MAKE) --no-print-directory -j$(words $(BLOCKS) bench) $(foreach block,$(BLOCKS),ci-block@$(block)) ci-bench-marked
 
-ci-bench: bench-16 bench-walk bench-id-case bench-faults
+ci-bench: bench-periods bench-walk bench-id-case bench-faults
 
 ci-bench-marked:
 	@bash -o pipefail -c '$(MAKE) --no-print-directory ci-bench 2>&1 | sed -u "s/^/bench: /"'
