@@ -46,3 +46,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 028,release,29.0,0,7.5,0,0,22174,51559,demotion_engine_16: make signoff --release on a clean clone of 5f86e99 with an empty HOME: SIGNOFF PASS 30 checks with record and 17 goals; own checks pass; release 2.1
 028,release,27.1,0,8.4,0,0,36222,72066,demotion_engine in the same run: SIGNOFF PASS 30 checks with record and 13 goals; own checks and release targets pass; 70 min for both blocks
 028,ci,,,,,,,,.ci/run on a clean clone of 3467da0 with an empty HOME: both blocks and the bench's own runs side by side; passed in 1384 s (1990 s on 5aa2cc8 with the bench runs after the blocks)
+029,bench,,,,,,,,make bench-periods on 06f6241: 48 runs pass (12 a block at 0.893 and 0.800 ns); bench-faults 8 faults fail at both periods; mutants derivative 27/30 19/20 (was 26/30 18/20) and engine 29/30 19/20
+030,layout,37.0,0,12.1,0,,36222,72066,both blocks rebuilt on 4643dde after each block took its own period file: every stage and hand-off view equal byte for byte to runs/028; period check fails its bad case
+031,global_route,-1.0,,-10.2,,,,72381,demotion_engine trial at 800 ps on 4643dde with the period setting moved (uncommitted); 8 threads; 113 flop inputs under +10 ps; lanes bind; merge +91.3; what-if taps+restrained repair -13.5; SLVT swap +4.4 at 5.68%
