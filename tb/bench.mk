@@ -203,7 +203,8 @@ bench_fault = $(call bench_fault_case,$(1),$(2),$(3),$(4),BENCH FAIL: .*$(5))
 bench_fault_assertion = $(call bench_fault_case,$(1),$(2),$(3),$(4),%Error: .*$(2):[0-9]*: Assertion failed in)
 
 .PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults \
-        bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish
+        bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
+        bench-fault-pop-late
 
 # A push and a pop of the destination FIFO in one cycle counted as a fall (test=r6, sub-test dest_push_pop).
 bench-fault-push-pop:
@@ -247,5 +248,14 @@ bench-fault-init-hit:
 bench-fault-abort-finish:
 	@$(call bench_fault,abort_finish_live,copy_control.sv,s/^      if (end_valid \&\& end_slot == SLOT_ID_W.(s)) begin$$/      if (1) begin/,test=r5$(comma)seed=8,commit_behind_aborts)
 
+# Each hand's victim queue counts a pop into its occupancy a cycle late, so a request in the cycle after a pop goes
+# without the take bit. The take bits of a sweep whose victims pop as they come then move from two requests in a row
+# to every other request, and both or neither of two victims two orders apart are taken (test=regs, sub-test
+# take_bit_pairs). No other run of the engine failed on it at 893 ps.
+BENCH_FAULT_POP_LATE := s/^  logic  *pop;$$/  logic pop, pop_late;\n  always_ff @(posedge clk) pop_late <= pop;/; s/- OCCUPANCY_W.(pop);/- pop_late;/
+bench-fault-pop-late:
+	@$(call bench_fault,pop_count_late,victim_queue.sv,$(BENCH_FAULT_POP_LATE),test=regs$(comma)seed=11,take_bit_pairs: step [0-9]* copied)
+
 bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate \
-              bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish
+              bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
+              bench-fault-pop-late
