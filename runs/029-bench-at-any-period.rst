@@ -26,6 +26,28 @@ victim pops, only once the previous step's checks are done. The checks of every 
 that ran at 32 banks alone (a ``DEST_LOW`` write equal to the level, and equal to 0 with the FIFO empty) now run at both
 bank counts.
 
+Pacing the pops by held responses took one check out of ``dest_low_pops``. Its victims had stood in pairs, one at order
+o of hand 0 and one at o+2 in each step, with a run of 12 frames at both orders in the last step, and with the queue
+otherwise empty exactly one order of each pair was taken. That check is now the sub-test ``take_bit_pairs`` at the end of
+``test=regs``, apart from the register checks. It lays out the same frames, pushes a destination for each of the 16
+victims and runs one sweep at threshold 1 with copies on, so that each victim pops as it comes and no register access
+falls between the steps. Every copied frame must be a candidate, the copies must come in step order, each step must copy
+the frames of exactly one order of its pair, and ``VICTIM_COUNT`` must read 16 with ``DEST_LEVEL`` at 0. The model then
+takes the candidates not taken as flagged without the take bit and aged to ref 0, age 1. At both periods the engine took
+order o at every step and the derivative o+2::
+
+    CASE take_bit_pairs at step 4: exactly one order of each pair taken, orders 204 564 924 1284 1644 of hand 0
+    CASE take_bit_pairs at step 4: exactly one order of each pair taken, orders 104 284 464 644 824 of hand 0
+
+``make bench-fault-pop-late`` counts each pop into a victim queue's occupancy a cycle late. The request after a pop then
+goes without the take bit, and the take bits move from two requests in a row to every other request, so that from step
+2 on neither order of a pair is taken. ``test=regs`` fails on it at both periods, and no other run of the engine failed
+on it at 893 ps::
+
+    BENCH FAIL: [82780] take_bit_pairs: step 2 copied 0 of 1 frames at order 924 and 0 of 1 at order 926, the frames of exactly one order expected
+    pop_count_late: test=regs,seed=11 fails on the fault at 0.893 ns, as it must
+    pop_count_late: test=regs,seed=11 fails on the fault at 0.800 ns, as it must
+
 The other tests whose offsets rested on the period now take them from it:
 
 .. list-table::
@@ -220,8 +242,15 @@ What was not done
 The sign-off runs the bench at the description's period, 0.893 ns, so its checks say nothing of 800 ps, and its mutants
 were not run at 800 ps. Mutant 102 of the derivative still survives, as above. The 12 runs of the engine simulate 638,781 cycles at 893 ps against 619,785 before (3.1%
 more, mostly ``commit_behind_aborts`` in ``test=r5``). They took 27.0 s on an idle machine and 43.1 s at a load average
-of 10, over the 40 s of the design description; the sign-off's bench check passed on both blocks. ``dest_low_pops`` no
-longer shows that, of two victims two orders apart in a sweep with an otherwise empty queue, exactly one is taken; the take
-bit stays tested by ``test=r2``. The ``CASE`` line of ``commit_behind_aborts`` judges from the fence at the ports that the
-write reached the bitmap before the frame's turn at the commit unit. The window of that case, about eight cycles at either
-period, was read from the engine's state in a copy of the bench that printed it, which the project does not keep.
+of 10, over the 40 s of the design description; the sign-off's bench check passed on both blocks. The ``CASE`` line of
+``commit_behind_aborts`` judges from the fence at the ports that the write reached the bitmap before the frame's turn at
+the commit unit. The window of that case, about eight cycles at either period, was read from the engine's state in a
+copy of the bench that printed it, which the project does not keep.
+
+``take_bit_pairs`` adds 8,163 cycles to ``test=regs`` at 893 ps, 646,944 for the engine's 12 runs. Run one after the
+other at a load average below 2, the 12 runs took 26.3 s against 26.6 s without it (27.6 s in ``make bench-periods``).
+The sign-off was not run on it. The sub-test rests on each pop freeing its queue entry before the hand's next request,
+which the interface description does not state. Its take rule also allows take bits on every other request, which take
+both or neither order of a pair, and a pop counted a cycle late gives that pattern. No later sweep checks the model's
+update of the candidates not taken. ``test=regs`` ends there, and with the queue empty the next sweep's take bits fall
+on the same orders, so it would not take them either.
