@@ -414,6 +414,13 @@ wires.
    "SRAM inputs, south remap, APB and irq, scan", "+55 ps or more", "none", ""
    "hold cells on setup paths (flow)", "the routing stage's 10 ps hold margin pads the lane inputs and the copy control's captures at two SS picoseconds for each FF picosecond", "a 5 ps margin on endpoints with under 30 ps of setup slack", "about +10 ps on those endpoints"
 
+The bench is held fixed for these changes, and it checks some timing that the interface description leaves free (runs/029).
+``take_bit_pairs`` expects exactly one victim of each pair two orders apart to be taken with the queue otherwise empty, which
+rests on each pop freeing its queue entry before the hand's next request, and ``dest_push_pop`` expects the destination pop
+to follow the last write response by a fixed number of cycles. The victim queues' change, which returns unused entries a cycle
+later, and any change to the copy control's slot start must keep both, or the held bench fails on a design that the interface
+allows.
+
 The merge's budget at 800 ps
 ----------------------------
 
