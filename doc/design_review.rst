@@ -359,7 +359,7 @@ Release 3.0
 
 The plan for the 1.25 GHz grade of ``demotion_engine`` (800 ps in release 2.0's outline, pins and macro placement) was
 reviewed the same way, given the requirements, the plan, the draft limits and the built project. Its findings are numbered
-R19 to R22 within this review. The plan was changed as the fix column says. The bench is opened for R19 and R20 in the base of
+R19 to R22 within this review. The plan was changed as the fix column says. The bench is opened for R19 in the base of
 release 3.0 and then held fixed while the RTL and layout change.
 
 .. list-table::
@@ -409,3 +409,14 @@ release 3.0 and then held fixed while the RTL and layout change.
      - The specification and integration notes state the latency condition in ns for each grade and claim the faster rate
        only under it.
      - Release 3.0's documents. Not covered yet, since the 1.25 GHz grade is not built.
+
+With the bench of the base of release 3.0 the sign-off's mutants give 29 of 30 and 19 of 20 for the engine and 27 of 30 and
+19 of 20 for the derivative (runs/029). These remain open:
+
+* The derivative's control mutant that holds the copy control's abort finish on for one frame slot survives.
+  ``commit_behind_aborts`` reaches the case only in the highest slot, because a frame in a lower slot waits for the commit
+  unit for two to four cycles, and a write must land in that window.
+* Two checks rest on timing that the interface description leaves free. ``dest_push_pop`` takes the destination pop to
+  follow the last write response by a fixed number of cycles, which is how it now catches the mutant that moves the end of
+  the fence's drain. ``take_bit_pairs`` takes each pop to free its queue entry before the hand's next request. Release 3.0's
+  RTL must keep both, since the bench is held fixed.
