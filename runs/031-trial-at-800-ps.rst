@@ -459,7 +459,7 @@ What was not run
 * None of the proposed changes was tried. Their gains are estimates from the measured paths.
 * The typical corner was not timed, and the placed tables time ideal clocks, so they do not compare with the global-route
   ones.
-* The class tables list 16 full-adder carry pins (``other FAx1/CON``) that the timer makes endpoints where it cuts a loop.
+* The class tables list 16 full-adder carry pins (``other FAx1_ASAP7_75t_*/CON``) that the timer makes endpoints where it cuts a loop.
   They have no path of their own and belong to no class above.
 * The script classes the engine's instance names. On the derivative, whose engine stands under ``u_engine``, it stops at
   its first class.

@@ -61,11 +61,7 @@ proc drives_clock {cell} {
   return 0
 }
 
-# A cell whose master is a block, such as an SRAM macro.
-proc is_macro_cell {cell} {
-  set master [[ord::get_db] findMaster [get_property $cell ref_name]]
-  return [expr {$master ne "NULL" && [$master isBlock]}]
-}
+source [file join [file dirname [file normalize [info script]]] endpoint_kind.tcl]
 
 # RVT twin of a standard cell, or empty where the kit has none.
 proc rvt_twin {master} {

@@ -10,31 +10,6 @@ set setup_worst [worst_slack -max -corner slow]
 set hold_worst [worst_slack -min -corner fast]
 puts [format "%s: setup worst %.1f ps (slow), hold worst %.1f ps (fast)" $analysis_name $setup_worst $hold_worst]
 
-# Name an endpoint's kind by its pin.
-proc endpoint_kind {pin} {
-  if {[get_property $pin is_port]} {
-    return "output port"
-  }
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  set name [get_property $pin lib_pin_name]
-  if {[is_macro_cell $cell]} {
-    return "SRAM input"
-  }
-  if {[string match ICG* $master]} {
-    set kind [expr {$name eq "SE" ? "clock gate test enable" : "clock gate enable"}]
-    return [expr {[string match ICGx8DC* $master] ? "SRAM $kind" : $kind}]
-  }
-  if {[string match SDF* $master]} {
-    switch $name {
-      SI { return "scan input" }
-      SE { return "scan enable" }
-      default { return "flop D" }
-    }
-  }
-  return "other $master/$name"
-}
-
 # Write each endpoint with its setup slack. Of the two corners the slow one gives the worst.
 set endpoints [sta::endpoints]
 if {![llength $endpoints]} {

@@ -91,36 +91,7 @@ puts [format "%s: read %s, %d cells, clk at %.0f ps, %s clocks, worst setup %.1f
   $analysis_name $layout_file [llength [get_cells *]] $period [expr {$stage eq "place" ? "ideal" : "propagated"}] \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
-# macros among the cells
-proc is_macro_cell {cell} {
-  set master [[ord::get_db] findMaster [get_property $cell ref_name]]
-  return [expr {$master ne "NULL" && [$master isBlock]}]
-}
-
-# endpoint kind by pin, as in the analysis tables
-proc endpoint_kind {pin} {
-  if {[get_property $pin is_port]} {
-    return "output port"
-  }
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  set name [get_property $pin lib_pin_name]
-  if {[is_macro_cell $cell]} {
-    return "SRAM input"
-  }
-  if {[string match ICG* $master]} {
-    set kind [expr {$name eq "SE" ? "clock gate test enable" : "clock gate enable"}]
-    return [expr {[string match ICGx8DC* $master] ? "SRAM $kind" : $kind}]
-  }
-  if {[string match SDF* $master]} {
-    switch $name {
-      SI { return "scan input" }
-      SE { return "scan enable" }
-      default { return "flop D" }
-    }
-  }
-  return "other [regsub {_ASAP7_75t_.*} $master {}]/$name"
-}
+source [file join [file dirname [file normalize [info script]]] endpoint_kind.tcl]
 
 # register unit by instance path
 proc register_unit {name} {
