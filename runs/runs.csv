@@ -49,3 +49,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029,bench,,,,,,,,make bench-periods on 06f6241: 48 runs pass (12 a block at 0.893 and 0.800 ns); bench-faults 8 faults fail at both periods; mutants derivative 27/30 19/20 (was 26/30 18/20) and engine 29/30 19/20
 030,layout,37.0,0,12.1,0,,36222,72066,both blocks rebuilt on 4643dde after each block took its own period file: every stage and hand-off view equal byte for byte to runs/028; period check fails its bad case
 031,global_route,-1.0,,-10.2,,,,72381,demotion_engine trial at 800 ps on 4643dde with the period setting moved (uncommitted); 8 threads; 113 flop inputs under +10 ps; lanes bind; merge +91.3; what-if taps+restrained repair -13.5; SLVT swap +4.4 at 5.68%
+032,signoff,27.1,0,8.4,0,0,36222,72066,demotion_engine: make signoff --release on clean clones of 694ed8a and 8868970: SIGNOFF PASS 30 checks with record and 13 goals both times; mutants 29/30 19/20; 62 min for both blocks
+032,signoff,29.0,0,7.5,0,0,22174,51559,demotion_engine_16 in the same runs: SIGNOFF PASS 30 checks with record and 17 goals; mutants 27/30 19/20
+032,ci,,,,,,,,.ci/run on clean clones with an empty HOME: 1596 s on 12a9f40 (another bench build running) and 1606 s on 1024b15; bench runs at both periods beside both blocks
