@@ -392,7 +392,7 @@ release 3.0 and then held fixed while the RTL and layout change.
        ``constraints/demotion_engine_16_period.sdc``) and sources the shared mode constraints. The floorplan check fails when
        a block's constraint period differs from its design description.
      - runs/030: the check on both blocks and its bad case (design description at 800 ps), both blocks rebuilt byte for
-       byte; the derivative's sign-off at 893 ps
+       byte; runs/032: both blocks' sign-off at 893 ps with their records
    * - R21
      - The plan scaled the access lanes to 65% of 800 ps, 520 ps. The request pipeline decodes the address in the same cycle,
        and its 580 ps does not shrink with the engine's clock, so 580 + 253 + 27 = 860 ps against 800 and the top misses by
