@@ -213,8 +213,9 @@ check-floorplan: $(BUILD)/place.def
 	$(call check_floorplan,$(BUILD)/place.def,$(DESIGN_JSON))
 
 # The check must fail on its deliberately bad case, with the faults that the case plants. The case's
-# design description has its core clock moved to 800 ps, away from the block's constraints.
+# design description has its core clock moved to 700 ps, away from the block's constraints.
 PERIOD_CASE := $(BUILD)/design_period_moved.json
+CORE_PERIOD_PS := $(shell sed -n 's/^set core_period //p' constraints/$(DESIGN)_period.sdc)
 check-floorplan-case:
 	@mkdir -p $(BUILD)
 	@sed -f tests/cases/design_period_moved.sed $(DESIGN_JSON) > $(PERIOD_CASE)
@@ -224,8 +225,8 @@ check-floorplan-case:
 	  grep "check_floorplan: FAIL" $(BUILD)/check_floorplan_case.log; \
 	  grep -qxF "check_floorplan: FAIL $(ENGINE_PREFIX)u_banks.g_bank\[5\].u_bank.u_sram.u_macro stands in R180" $(BUILD)/check_floorplan_case.log \
 	    && grep -qxF "check_floorplan: FAIL pin rd_arvalid lies on the north edge, not west" $(BUILD)/check_floorplan_case.log \
-	    && grep -qxF "check_floorplan: FAIL func constraints time clk at 893 ps, the design description at 800 ps" $(BUILD)/check_floorplan_case.log \
-	    && grep -qxF "check_floorplan: FAIL shift constraints time clk at 893 ps, the design description at 800 ps" $(BUILD)/check_floorplan_case.log \
+	    && grep -qxF "check_floorplan: FAIL func constraints time clk at $(CORE_PERIOD_PS) ps, the design description at 700 ps" $(BUILD)/check_floorplan_case.log \
+	    && grep -qxF "check_floorplan: FAIL shift constraints time clk at $(CORE_PERIOD_PS) ps, the design description at 700 ps" $(BUILD)/check_floorplan_case.log \
 	    || { echo "check_floorplan failed $(FLOORPLAN_CASE), but not on its turned bank, moved pin and moved period"; exit 1; }; \
 	  echo "check_floorplan fails the bad case, as it must"; \
 	fi

@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.893,
-      "target_ns": 0.893
+      "period_ns": 0.800,
+      "target_ns": 0.800
     },
     {
       "port": "apb_clk",
@@ -90,7 +90,7 @@
     "defines": {
       "BENCH_ENGINE": "demotion_engine",
       "BENCH_NUM_BANKS": "32",
-      "EXPECTED_ID": "32'h44450002"
+      "EXPECTED_ID": "32'h44450003"
     },
     "data": []
   },

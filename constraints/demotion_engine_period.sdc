@@ -1,4 +1,4 @@
 # Demotion engine, core period
 
 # Keep this equal to the clock period in the block's design description, in ps.
-set core_period 893
+set core_period 800

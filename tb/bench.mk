@@ -19,11 +19,11 @@ bench_plusargs = $(shell python3 -c 'import json; print(" ".join(",".join(w[1:] 
 BENCH_RUNS := $(call bench_plusargs,$(BENCH_DESIGN))
 
 # Each block runs at the period of its description's first clock, as the sign-off runs it, unless BENCH_PERIOD_NS
-# gives another (make bench BENCH_PERIOD_NS=0.800). bench-periods and bench-faults also run every block at
-# BENCH_NEXT_PERIOD, the period of the next release.
+# gives another (make bench BENCH_PERIOD_NS=0.893). bench-periods and bench-faults run every block at both grades'
+# periods, 893 and 800 ps.
 bench_period = $(shell python3 -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
 BENCH_PERIOD_NS ?=
-BENCH_NEXT_PERIOD := 0.800
+BENCH_GRADE_PERIODS := 0.893 0.800
 BENCH_PERIOD := $(or $(BENCH_PERIOD_NS),$(call bench_period,$(BENCH_DESIGN)))
 
 # The bench's defines come from the design description alone (its "defines", then its bench's), as the sign-off passes
@@ -103,14 +103,14 @@ bench-walk: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
 	echo "demotion_engine_16, 16 banks:"; $(call bench_runs,$(BENCH16_DIR),$(BENCH_WALK_RUN),$(BENCH16_PERIOD)) || status=1; \
 	exit $$status
 
-# the runs of both blocks at their descriptions' periods and at the next release's, four sets in all
+# the runs of both blocks at both grades' periods, four sets in all
 bench-periods: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
 	@status=0; \
-	for period in $(BENCH_PERIOD) $(BENCH_NEXT_PERIOD); do \
+	for period in $(BENCH_GRADE_PERIODS); do \
 	  echo "demotion_engine, 32 banks, at $$period ns:"; \
 	  $(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS),$$period) || status=1; \
 	done; \
-	for period in $(BENCH16_PERIOD) $(BENCH_NEXT_PERIOD); do \
+	for period in $(BENCH_GRADE_PERIODS); do \
 	  echo "demotion_engine_16, 16 banks, at $$period ns:"; \
 	  $(call bench_runs,$(BENCH16_DIR),$(BENCH16_RUNS),$$period) || status=1; \
 	done; \
@@ -123,7 +123,7 @@ bench-periods: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
 BENCH_ID_CASE_DIR := build/bench_id_case
 BENCH_ID_CASE_WRONG := 32'h44450011
 BENCH16_ID_CASE_DIR := build/bench_id_case-16
-BENCH16_ID_CASE_WRONG := 32'h44450002
+BENCH16_ID_CASE_WRONG := 32'h44450003
 BENCH_ID_CASE_RUN := test=regs,seed=11
 BENCH_REQUIRED_DEFINES := EXPECTED_ID BENCH_ENGINE BENCH_NUM_BANKS
 
@@ -186,7 +186,7 @@ bench_fault_case = dir=$(BENCH_FAULTS_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; c
 	if cmp -s rtl/$(2) $$dir/rtl/$(2); then echo "$(1): the change leaves $(2) as it is"; exit 1; fi; \
 	echo "$(1): rtl/$(2) becomes:"; diff rtl/$(2) $$dir/rtl/$(2) | sed 's/^/  /'; \
 	$(call bench_build,$$dir,$$dir/rtl/de_pkg.sv $$(ls $$dir/rtl/*.sv | grep -v /de_pkg.sv) $$(ls $$dir/rtl/macros/*.sv),$(BENCH_DEFINES)); \
-	for period in $(BENCH_PERIOD) $(BENCH_NEXT_PERIOD); do \
+	for period in $(BENCH_GRADE_PERIODS); do \
 	  if $(call bench_runs,$$dir,$(4),$$period); then echo "$(1): $(4) passes on the fault at $$period ns"; exit 1; fi; \
 	  log=$$dir/at-$$period/$$(echo $(4) | tr '=,' '-_').log; \
 	  if grep -q "$(5)" $$log; then \

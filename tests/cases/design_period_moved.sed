@@ -1,2 +1,2 @@
-# Move the core clock of a design description to 800 ps, away from its constraints
-0,/"period_ns": [0-9.]*/s//"period_ns": 0.800/
+# Move the core clock of a design description to 700 ps, away from its constraints
+0,/"period_ns": [0-9.]*/s//"period_ns": 0.700/
