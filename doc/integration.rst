@@ -302,7 +302,8 @@ Signals cross the bank rows on M5 to M7 above the macros, which block M1 to M4 o
 Clocks
 ------
 
-Connect ``clk`` to the channel's core clock at 1.12 GHz and ``apb_clk`` to the 100 MHz register clock. The two are asynchronous,
+Connect ``clk`` to the channel's core clock at 1.25 GHz for ``demotion_engine`` of release 3.0 (1.12 GHz for release 2.0
+and ``demotion_engine_16``) and ``apb_clk`` to the 100 MHz register clock. The two are asynchronous,
 and the engine synchronizes everything that crosses between them. The engines share no path, so their clocks need not be
 balanced against each other.
 
@@ -629,7 +630,9 @@ Measured rates
 
 The testbench measures the rates that the neighbours see, on the RTL, and sign-off records them. The copy rate holds while the
 DDR5 controller returns read data within 40 cycles of the address and the slow-tier controller does not stall the write data
-(the specification, section Copy, dirty lines and the commit fence). The bench copies with read data 32 cycles after the address
+(the specification, section Copy, dirty lines and the commit fence). Forty cycles are 32.0 ns at 1.25 GHz and 35.7 ns at
+1.12 GHz. Release 3.0 copies 11.6% more lines a second than release 2.0 only with a controller that returns read data within
+32.0 ns, and no faster with one that takes 33 to 35 ns. The bench copies with read data 32 cycles after the address
 and write responses 8 to 24 cycles after the last beat, while the lanes carry notifications. The sweep is measured while the
 lanes set frames.
 

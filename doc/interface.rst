@@ -21,7 +21,7 @@ Every data port is registered at the boundary. All ports except the APB group, `
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock (893 ps) and core reset, active low
+     - core clock (800 ps for ``demotion_engine``, 893 ps for ``demotion_engine_16``) and core reset, active low
    * - ``apb_clk``, ``apb_rst_n``
      - in
      - 1, 1

@@ -3,8 +3,8 @@ Demotion engine specification
 
 The demotion engine tracks how recently each 64 KiB frame of one DDR5 channel's fast tier was used, finds cold frames, copies
 them to the slow tier and tells the address-translation block to remap them. The controller has four engines, one per channel,
-and each tracks 8 GiB. The engine is one flat block, ``demotion_engine``, in ASAP7 at 1.12 GHz. It holds 41 SRAM macros and about
-80,000 cells. What is seen at its ports and registers is given in the interface description (the page Demotion engine
+and each tracks 8 GiB. The engine is one flat block, ``demotion_engine``, in ASAP7 at 1.25 GHz (800 ps) from release 3.0, and at 1.12 GHz (893 ps)
+in release 2.0, which stays buildable from its own commit. It holds 41 SRAM macros and about 80,000 cells. What is seen at its ports and registers is given in the interface description (the page Demotion engine
 interface); this page gives the structure, the pipeline, the floorplan, the clocking and the budgets behind it.
 
 Function
@@ -189,7 +189,8 @@ read error, or in cycle t+1 or t+2 after a write error, and never later. The fla
 requires, and its burst is read and written like any other, with the data that arrives.
 
 The staging buffer sustains one line per cycle each way while read data arrives within 40 cycles of the address and the write
-port does not stall: four 16-line segments cover 64 lines, and a segment is busy for about 50 cycles from its read address to
+port does not stall. That is 32.0 ns at 1.25 GHz and 35.7 ns at 1.12 GHz, so the faster grade copies faster in time only with a
+DDR5 controller that returns read data within 32.0 ns. One that takes 33 to 35 ns gives the same rate as the 1.12 GHz grade: four 16-line segments cover 64 lines, and a segment is busy for about 50 cycles from its read address to
 its last write beat.
 
 Where the engine sends (read and write addresses, write data, remap commit), the incoming ready drives the hold enable of the
@@ -251,7 +252,7 @@ Clocks, resets and test
      - period
      - registers
    * - ``clk``
-     - 893 ps
+     - 800 ps (``demotion_engine``), 893 ps (``demotion_engine_16`` and release 2.0)
      - everything but the APB completer and the register-domain registers
    * - ``apb_clk``
      - 10 ns, asynchronous to ``clk``
@@ -466,19 +467,19 @@ Timing budgets
    * - access lanes
      - north
      - 580 ps (the larger of 580 ps and 65% of the period, 580.45 ps at 893 ps)
-     - 286 ps after 27 ps uncertainty
+     - 193 ps after 27 ps uncertainty (286 ps at 893 ps)
    * - fast-tier read
      - west
      - 400 ps
-     - 466 ps
+     - 373 ps (466 ps at 893 ps)
    * - slow-tier write
      - east
      - 400 ps
-     - 466 ps
+     - 373 ps (466 ps at 893 ps)
    * - remap commit
      - south
      - 360 ps
-     - 506 ps
+     - 413 ps (506 ps at 893 ps)
    * - APB and irq
      - south
      - 4.5 ns on ``apb_clk``
