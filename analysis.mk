@@ -79,8 +79,9 @@ analysis-sram-case:
 	@echo "sram_clock_gating fails its deliberately bad case, as it must"
 
 # Setup slack of one stage's layout by endpoint class: flops by unit and each bank's merge, clock
-# gate enables, SRAM inputs and the port interfaces, with the worst path of each class. It reads
-# the stage's database as it stands (place, cts or global_route) and builds nothing. SLVT_PATHS=1
+# gate enables, SRAM inputs and the port interfaces, with the worst path of each class, and hold by
+# class from the clock tree on. It reads the stage's database as it stands (place, cts,
+# global_route, routed or route, the last two on extracted wires) and builds nothing. SLVT_PATHS=1
 # also swaps the cells of the global-route paths under +10 ps to SLVT and writes the tables again.
 CLASSES_STAGE ?= global_route
 CLASSES_DIR ?= $(BUILD)/classes
@@ -88,7 +89,7 @@ SLVT_PATHS ?= 0
 .PHONY: endpoint-classes endpoint-classes-case
 
 endpoint_classes = $(subst -threads $(THREADS) ,-threads $(ANALYSIS_THREADS) ,$(call pnr_script,scripts/endpoint_classes.tcl, \
-  BUILD_DIR=$(BUILD) LAYOUT_STAGE=$(CLASSES_STAGE) CLASSES_DIR=$(1) ANALYSIS_THREADS=$(ANALYSIS_THREADS) \
+  BUILD_DIR=$(BUILD) LAYOUT_STAGE=$(CLASSES_STAGE) CLASSES_DIR=$(1) ANALYSIS_THREADS=$(ANALYSIS_THREADS) SPEF_DIR=$(SPEF_DIR) \
   FLOW_THREADS=$(ANALYSIS_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(2)))
 
 endpoint-classes:
@@ -108,3 +109,25 @@ endpoint-classes-case:
 	@grep -q "endpoint_classes: FAIL no endpoints of class D: merge, bank 32" $(CLASSES_DIR)/case/run.log \
 	  || { echo "endpoint_classes failed, but not on the missing bank"; exit 1; }
 	@echo "endpoint_classes fails its deliberately bad case, as it must"
+
+# Hold drift of each class from the global-route layout to the routed one of the same run (the
+# routing stage's hold margin), from two runs of endpoint-classes into CLASSES_DIR. SPEF_DIR gives
+# the routed layout sign-off's own extraction.
+DRIFT_FROM ?= global_route
+DRIFT_TO ?= route
+.PHONY: class-drift class-drift-case
+class-drift:
+	@python3 scripts/class_drift.py $(CLASSES_DIR)/classes_$(DRIFT_FROM)_hold.txt $(CLASSES_DIR)/classes_$(DRIFT_TO)_hold.txt \
+	  > $(CLASSES_DIR)/drift_hold_$(DRIFT_FROM)_$(DRIFT_TO).txt || { cat $(CLASSES_DIR)/drift_hold_$(DRIFT_FROM)_$(DRIFT_TO).txt; exit 1; }
+	@cat $(CLASSES_DIR)/drift_hold_$(DRIFT_FROM)_$(DRIFT_TO).txt
+
+# The drift must fail on a table with a garbled row.
+class-drift-case:
+	@mkdir -p $(CLASSES_DIR)/case
+	@sed -f tests/cases/class_table_garbled.sed $(CLASSES_DIR)/classes_$(DRIFT_TO)_hold.txt > $(CLASSES_DIR)/case/garbled_hold.txt
+	@if python3 scripts/class_drift.py $(CLASSES_DIR)/classes_$(DRIFT_FROM)_hold.txt $(CLASSES_DIR)/case/garbled_hold.txt \
+	    > $(CLASSES_DIR)/case/drift.log 2>&1; then echo "class_drift passed a garbled table"; exit 1; fi
+	@grep "class_drift: FAIL" $(CLASSES_DIR)/case/drift.log
+	@grep -q "class_drift: FAIL .*line [0-9]* can't be parsed" $(CLASSES_DIR)/case/drift.log \
+	  || { echo "class_drift failed, but not on the garbled row"; exit 1; }
+	@echo "class_drift fails its deliberately bad case, as it must"

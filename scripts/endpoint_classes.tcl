@@ -14,12 +14,27 @@ foreach name {BUILD_DIR LAYOUT_STAGE CLASSES_DIR} {
   }
 }
 set stage $::env(LAYOUT_STAGE)
-if {$stage ni {place cts global_route}} {
-  fail "LAYOUT_STAGE must be place, cts or global_route, not $stage"
+if {$stage ni {place cts global_route routed route}} {
+  fail "LAYOUT_STAGE must be place, cts, global_route, routed or route, not $stage"
 }
 set layout_file $::env(BUILD_DIR)/$stage.odb
 if {![file isfile $layout_file] || [file size $layout_file] == 0} {
   fail "missing or empty layout $layout_file"
+}
+
+# A routed layout is timed on extracted wires: SPEF_DIR gives one file for each corner, as
+# sign-off extracts them (SS.spef, FF.spef), or else both corners take the stage's own.
+if {$stage in {routed route}} {
+  if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    set spef_files [dict create slow $::env(SPEF_DIR)/SS.spef fast $::env(SPEF_DIR)/FF.spef]
+  } else {
+    set spef_files [dict create slow $::env(BUILD_DIR)/$stage.spef fast $::env(BUILD_DIR)/$stage.spef]
+  }
+  dict for {corner path} $spef_files {
+    if {![file isfile $path] || [file size $path] == 0} {
+      fail "missing or empty parasitics $path"
+    }
+  }
 }
 set bank_count [expr {[info exists ::env(BANKS)] ? $::env(BANKS) : 32}]
 
@@ -55,8 +70,15 @@ if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
 # Estimate the wires as the layout's stage does: placement for the placed layout, whose clocks
 # are still ideal, and for the clock tree; global routes after routing.
 proc estimate_wires {} {
-  global stage
-  if {$stage eq "global_route"} {
+  global stage spef_files
+  if {$stage in {routed route}} {
+    if {![info exists ::spef_read]} {
+      dict for {corner path} $spef_files {
+        read_spef -corner $corner $path
+      }
+      set ::spef_read 1
+    }
+  } elseif {$stage eq "global_route"} {
     estimate_parasitics -global_routing
   } else {
     if {$stage eq "cts"} {
@@ -290,6 +312,51 @@ proc write_tables {suffix} {
   return $rows
 }
 
+# Hold slack by class, the worst of both corners, with the endpoints under the goal of +5 ps
+# and under the routing stage's margin of +10 ps.
+proc write_hold_tables {suffix} {
+  global endpoint_classes order classes_dir stage analysis_name period
+  set path [file join $classes_dir classes_${stage}_hold$suffix.txt]
+  set channel [open $path w]
+  puts $channel [format "Hold slack by endpoint class, %s stage, clk at %.0f ps, worst of the slow and fast corners" \
+    $stage $period]
+  puts $channel [format "%-34s %9s %7s %7s %8s %8s %9s" class endpoints timed "<0" "<+5" "<+10" "worst ps"]
+  set register_pins {}
+  set rows {}
+  foreach class $order {
+    lappend rows [list $class [dict get $endpoint_classes $class]]
+    if {[string match "D: *" $class]} {
+      lappend register_pins {*}[dict get $endpoint_classes $class]
+    }
+  }
+  lappend rows [list "D: all flops" $register_pins]
+  foreach row $rows {
+    lassign $row class objects
+    set timed 0
+    set counts {0 0 0}
+    set worst INF
+    foreach object $objects {
+      set slack [get_property $object slack_min]
+      if {$slack eq "INF"} continue
+      incr timed
+      set index 0
+      foreach limit {0 5 10} {
+        if {$slack < $limit} {
+          lset counts $index [expr {[lindex $counts $index] + 1}]
+        }
+        incr index
+      }
+      if {$worst eq "INF" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts $channel [format "%-34s %9d %7d %7d %8d %8d %9s" $class [llength $objects] $timed {*}$counts \
+      [expr {$worst eq "INF" ? "-" : [format %.1f $worst]}]]
+  }
+  close $channel
+  puts "$analysis_name: wrote $path"
+}
+
 # Late clock arrival at the register or macro that launches from a pin, or 0 at a port, whose
 # input delay counts from the mean arrival.
 proc launch_clock_arrival {pin} {
@@ -394,6 +461,9 @@ proc write_paths {rows suffix} {
 
 set rows [write_tables ""]
 write_paths $rows ""
+if {$stage ne "place"} {
+  write_hold_tables ""
+}
 foreach row $rows {
   lassign $row class count timed under_0 under_10 under_50 under_100 worst
   if {$class in {"D: merge, all banks" "clock gate enable" "SRAM clock gate enable"} || [string match "in:*" $class] || \

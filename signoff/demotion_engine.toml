@@ -95,22 +95,22 @@ figure = "die_height_um"
 min = 216.539
 max = 216.541
 
-# release 2.0 power target of the specification (Power and area targets of release 2.0), from the base's enable duties
+# power target of releases 2.0 and 3.0 (the specification, Power and area targets of release 2.0), held at 1.25 GHz
 [[goal]]
 figure = "power_mw"
 max = 256.0
 
-# release 2.0 cell area target of the specification (Power and area targets of release 2.0)
+# cell area target of releases 2.0 and 3.0 (the specification, Power and area targets of release 2.0)
 [[goal]]
 figure = "cell_area_um2"
 max = 12100
 
-# release 2.0 setup slack target of the specification, at SS (Power and area targets of release 2.0)
+# setup slack target of releases 2.0 and 3.0 at SS (the specification, Power and area targets of release 2.0), at 800 ps
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
 
-# release 2.0 hold slack target of the specification, at every corner (Power and area targets of release 2.0)
+# hold slack target of releases 2.0 and 3.0 at every corner (the specification, Power and area targets of release 2.0)
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
