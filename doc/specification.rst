@@ -86,9 +86,10 @@ Units
    * - unit
      - function
    * - access ingress
-     - Two lanes, each a two-entry skid buffer with registered ready. A shared 16-entry recent-frame filter removes repeated
-       frames from the set path only, and a park removes its frame's entry. Write notifications go on to the dirty-line
-       tracker. The commit unit's park and release marks take set lane 0, and the track walk takes set lane 1.
+     - Two lanes, each a capture register at the pins and a two-entry skid buffer behind it, with registered ready. A shared
+       16-entry recent-frame filter removes repeated frames from the set path only, and a park removes its frame's entry.
+       Write notifications go on to the dirty-line tracker. The commit unit's park and release marks take set lane 0, and
+       the track walk takes set lane 1.
    * - bank scheduler
      - At the centre. Each cycle it grants the four hand requests and the two set-lane requests to banks, one request a bank,
        except that requests to one word merge. A two-cycle scoreboard per bank keeps reads off the write slots. Each hand
@@ -100,7 +101,8 @@ Units
        bank sees a hand every 16 cycles.
    * - victim queue (4)
      - 32 entries a hand. A request carries the take bit only when 16 entries are free beyond those reserved by takes in flight.
-       A take reserves 16 entries at issue and returns the unused ones when its flags arrive (R2).
+       A take reserves 16 entries at issue. Its victims enter the queue when its flags arrive, and the unused entries return
+       one cycle later, once the count of the flags is registered (R2).
    * - copy control
      - 8 frame slots (fast frame, slow frame, counters, passes, state). Takes victims round-robin and destination frames from a
        16-entry FIFO that software fills.
@@ -124,6 +126,28 @@ Units
        domain by a four-phase request and acknowledge, and its read data comes back as a snapshot taken with the acknowledge.
        The configuration registers therefore sit in the core domain, reset with it, and always read back what the core uses.
        The core side also runs the track walk.
+
+Access lanes and the filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's frame, line and write flag are captured on every clock edge in a register whose input is the port through its
+buffer alone, with no enable or mux in front, because the lanes leave only 193 ps inside the block. A valid bit beside it
+records whether the captured beat was a transfer. In the next cycle the beat is written into the skid-buffer entry under the
+write pointer. The head of the lane is its oldest entry, or the capture register while the entries are empty, so a
+notification reaches the filter and the set and note queues in the cycle after its transfer. A beat that leaves from the
+capture register is written into an entry all the same, and both pointers step past it, so the entries' enables depend on
+the capture register's valid bit alone.
+
+Ready counts the beats held in the capture register and the entries together, and it is 0 in the cycle after that count
+reaches two. The capture register is overwritten on every edge, so both beats can end up in the entries, which is why the lane
+has three registers for two beats.
+
+A hand's grant in cycle g clears the filter entries of its word, and a park clears its frame's entry, so that lookups from
+g+1 on miss them. The match against the granted words and the parked frame is made in cycle g, for every entry and for each
+lane's incoming frame, and registered. The entries that an insert chose at g are registered as well, because that choice comes
+late in the cycle. At g+1 an entry inserted at g takes the match of its incoming frame and every other entry its own, so a
+frame inserted at g is cleared like the others and a frame inserted at g+1 stays. A lookup at g+1 thus sees exactly the
+entries that the clear leaves, and no compare with a granted word lies on the lookup's path.
 
 Bank pipeline
 -------------
@@ -162,6 +186,12 @@ reads the old word, so the merge stage forwards the older write data when the re
 is done a cycle early so that the merge stage holds only the forwarding mux, the reference and age update and the threshold
 compare.
 
+The victim queue counts the flags into a register at t+6, where the take's victims enter the queue's occupancy and its
+reservation ends. A hand samples the take condition one cycle before each of its requests, which around this reply is at t+5
+and t+7. The count is missing at the first and present at the second either way, so the take bits are those of a count made at
+t+5. A 6-cycle round trip would move the count past the sample at t+7, and a take would then wait one more request for the
+unused entries.
+
 Copy, dirty lines and the commit fence
 --------------------------------------
 
@@ -177,6 +207,14 @@ words, clears the bits that it read in one masked write (a set in the same cycle
 earlier than N cycles after that clear. It repeats for at most ``MAX_PASSES`` re-copy passes. Past that the frame is aborted.
 When a pass ends with the bitmap empty, the commit unit drops ready on both lanes, lets the ingress drain, checks the summary
 again, parks the frame and sends the remap commit. Ready returns two cycles after the ``remap_ready`` handshake.
+
+The fence and ready are both registers, so a lane can still accept a notification in the first cycle of the fence, and that
+beat is in its capture register in the second. The ingress counts as busy while a capture register, a skid-buffer entry, a
+note queue or a set queue holds a notification, or while either ready is 1, and the drain ends at the first cycle of the fence
+in which it is not busy. A beat accepted as the fence rises therefore holds the drain until its set and its bitmap write have
+left the ingress. If the capture register were left out, the drain could end while the beat is still in it, the check would
+find the summary clean, and the frame would be parked and remapped before the line's set lands. An assertion in the ingress
+checks that the drain never ends while a capture register or an entry holds a beat.
 
 An AXI error response aborts the frame the same way, once its outstanding beats and responses have returned. The read engine keeps
 a failed flag per slot, which stops the frame's read addresses. A read beat that is not OKAY sets it on the clock edge that takes
@@ -197,7 +235,8 @@ Where the engine sends (read and write addresses, write data, remap commit), the
 output registers directly, so a beat can go every cycle (R8). That path has 893 - 400 - 27 = 466 ps after the port budget and
 the setup uncertainty on the AXI ports, and 893 - 360 - 27 = 506 ps on the remap port, enough for a buffer tree to 513 enables.
 On the read address port the same ready also allocates the staging segment.
-On the access lanes the engine receives, so ready comes from a register and the two-entry skid buffer takes the beat in flight.
+On the access lanes the engine receives, so ready comes from a register, the payload goes straight into the capture register,
+and the skid buffer behind it takes the beat in flight.
 The 65% budget leaves 893 - 580 - 27 = 286 ps inside the block on either side.
 
 Memories

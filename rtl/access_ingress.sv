@@ -66,6 +66,8 @@ module access_ingress
   localparam int NOTE_W = FRAME_W + LINE_W;
 
   logic                           lane_open;
+  logic [1:0]                     lane_captured;
+  logic [1:0]                     lane_stored;
   logic [1:0]                     head_valid;
   logic [1:0][FRAME_W-1:0]        head_frame;
   logic [1:0][LINE_W-1:0]         head_line;
@@ -95,6 +97,7 @@ module access_ingress
   logic                           mark_loaded;
   logic                           mark_sent;
   logic                           busy;
+  logic                           drain_end;
   logic                           drained_q;
   logic                           track_clk;
 
@@ -110,6 +113,8 @@ module access_ingress
     .acc_line   (acc0_line),
     .acc_write  (acc0_write),
     .open       (lane_open),
+    .captured   (lane_captured[0]),
+    .stored     (lane_stored[0]),
     .head_valid (head_valid[0]),
     .head_frame (head_frame[0]),
     .head_line  (head_line[0]),
@@ -126,6 +131,8 @@ module access_ingress
     .acc_line   (acc1_line),
     .acc_write  (acc1_write),
     .open       (lane_open),
+    .captured   (lane_captured[1]),
+    .stored     (lane_stored[1]),
     .head_valid (head_valid[1]),
     .head_frame (head_frame[1]),
     .head_line  (head_line[1]),
@@ -288,9 +295,11 @@ module access_ingress
   end
 
   // drain status
-  // Lane 0 may also hold the mark, which is not a notification; with the spare entry full at least one of
-  // the two is a notification.
-  assign busy = |head_valid
+  // A beat accepted in the cycle in which the fence rises sits in its capture register for a cycle, and must
+  // hold the drain like the entries do. Lane 0 may also hold the mark, which is not a notification; with the
+  // spare entry full at least one of the two is a notification.
+  assign busy = |lane_stored
+               || |lane_captured
                || |note_valid
                || set_valid[1]
                || set_full[0]
@@ -298,11 +307,13 @@ module access_ingress
                || acc0_ready
                || acc1_ready;
 
+  assign drain_end = fence && !busy;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drained_q <= 1'b0;
     end else begin
-      drained_q <= fence && !busy;
+      drained_q <= drain_end;
     end
   end
 
@@ -334,6 +345,7 @@ module access_ingress
     if (!rst) begin
       assert (!mark_valid || mark_op == SET_PARK || mark_op == SET_RELEASE);
       assert (!track_start || !track_active);
+      assert (!drain_end || (lane_captured == '0 && lane_stored == '0));
     end
   end
 

@@ -25,12 +25,15 @@ module recent_frame_filter
 
   localparam int ENTRIES = 16;
 
-  logic [3:0]                     clear_valid_q;
-  logic [3:0][FRAME_W-5:0]        clear_word_q;
-  logic                           park_valid_q;
-  logic [FRAME_W-1:0]             park_frame_q;
   logic [ENTRIES-1:0]             entry_valid;
   logic [FRAME_W-1:0]             entry_frame [ENTRIES];
+  logic [FRAME_W-1:0]             candidate_frame [ENTRIES+2];
+  logic [ENTRIES+1:0]             candidate_clear;
+  logic [ENTRIES-1:0]             stored_clear;
+  logic [1:0]                     incoming_clear;
+  logic [1:0]                     inserted;
+  logic [3:0]                     inserted_pointer;
+  logic [3:0]                     inserted_second;
   logic [ENTRIES-1:0]             entry_clear;
   logic [ENTRIES-1:0]             entry_live;
   logic [1:0][ENTRIES-1:0]        entry_match;
@@ -42,34 +45,59 @@ module recent_frame_filter
   logic [ENTRIES-1:0]             load_second;
   logic [ENTRIES-1:0]             entry_clock;
 
-  // register the clears
-  // A clear takes effect one cycle after its grant; lookups in that cycle are masked by entry_clear, so the
-  // filter behaves as if the entries had gone at the grant.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      clear_valid_q <= '0;
-      park_valid_q <= 1'b0;
-    end else begin
-      clear_valid_q <= sweep_clear_valid;
-      park_valid_q <= park_clear_valid;
+  // match the clears a cycle ahead
+  // A clear must take effect one cycle after its grant, as if the entries had gone at the grant. The match is
+  // made in the grant cycle and registered, against each entry as it will stand in the next cycle, so a frame
+  // inserted in the grant cycle is compared as it comes in. A parked frame leaves the filter, so that its first
+  // access after the commit makes a set and tracks it again even when no sweep of its word comes first.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      candidate_frame[i] = entry_frame[i];
+    end
+    candidate_frame[ENTRIES] = lookup_frame[0];
+    candidate_frame[ENTRIES+1] = lookup_frame[1];
+  end
+
+  always_comb begin
+    for (int c = 0; c < ENTRIES + 2; c++) begin
+      candidate_clear[c] = park_clear_valid && candidate_frame[c] == park_clear_frame;
+      for (int h = 0; h < 4; h++) begin
+        if (sweep_clear_valid[h] && candidate_frame[c][FRAME_W-1:4] == sweep_clear_word[h]) begin
+          candidate_clear[c] = 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    clear_word_q <= sweep_clear_word;
-    park_frame_q <= park_clear_frame;
+    if (rst) begin
+      stored_clear <= '0;
+      incoming_clear <= '0;
+      inserted <= '0;
+    end else begin
+      stored_clear <= candidate_clear[ENTRIES-1:0];
+      incoming_clear <= candidate_clear[ENTRIES+1:ENTRIES];
+      inserted <= {insert_second, insert[0]};
+    end
   end
 
-  // match clears against entries
-  // A parked frame leaves the filter, so that its first access after the commit makes a set and tracks it
-  // again even when no sweep of its word comes first.
+  always_ff @(posedge clk) begin
+    inserted_pointer <= insert_pointer;
+  end
+
+  // take an entry inserted in the last cycle by the match of its incoming frame
+  // The insert's choice of entry comes late in the cycle, so it is registered and applied here, on the way
+  // to the lookups, rather than in front of the match registers.
+  assign inserted_second = inserted_pointer + {3'd0, inserted[0]};
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_clear[i] = park_valid_q && entry_frame[i] == park_frame_q;
-      for (int h = 0; h < 4; h++) begin
-        if (clear_valid_q[h] && entry_frame[i][FRAME_W-1:4] == clear_word_q[h]) begin
-          entry_clear[i] = 1'b1;
-        end
+      if (inserted[1] && inserted_second == 4'(i)) begin
+        entry_clear[i] = incoming_clear[1];
+      end else if (inserted[0] && inserted_pointer == 4'(i)) begin
+        entry_clear[i] = incoming_clear[0];
+      end else begin
+        entry_clear[i] = stored_clear[i];
       end
     end
   end

@@ -36,6 +36,8 @@ module victim_queue
 
   logic [OCCUPANCY_W-1:0]          occupancy;
   logic [1:0]                      reserved;
+  logic [4:0]                      flag_sum;
+  logic                            counted;
 
   logic                            head_valid;
   logic [HAND_BANK_W-1:0]          head_bank;
@@ -71,18 +73,27 @@ module victim_queue
     end
   endfunction
 
-  // frames entering with this word
+  // count the flags of a taken word
   always_comb begin
-    entered = '0;
+    flag_sum = '0;
     for (int slot = 0; slot < 16; slot++) begin
-      entered = entered + 5'(flags[slot]);
+      flag_sum = flag_sum + 5'(flags[slot]);
     end
-    if (!flags_valid) begin
-      entered = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counted <= 1'b0;
+      entered <= '0;
+    end else begin
+      counted <= flags_valid;
+      entered <= flags_valid ? flag_sum : 5'd0;
     end
   end
 
   // frame and reservation counts
+  // A word's frames enter the occupancy, and its reservation ends, one cycle after the word itself enters the
+  // queue, so the count of its flags has a cycle of its own. Until then the reservation still covers the word.
   assign take_allowed = (reserved == 2'd0 && occupancy <= OCCUPANCY_W'(TAKE_SIZE))
                         || (reserved == 2'd1 && occupancy == '0);
 
@@ -92,7 +103,7 @@ module victim_queue
       reserved <= '0;
     end else begin
       occupancy <= occupancy + OCCUPANCY_W'(entered) - OCCUPANCY_W'(pop);
-      reserved <= reserved + 2'(reserve) - 2'(flags_valid);
+      reserved <= reserved + 2'(reserve) - 2'(counted);
     end
   end
 
@@ -212,7 +223,7 @@ module victim_queue
 
   property flags_reserved;
     @(posedge clk) disable iff (rst !== 1'b0)
-      flags_valid |-> reserved != 2'd0;
+      (flags_valid || counted) |-> reserved != 2'd0;
   endproperty
 
   assert property (flags_reserved);

@@ -204,7 +204,7 @@ bench_fault_assertion = $(call bench_fault_case,$(1),$(2),$(3),$(4),%Error: .*$(
 
 .PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults \
         bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
-        bench-fault-pop-late
+        bench-fault-pop-late bench-fault-capture-busy
 
 # A push and a pop of the destination FIFO in one cycle counted as a fall (test=r6, sub-test dest_push_pop).
 bench-fault-push-pop:
@@ -226,10 +226,12 @@ bench-fault-queue-entry:
 bench-fault-state-gate:
 	@$(call bench_fault_assertion,state_gate_open,state_sram.sv,s/\.test_enable (scan_en)/.test_enable (!scan_en)/,test=workload)
 
-# Hand 1's filter clears registered with bit 0 of the word inverted, so each clears the entries of the word beside
-# its own, two cycles early or late (test=model_cex, sub-test cex_filter_entries).
+# Hand 1's filter clears matched with bit 0 of the word inverted, so each clears the entries of the word beside
+# its own, two cycles early or late (test=model_cex, sub-test cex_filter_entries). The expression sits in a
+# variable because its parentheses do not pair up.
+BENCH_FAULT_FILTER_CLEAR := s/ == sweep_clear_word\[h\]) begin$$/ == (sweep_clear_word[h] ^ (h == 1))) begin/
 bench-fault-filter-clear:
-	@$(call bench_fault,filter_clear_word,recent_frame_filter.sv,s/clear_word_q <= sweep_clear_word;/clear_word_q <= sweep_clear_word; clear_word_q[1][0] <= !sweep_clear_word[1][0];/,test=model_cex$(comma)seed=12,filter offsets: [0-9]* hits at)
+	@$(call bench_fault,filter_clear_word,recent_frame_filter.sv,$(BENCH_FAULT_FILTER_CLEAR),test=model_cex$(comma)seed=12,filter offsets: [0-9]* hits at)
 
 # Bit 3 of MAX_PASSES stuck at 1 in the pass count's pulse, so the pass that exhausts a frame counts as one more
 # re-copy (test=model_cex, sub-test cex_exhausted_passes).
@@ -256,6 +258,13 @@ BENCH_FAULT_POP_LATE := s/^  logic  *pop;$$/  logic pop, pop_late;\n  always_ff 
 bench-fault-pop-late:
 	@$(call bench_fault,pop_count_late,victim_queue.sv,$(BENCH_FAULT_POP_LATE),test=regs$(comma)seed=11,take_bit_pairs: step [0-9]* copied)
 
+# A lane's capture register left out of the ingress's busy, so a beat accepted as the fence rises does not hold the
+# drain, and the drain can end while the beat is still on its way to the bitmap and the set lane. Only the ingress's
+# assertion on the drain's end shows it (test=workload); every other run of the engine passed on it.
+BENCH_FAULT_CAPTURE_BUSY := /^ *|| |lane_captured$$/d
+bench-fault-capture-busy:
+	@$(call bench_fault_assertion,capture_busy_dropped,access_ingress.sv,$(BENCH_FAULT_CAPTURE_BUSY),test=workload)
+
 bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate \
               bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
-              bench-fault-pop-late
+              bench-fault-pop-late bench-fault-capture-busy
