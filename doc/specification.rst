@@ -216,6 +216,24 @@ left the ingress. If the capture register were left out, the drain could end whi
 find the summary clean, and the frame would be parked and remapped before the line's set lands. An assertion in the ingress
 checks that the drain never ends while a capture register or an entry holds a beat.
 
+A slot starts in the cycle t in which copying is enabled, a slot is free, a victim is queued, the destination FIFO is not empty
+and the tracker is idle. The victim and the destination frame are popped at t, and the frame enters the compare at t+1. The
+copy control registers the slot initialization request, so the tracker takes its first initialization word and the slot
+loads its order delay timer at t+1, and the tracker's busy flag rises at t+2. The slot leaves its wait only when the request
+register, the busy flag and the timer all allow it, and the request register also holds off a second start at t+1. The timer
+starts a cycle after the frame entered the compare, so it is loaded with N-1 (0 for N = 0). It runs out at t+1+N, and the
+first burst request is loaded at t+2+N at the earliest, N+1 cycles after the frame entered the compare. A wait that ignored
+the request register would read a timer not yet loaded (0 from its last use) and a tracker not yet busy at t+1, and the first
+read would go out about N cycles early. A write notified just before the frame entered the compare sets no dirty bit, and it
+could then reach the DDR5 controller after its line was read, so the commit would lose it.
+
+The copy control picks the head word's next re-copy burst (its group, first line and last line) one cycle before the burst
+request is loaded, and the request registers load that registered pick, with the length taken from its first and last line. A
+load clears the burst's group, and the request register then stays valid for at least one cycle, in which the pick is taken
+again from the cleared word, so a stale pick is never loaded. The pick counts the word's order delay as run out when the timer
+reads 1, because the head word's timer is never reloaded and reads 0 by the cycle of the load. A slot that fails in between gets
+no burst, since its failed flag is read in the cycle of the load.
+
 An AXI error response aborts the frame the same way, once its outstanding beats and responses have returned. The read engine keeps
 a failed flag per slot, which stops the frame's read addresses. A read beat that is not OKAY sets it on the clock edge that takes
 the beat. A write response that is not OKAY sets it one edge after the response, from the registered response, because the
@@ -280,6 +298,12 @@ edge whatever the chip enable, which is 3.0 mW a pin at 1.12 GHz, so an ungated 
 gate (``sram_clock_gate``, an ``ICGx8DC`` cell) is sized for the pin's 25 fF, since a one-finger gate takes 144 ps into it at
 the slow corner. A gated macro keeps its read data, and the read-merge-write unit, the staging reader and the dirty tracker use
 read data only in the cycle after a read. The chip and write enables stay on the macro's pins as before.
+
+The staging buffer computes its read condition once, as three terms (a segment allocated and not yet read, its next line
+landed, and a free line register). Each staging macro has two copies of the last gate, which ANDs the terms. One drives only
+the macro's read gate and the other only its ``ren_in`` pin, so neither enable passes a buffer tree, and the pin's 5 fF stays
+off the gate's enable, which must meet the gate's setup ahead of its early clock. Synthesis would merge the 16 equal gates, so
+each copy's net is marked ``dont_touch`` and the three terms are kept, which ends each copy at the last gate.
 
 Clocks, resets and test
 -----------------------

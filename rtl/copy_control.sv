@@ -94,6 +94,7 @@ module copy_control
   logic [FRAME_SLOTS-1:0]                    failed_write;
   logic [FRAME_SLOTS-1:0]                    finish_abort;
   logic [FRAME_SLOTS-1:0][1:0]               finish_reason;
+  logic                                      init_request;
   logic [SLOT_ID_W-1:0]                      init_owner;
 
   // destination FIFO
@@ -108,6 +109,7 @@ module copy_control
   logic                                      free_any;
   logic [1:0]                                hand_pointer;
   logic [1:0]                                hand;
+  logic [7:0]                                slot_delay;
 
   // pass end
   logic [FRAME_SLOTS-1:0]                    end_ready;
@@ -139,6 +141,9 @@ module copy_control
   logic [3:0]                                group_last;
   logic                                      engine_request;
   logic                                      engine_stop;
+  logic                                      burst_ready;
+  logic [LINE_W-1:0]                         burst_line;
+  logic [3:0]                                burst_last;
 
   // burst request pick
   logic [FRAME_SLOTS-1:0]                    want;
@@ -156,6 +161,9 @@ module copy_control
   // gated clocks
   logic                                      request_clk;
   logic                                      done_clk;
+
+  // order delay left since each frame entered the compare, read by the checks alone
+  logic [FRAME_SLOTS-1:0][7:0]               compare_wait;
 
   always_comb begin
     for (int s = 0; s < FRAME_SLOTS; s++) begin
@@ -220,9 +228,7 @@ module copy_control
     end
   end
 
-  assign start = copy_enable && free_any && |victim_valid && dest_level != '0 && !init_busy;
-  assign init_start = start;
-  assign init_slot = free_slot;
+  assign start = copy_enable && free_any && |victim_valid && dest_level != '0 && !init_request && !init_busy;
 
   always_comb begin
     victim_pop = '0;
@@ -239,11 +245,27 @@ module copy_control
     end
   end
 
+  // Register the slot initialization request. The slot's wait, its timer load and the tracker all start from this
+  // register, and it holds off the next start for the one cycle before the tracker shows busy.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_request <= 1'b0;
+    end else begin
+      init_request <= start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       init_owner <= free_slot;
     end
   end
+
+  assign init_start = init_request;
+  assign init_slot = init_owner;
+
+  // The slot's timer is loaded a cycle after its frame entered the compare, so it counts one cycle less.
+  assign slot_delay = order_delay - 8'(order_delay != '0);
 
   // pick one slot a cycle for the end of its pass
   always_comb begin
@@ -309,7 +331,7 @@ module copy_control
                    && 3'(word_count + 3'(scan_waiting)) < 3'(WORD_SLOTS);
   assign scan_slot = engine_slot;
   assign scan_word = next_word;
-  assign engine_request = word_count != '0 && word_timer[word_head] == '0 && head_lines != '0 && !engine_stop;
+  assign engine_request = burst_ready && !engine_stop;
   assign word_pop = word_count != '0 && (head_lines == '0 || engine_stop);
   assign engine_finish = engine_active && !scan_waiting && word_count == '0 && (engine_words == '0 || engine_stop);
 
@@ -351,6 +373,22 @@ module copy_control
     end
   end
 
+  // Pick the head word's next burst a cycle ahead of its load. A load clears the burst's group, and the request
+  // register then stays valid for at least a cycle, in which the pick is taken again from the cleared word. A timer
+  // at 1 reaches 0 by the load, since the head word's timer is never reloaded.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_ready <= 1'b0;
+    end else begin
+      burst_ready <= word_count != '0 && word_timer[word_head] <= 8'd1 && head_lines != '0 && !engine_stop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    burst_line <= {word_index[word_head], engine_group, group_first};
+    burst_last <= group_last;
+  end
+
   // words read and cleared, each waiting out its own order delay
   always_ff @(posedge clk) begin
     for (int e = 0; e < WORD_SLOTS; e++) begin
@@ -376,7 +414,7 @@ module copy_control
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (word_load || (word_clear && engine_group == 2'(group))),
+        .enable      (word_load || (word_clear && burst_line[5:4] == 2'(group))),
         .test_enable (scan_en),
         .gated_clk   (lines_clk)
       );
@@ -458,8 +496,8 @@ module copy_control
       request_line <= {next_burst[pick], 4'd0};
       request_length <= 4'd15;
     end else begin
-      request_line <= {word_index[word_head], engine_group, group_first};
-      request_length <= group_last - group_first;
+      request_line <= burst_line;
+      request_length <= burst_last - burst_line[3:0];
     end
   end
 
@@ -516,7 +554,7 @@ module copy_control
             end
           end
           PHASE_WAIT: begin
-            if (slot_timer[s] == '0 && !(init_busy && init_owner == SLOT_ID_W'(s))) begin
+            if (slot_timer[s] == '0 && !((init_request || init_busy) && init_owner == SLOT_ID_W'(s))) begin
               phase[s] <= PHASE_MAIN;
             end
           end
@@ -566,6 +604,7 @@ module copy_control
   // slot registers on gated clocks
   for (genvar slot = 0; slot < FRAME_SLOTS; slot++) begin : g_slot
     logic                    slot_start;
+    logic                    slot_init;
     logic                    start_clk;
     logic                    timer_clk;
     logic [FRAME_W-1:0]      frame;
@@ -573,6 +612,7 @@ module copy_control
     logic [7:0]              timer;
 
     assign slot_start = start && free_slot == SLOT_ID_W'(slot);
+    assign slot_init = init_request && init_owner == SLOT_ID_W'(slot);
 
     // frame and destination
     clock_gate u_start_gate (
@@ -587,17 +627,17 @@ module copy_control
       dest <= dest_entry[dest_read_pointer];
     end
 
-    // order delay count
+    // order delay count, loaded from the initialization request
     clock_gate u_timer_gate (
       .clk         (clk),
-      .enable      (slot_start || timer != '0),
+      .enable      (slot_init || timer != '0),
       .test_enable (scan_en),
       .gated_clk   (timer_clk)
     );
 
     always_ff @(posedge timer_clk) begin
-      if (slot_start) begin
-        timer <= order_delay;
+      if (slot_init) begin
+        timer <= slot_delay;
       end else begin
         timer <= timer - 8'd1;
       end
@@ -661,10 +701,25 @@ module copy_control
     end
   end
 
+  // count the order delay from each frame's entry into the compare
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < FRAME_SLOTS; s++) begin
+      if (phase[s] == PHASE_FREE) begin
+        compare_wait[s] <= order_delay;
+      end else if (compare_wait[s] != '0) begin
+        compare_wait[s] <= compare_wait[s] - 8'd1;
+      end
+    end
+  end
+
   // checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0) request_load && !pick_main |-> word_timer[word_head] == '0);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) request_load && pick_main |-> slot_timer[pick] == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) request_load && !pick_main |-> burst_line == {word_index[word_head], engine_group, group_first} && burst_last == group_last)
+    else $error("re-copy burst of slot %0d loaded from a stale pick", pick);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) request_load && pick_main && next_burst[pick] == '0 |-> compare_wait[pick] == '0)
+    else $error("first read of slot %0d issued within the order delay of its frame entering the compare", pick);
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) response_valid |-> outstanding[response_slot] != '0);
 

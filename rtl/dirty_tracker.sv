@@ -60,7 +60,8 @@ module dirty_tracker
   logic [ADDRESS_W-1:0]         lock_word;
   logic                         lock_active;
 
-  logic [SLOT_ID_W-1:0]         init_slot_q;
+  logic                         init_active;
+  logic [15:0]                  init_cleared_q;
   logic [15:0]                  init_cleared;
   logic [3:0]                   init_word;
 
@@ -203,7 +204,11 @@ module dirty_tracker
     scan_data <= read_data;
   end
 
-  // slot initialization
+  // Slot initialization starts in the cycle of the copy control's registered request, with no word cleared, and
+  // writes its first word in that cycle if granted. The slot number holds until the busy flag falls.
+  assign init_active = init_start || init_busy;
+  assign init_cleared = init_start ? '0 : init_cleared_q;
+
   always_comb begin
     init_word = '0;
     for (int w = 15; w >= 0; w--) begin
@@ -223,12 +228,6 @@ module dirty_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (init_start) begin
-      init_slot_q <= init_slot;
-    end
-  end
-
   clock_gate u_init_gate (
     .clk         (clk),
     .enable      (init_start || init_hit),
@@ -237,10 +236,9 @@ module dirty_tracker
   );
 
   always_ff @(posedge init_clk) begin
-    if (init_start) begin
-      init_cleared <= '0;
-    end else begin
-      init_cleared[grant_word[3:0]] <= 1'b1;
+    init_cleared_q <= init_cleared;
+    if (init_hit) begin
+      init_cleared_q[grant_word[3:0]] <= 1'b1;
     end
   end
 
@@ -252,8 +250,8 @@ module dirty_tracker
     end
     request[2] = scan_state == SCAN_CLEAR;
     request_word[2] = lock_word;
-    request[3] = init_busy;
-    request_word[3] = {init_slot_q, init_word};
+    request[3] = init_active;
+    request_word[3] = {init_slot, init_word};
   end
 
   // round-robin pick
@@ -287,7 +285,7 @@ module dirty_tracker
       end
     end
     clear_hit = grant && request[2] && lock_word == grant_word;
-    init_hit = grant && init_busy && grant_word[ADDRESS_W-1:4] == init_slot_q && !init_cleared[grant_word[3:0]];
+    init_hit = grant && init_active && grant_word[ADDRESS_W-1:4] == init_slot && !init_cleared[grant_word[3:0]];
     if (init_hit) begin
       grant_mask = '1;
     end else if (clear_hit) begin
@@ -371,6 +369,8 @@ module dirty_tracker
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) read_enable |-> !(write_enable && write_address == lock_word));
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) init_start |-> !init_busy && !slot_active[init_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) init_start |-> !init_busy && slot_active[init_slot]);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) init_busy |-> $stable(init_slot));
 
 endmodule

@@ -46,6 +46,9 @@ module staging_buffer
   logic [1:0]                        read_segment;
   logic [3:0]                        read_index;
   logic                              read_issue;
+  (* keep *) logic                   read_allocated;
+  (* keep *) logic                   read_landed;
+  (* keep *) logic                   read_room;
   logic                              read_end;
   logic [511:0]                      read_data;
 
@@ -86,15 +89,26 @@ module staging_buffer
 
   // staging macros, 64 bits of every line each
   for (genvar k = 0; k < 8; k++) begin : g_sram
+    // Build the read enable of each macro's clock gate and of its read pin in gates of their own, beside the gate
+    // and the pin, so that neither enable passes a buffer tree. The pin's 5 fF stays off the gate's copy, whose
+    // setup is counted to an early clock. Synthesis merges equal gates unless the nets are dont_touch, and the
+    // kept terms above end each copy at the last gate.
+    (* dont_touch *) logic read_clock_enable;
+    (* dont_touch *) logic read_enable;
+
+    assign read_clock_enable = read_allocated && read_landed && read_room;
+    assign read_enable = read_allocated && read_landed && read_room;
+
     staging_sram u_sram (
-      .clk           (clk),
-      .scan_en       (scan_en),
-      .write_enable  (write_valid),
-      .write_address (write_address),
-      .write_data    (write_data[64*k +: 64]),
-      .read_enable   (read_issue),
-      .read_address  ({read_segment, read_index}),
-      .read_data     (read_data[64*k +: 64])
+      .clk               (clk),
+      .scan_en           (scan_en),
+      .write_enable      (write_valid),
+      .write_address     (write_address),
+      .write_data        (write_data[64*k +: 64]),
+      .read_clock_enable (read_clock_enable),
+      .read_enable       (read_enable),
+      .read_address      ({read_segment, read_index}),
+      .read_data         (read_data[64*k +: 64])
     );
   end
 
@@ -128,9 +142,10 @@ module staging_buffer
   // read landed lines while a line register is free
   assign read_segment = read_count[1:0];
   assign read_end = read_index == segment_length[read_segment];
-  assign read_issue = alloc_count != read_count
-                   && landed[read_segment] > {1'b0, read_index}
-                   && 2'(slot_count + 2'(read_pending)) < 2'(LINE_SLOTS);
+  assign read_allocated = alloc_count != read_count;
+  assign read_landed = landed[read_segment] > {1'b0, read_index};
+  assign read_room = 2'(slot_count + 2'(read_pending)) < 2'(LINE_SLOTS);
+  assign read_issue = read_allocated && read_landed && read_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -6,6 +6,7 @@ module staging_sram (
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data,
+  input  logic        read_clock_enable,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data
@@ -24,7 +25,7 @@ module staging_sram (
 
   sram_clock_gate u_read_clock_gate (
     .clk         (clk),
-    .enable      (read_enable),
+    .enable      (read_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -45,6 +46,9 @@ module staging_sram (
   // passes other edges changes no port, so only this check shows it. An enable that is still
   // unknown before reset has acted is not judged.
   assert property (@(posedge write_clk) $isunknown({write_enable, scan_en}) || write_enable || scan_en);
-  assert property (@(posedge read_clk) $isunknown({read_enable, scan_en}) || read_enable || scan_en);
+  assert property (@(posedge read_clk) $isunknown({read_clock_enable, scan_en}) || read_clock_enable || scan_en);
+
+  // The read gate's enable and the read pin's enable are copies of one condition.
+  assert property (@(posedge clk) $isunknown({read_clock_enable, read_enable}) || read_clock_enable == read_enable);
 
 endmodule

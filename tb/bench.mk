@@ -204,7 +204,7 @@ bench_fault_assertion = $(call bench_fault_case,$(1),$(2),$(3),$(4),%Error: .*$(
 
 .PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults \
         bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
-        bench-fault-pop-late bench-fault-capture-busy
+        bench-fault-pop-late bench-fault-capture-busy bench-fault-wait-request
 
 # A push and a pop of the destination FIFO in one cycle counted as a fall (test=r6, sub-test dest_push_pop).
 bench-fault-push-pop:
@@ -265,6 +265,13 @@ BENCH_FAULT_CAPTURE_BUSY := /^ *|| |lane_captured$$/d
 bench-fault-capture-busy:
 	@$(call bench_fault_assertion,capture_busy_dropped,access_ingress.sv,$(BENCH_FAULT_CAPTURE_BUSY),test=workload)
 
+# A slot's wait that ignores the registered initialization request, so that in the cycle after its start the slot reads
+# a timer not yet loaded and a tracker not yet busy, leaves its wait, and loads its first read within the order delay of
+# its frame entering the compare (test=workload; the copy control's assertion on the first read).
+BENCH_FAULT_WAIT_REQUEST := s/!((init_request || init_busy) \&\& init_owner/!(init_busy \&\& init_owner/
+bench-fault-wait-request:
+	@$(call bench_fault_case,wait_skips_request,copy_control.sv,$(BENCH_FAULT_WAIT_REQUEST),test=workload,%Error: .*copy_control.sv:[0-9]*: Assertion failed in .*: first read of slot [0-9]* issued within the order delay)
+
 bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate \
               bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
-              bench-fault-pop-late bench-fault-capture-busy
+              bench-fault-pop-late bench-fault-capture-busy bench-fault-wait-request
