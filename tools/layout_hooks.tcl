@@ -17,3 +17,16 @@ proc repair_routed {bottom_layer top_layer} {
 proc repair_setup_failing {} {
   repair_timing -setup -few_cells
 }
+
+# Open a trial of layout changes, then keep what followed it or take it back with its wiring. The
+# recovery stage calls these around each batch of hold cells that it takes out.
+proc trial_open {} {
+  begin_trial
+}
+proc trial_close {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
