@@ -35,9 +35,15 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_gates] SRAM clock gates taken off clk"
 
 # Build the trees with strong buffers. The core tree starts at the south-edge pin, whose
-# first stage is the trunk to the centre; skew is bounded, since every port register counts.
+# first stage is the trunk to the centre. The engine's skew is bounded at 40 ps. With 25 ps or
+# less the tree builder delays every leaf to the gated branches' depth, which took two more levels
+# and about 60 ps more insertion at SS. Early and late arrivals at one register differ by about
+# 17% of its insertion at SS, and every path pays that on the part that it does not share, every
+# port path on the whole. The engine's port registers are moved to leaves at the mean further
+# down. The derivative keeps 20 ps.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -max_skew 20 -max_slew 50
+set tree_skew [expr {$design eq "demotion_engine" ? 40 : 20}]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -max_skew $tree_skew -max_slew 50
 
 # Find the tree's buffers below a net, through buffers only, so that gated branches stay out.
 proc tree_buffers_below {net} {
@@ -74,6 +80,7 @@ while {1} {
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   set net [[$inst findITerm Y] getNet]
 }
+set root_net $net
 
 # Hang each SRAM clock gate on the register tree through a small buffer of its own, placed beside
 # the driver of the tree net that it taps, so that the tree net carries only that buffer's pin and
@@ -105,9 +112,9 @@ proc place_beside {inst driver} {
   $inst setLocation [$box xMax] [$box yMin]
   $inst setPlacementStatus PLACED
 }
-# The derivative's branches are BUFx6f. A BUFx4 repeated every 70 um costs about 0.4 ps a micron
-# against the tree's 0.29, so a corner bank far from the root could not lead its registers.
-set branch_cell [expr {$design eq "demotion_engine_16" ? "BUFx6f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+# Branches are BUFx6f. A BUFx4 repeated every 70 um costs about 0.4 ps a micron against the tree's
+# 0.29, so a corner bank far from the root could not lead its registers.
+set branch_cell BUFx6f_ASAP7_75t_L
 set branch 0
 set gate_buffer [dict create]
 foreach gate $sram_gates {
@@ -136,17 +143,29 @@ foreach gate $sram_gates {
 }
 set_propagated_clock [all_clocks]
 
-# Read the constraints again, so that the port budgets count from the mean arrival of the tree.
+# Estimate the wires, then read the constraints again over them, so that the port budgets count from
+# the register nearest the tree's mean arrival. The constraints pick that register from the wires
+# that the session holds when they are read, so this is done after every step that moves the tree
+# or its cells. Read over stale wires, they kept a register that a later session on cts.odb does not
+# pick, and the stage reported another slack than that session.
 set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+proc time_on_tree {} {
+  foreach step {before after} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    if {$step eq "before"} {
+      read_constraints
+    }
+  }
+}
+time_on_tree
 
 # The SRAM inputs need 50 ps of hold at every corner, which took about five delay buffers on each
-# input while an SRAM was clocked with its registers. Move each gate's buffer up the tree, one net
-# at a time, until it clocks the SRAM 50 ps ahead of the mean of the registers that drive its inputs
-# (early arrivals at the fast corner), and take back a step that passes 80 ps or gains nothing.
-# The input paths have the setup slack to give, and the read paths gain the same.
+# input while an SRAM was clocked with its registers. Each gate's branch is tapped high enough in
+# the tree to clock the SRAM 50 to 80 ps ahead of the mean of the registers that drive its inputs
+# (early arrivals at the fast corner). The input paths have the setup slack to give, and the read
+# paths gain the same.
 set sram_clock_lead 50
 proc register_arrival {macro} {
   set inputs {}
@@ -205,48 +224,6 @@ proc repeat_branch {gate} {
   }
 }
 
-if {$design ne "demotion_engine_16"} {
-# Walk twice, since the taps of later gates load the upper nets and slow the earlier ones. Then
-# repeat the long branch wires and walk once more for the repeaters' delay.
-for {set pass 1} {$pass <= 3} {incr pass} {
-if {$pass == 3} {
-  foreach gate $sram_gates {
-    repeat_branch $gate
-  }
-  estimate_parasitics -placement
-}
-foreach gate $sram_gates {
-  set buffer [dict get $gate_buffer $gate]
-  set input [$buffer findITerm A]
-  set lead [sram_lead $gate]
-  set level [dict get $sram_levels $gate]
-  while {$lead < $sram_clock_lead} {
-    set tap [$input getNet]
-    if {![buffer_driven $tap]} break
-    set driver [[$tap getFirstOutput] getInst]
-    set upper [[$driver findITerm A] getNet]
-    if {![buffer_driven $upper]} break
-    $input disconnect
-    $input connect $upper
-    place_beside $buffer [[$upper getFirstOutput] getInst]
-    set moved [sram_lead $gate]
-    if {$moved <= $lead || $moved > $sram_clock_lead + 30} {
-      puts [format "cts: %s kept below %s, a move there gives %.1f ps of lead against %.1f" [$gate getName] \
-        [$upper getName] $moved $lead]
-      $input disconnect
-      $input connect $tap
-      place_beside $buffer $driver
-      break
-    }
-    puts [format "cts: %s tapped on %s, lead %.1f to %.1f ps" [$gate getName] [$upper getName] $lead $moved]
-    set lead $moved
-    incr level
-  }
-  dict set sram_levels $gate $level
-}
-}
-} else {
-
 # Try each gate's taps from the top of the tree down to its first tap, since a one-step walk up
 # stopped where a single step lost lead. Rebuild the branch at every try, with the buffer beside
 # the tap's driver and the repeaters placed again from there, and keep the lowest tap that leads
@@ -277,6 +254,19 @@ proc tap_branch {gate tap} {
   repeat_branch $gate
 }
 
+# Give the engine's SRAM branches a root of their own, a BUFx24 beside the tree's root on the same
+# input, in place of the root net. Nearly every branch taps the root net of the engine's shallow
+# tree, and those loads gave the tree buffers on that net up to 184 ps of slew at SS on global routes.
+if {$design eq "demotion_engine"} {
+  set root [[$root_net getFirstOutput] getInst]
+  set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_sram_root]
+  set sram_root_net [odb::dbNet_create $block clk_sram_root]
+  $sram_root_net setSigType CLOCK
+  [$sram_root findITerm A] connect [[$root findITerm A] getNet]
+  [$sram_root findITerm Y] connect $sram_root_net
+  place_beside $sram_root $root
+}
+
 # the tree nets from the gate's first tap up to the root's output, top first
 set gate_taps [dict create]
 foreach gate $sram_gates {
@@ -287,6 +277,9 @@ foreach gate $sram_gates {
     if {![buffer_driven [$upper getNet]]} break
     set net [$upper getNet]
     set taps [linsert $taps 0 $net]
+  }
+  if {$design eq "demotion_engine" && [lindex $taps 0] eq $root_net} {
+    set taps [lreplace $taps 0 0 $sram_root_net]
   }
   dict set gate_taps $gate $taps
 }
@@ -319,9 +312,137 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       [$tap getName] $best [llength $taps] [sram_lead $gate]]
   }
 }
-}
 detailed_placement
 estimate_parasitics -placement
+
+# Hang the engine's access-lane capture registers and AXI output registers on leaves at the tree's
+# mean arrival at both corners, since every port path is timed from the register nearest that mean
+# and the port-register skew is bounded at 30 ps. A register more than 4 ps from the reference at
+# either corner moves to the leaf within 15 um whose registers arrive nearest it, and a leaf takes
+# at most four more registers, so its own arrival stays. A move that leaves the register no nearer
+# is taken back: with a reach of 30 um the moved registers got up to 69 ps of clock slew and the
+# farthest ended 15 ps from the reference against 10.5 ps before. Registers behind a clock gate stay
+# on their gate.
+# The timer gives a pin's arrival at one corner only in its report, so the report is read.
+proc corner_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+    error "cts: no arrival of clk at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+proc behind_gate {clock_input} {
+  return [string match ICG* [[[[[$clock_input getNet] getFirstOutput] getInst] getMaster] getName]]
+}
+proc reference_arrival {} {
+  set pin [lindex [at_mean_arrival clk] end]
+  return [dict create slow [corner_arrival $pin slow] fast [corner_arrival $pin fast]]
+}
+proc arrival_gap {pin reference} {
+  set gap 0.0
+  foreach corner {slow fast} {
+    set gap [expr {max($gap, abs([corner_arrival $pin $corner] - [dict get $reference $corner]))}]
+  }
+  return $gap
+}
+
+if {$design eq "demotion_engine"} {
+  # find the port registers by connectivity
+  set lane_inputs [get_ports {acc0_valid acc0_frame* acc0_line* acc0_write acc1_valid acc1_frame* acc1_line* acc1_write}]
+  set axi_outputs [get_ports -filter "direction == output" {rd_* wr_*}]
+  set port_pins [concat [get_fanout -from $lane_inputs -endpoints_only -flat] [get_fanin -to $axi_outputs -startpoints_only -flat]]
+  set port_registers [dict create]
+  foreach pin $port_pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    dict set port_registers [$inst getName] $inst
+  }
+  if {[dict size $port_registers] == 0} {
+    error "cts: no registers on the access lanes' inputs or the AXI outputs"
+  }
+
+  # time each leaf of the register tree by one of its registers
+  set reference [reference_arrival]
+  set leaf_nets {}
+  foreach inst [tree_buffers_below [$block findNet clk]] {
+    if {[string match clkbuf_sram* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaf_nets [list $net [get_pins [$iterm getName]] [[$inst findITerm Y] getAvgXY]]
+        break
+      }
+    }
+  }
+  set leaf_gap [dict create]
+  foreach leaf $leaf_nets {
+    lassign $leaf net pin
+    dict set leaf_gap [$net getName] [arrival_gap $pin $reference]
+  }
+
+  set moves {}
+  set gated 0
+  set before {}
+  set added [dict create]
+  set reach [ord::microns_to_dbu 15]
+  dict for {name inst} $port_registers {
+    set clock_input [$inst findITerm CLK]
+    set net [$clock_input getNet]
+    if {[behind_gate $clock_input]} {
+      incr gated
+      continue
+    }
+    set gap [arrival_gap [get_pins [$clock_input getName]] $reference]
+    lappend before $gap
+    if {$gap <= 4.0} continue
+    lassign [$clock_input getAvgXY] - x y
+    set best ""
+    set best_gap [expr {$gap - 2.0}]
+    foreach leaf $leaf_nets {
+      lassign $leaf leaf_net - location
+      lassign $location - leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach || $leaf_net eq $net} continue
+      if {[dict exists $added [$leaf_net getName]] && [dict get $added [$leaf_net getName]] >= 4} continue
+      if {[dict get $leaf_gap [$leaf_net getName]] < $best_gap} {
+        set best $leaf_net
+        set best_gap [dict get $leaf_gap [$leaf_net getName]]
+      }
+    }
+    if {$best eq ""} continue
+    $clock_input disconnect
+    $clock_input connect $best
+    dict incr added [$best getName]
+    lappend moves [list $clock_input $net $gap]
+  }
+  time_on_tree
+
+  # take back the moves that brought a register no nearer the new reference
+  set reference [reference_arrival]
+  set kept 0
+  foreach move $moves {
+    lassign $move clock_input net gap
+    if {[arrival_gap [get_pins [$clock_input getName]] $reference] < $gap} {
+      incr kept
+      continue
+    }
+    $clock_input disconnect
+    $clock_input connect $net
+  }
+  time_on_tree
+
+  # report the spread of the ungated port registers around the new reference
+  set reference [reference_arrival]
+  set after {}
+  dict for {name inst} $port_registers {
+    set clock_input [$inst findITerm CLK]
+    if {![behind_gate $clock_input]} {
+      lappend after [arrival_gap [get_pins [$clock_input getName]] $reference]
+    }
+  }
+  puts [format "cts: %d port registers, %d behind clock gates, %d of %d moves kept, farthest %.1f ps from the reference at the worse corner, %.1f before" \
+    [dict size $port_registers] $gated $kept [llength $moves] [tcl::mathfunc::max {*}$after] [tcl::mathfunc::max {*}$before]]
+}
 
 # report the leads reached
 set leads {}
@@ -339,6 +460,7 @@ puts [format "cts: SRAM clock pins clocked %.1f to %.1f ps ahead of their regist
 # restitch scan chains by leaf
 source [file join $flow_dir scan_reorder.tcl]
 
+time_on_tree
 report_clock_skew
 report_stage_timing cts_tree
 
@@ -408,7 +530,7 @@ repair_timing -setup
 detailed_placement
 check_placement
 
-estimate_parasitics -placement
+time_on_tree
 report_clock_skew
 report_stage_timing cts
 write_stage cts
