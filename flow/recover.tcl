@@ -12,12 +12,20 @@ set block [ord::get_db_block]
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 
-# Hold keeps 10 ps at the fast and the slow corner, as hold repair does. Setup keeps 20 ps at the
-# slow corner, since sign-off extracts again and reads a few ps apart from this extraction. An
-# endpoint that was below either margin already must not get worse.
+# Thresholds at 800 ps. An endpoint that was below either margin already must not get worse.
+# Hold keeps the +5 ps goal at both corners with 5 ps in hand for sign-off's own extraction,
+# which read hold 1.3 ps below this stage's 10 ps at release 2.0.
 set hold_margin 10.0
+
+# Setup keeps the +10 ps goal at the slow corner with 10 ps in hand for sign-off's extraction,
+# which read setup 10.4 ps apart from this stage's at release 2.0.
 set setup_margin 20.0
-set rvt_slack 100.0
+
+# An RVT cell is about 30% slower than its LVT twin at SS, so a swap costs a path about 30% of the
+# delay of the cells that it swaps. That delay scales with the period on the paths near the threshold,
+# so the threshold keeps release 2.0's share of the period, 100 ps of 893 ps: 90 ps at 800 ps, and
+# 100 ps on the derivative, which stays at 893 ps.
+set rvt_slack [expr {round(100.0 * [get_property [get_clocks clk] period] / 893.0)}]
 
 # Judge slew 5% inside the cells' limit of 320 ps. Judged at the limit itself, a first run passed
 # two pins that sign-off then failed at 0.3227 and 0.3215 ns, on nets of RVT cells.
@@ -50,20 +58,25 @@ proc note_limits {} {
   }
 }
 
-# Endpoints that fall below their margin, or below their slack before where that was lower.
+# Endpoints that fall below their margin, or below their slack before where that was lower. An
+# endpoint already below its margin may move by the extraction's own spread once the layout is
+# extracted again.
+set extraction_spread 0.0
 proc failing_endpoints {} {
-  global checks limits
+  global checks limits extraction_spread
   set failing {}
   foreach check $checks {
     lassign $check delay corner margin
     dict for {name endpoint} [endpoints_below $delay $corner $margin] {
       lassign $endpoint slack pin
       set limit $margin
-      if {[dict exists $limits $check $name]} {
-        set limit [expr {min($margin, [lindex [dict get $limits $check $name] 0])}]
+      set allowed 0.01
+      if {[dict exists $limits $check $name] && [lindex [dict get $limits $check $name] 0] < $margin} {
+        set limit [lindex [dict get $limits $check $name] 0]
+        set allowed [expr {max($allowed, $extraction_spread)}]
       }
-      if {$slack < $limit - 0.01} {
-        dict set failing $name [list $delay $corner $pin]
+      if {$slack < $limit - $allowed} {
+        dict set failing $name [list $delay $corner $pin $slack $limit]
       }
     }
   }
@@ -126,7 +139,7 @@ dict for {net pins} [limit_violations] {
 note "start: [dict size $limit_pins] pins break a slew, capacitance or fanout limit"
 
 # RVT swap
-# Candidates are LVT cells with an RVT twin whose every pin keeps 100 ps of setup slack, outside
+# Candidates are LVT cells with an RVT twin whose every pin keeps the threshold of setup slack, outside
 # the clock network and the spare cells. SLVT cells keep their threshold. The twin has the same
 # footprint and pins, so no wire changes.
 set candidates {}
@@ -191,11 +204,18 @@ proc limit_neighbours {net} {
   }
   return $cells
 }
+# A port's delays count from the register that the constraints took as the mean arrival, so the
+# clock side of a port's path is that register's leaf. RVT registers there move every port path.
+set reference_pin [lindex [at_mean_arrival clk] end]
 proc leaf_neighbours {path} {
+  global reference_pin
   set cells {}
   foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-    if {[get_property $pin is_port]} continue
-    set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+    if {[get_property $pin is_port]} {
+      set clock_pins $reference_pin
+    } else {
+      set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+    }
     foreach net [get_nets -quiet -of_objects $clock_pins] {
       foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         lappend cells [get_full_name [get_cells -of_objects $load]]
@@ -241,8 +261,13 @@ for {set round 1} {$round <= 40} {incr round} {
   note "RVT round $round: [dict size $failing] endpoints below their limit, [dict size $violations] nets over a limit,\
     $taken cells taken back"
   if {!$taken} {
+    set names [dict keys $violations]
+    dict for {name check} $failing {
+      lassign $check delay corner - slack limit
+      lappend names [format "%s %s %s %.2f ps against %.2f" $name $delay $corner $slack $limit]
+    }
     error "recover: no RVT cell left to take back for [dict size $failing] endpoints and [dict size $violations] nets\
-      ([join [concat [dict keys $failing] [dict keys $violations]] {, }])"
+      ([join $names {, }])"
   }
 }
 if {[dict size [failing_endpoints]] || [dict size [limit_violations]]} {
@@ -353,7 +378,7 @@ proc choose_batch {kept} {
 # endpoints or were on such nets stay.
 proc remove_batch {batch} {
   global block build_dir bottom_layer top_layer slew_limit
-  begin_trial
+  trial_open
   global_route -start_incremental
   set names {}
   set nets {}
@@ -378,6 +403,16 @@ proc remove_batch {batch} {
   return [list [failing_endpoints] [limit_violations]]
 }
 
+# Judge the batches against limits noted on an extraction of this layout. Against the routing
+# stage's, re-extraction moved endpoints that no batch touched by up to 0.13 ps, so those already
+# below their margin may move by 0.2 ps.
+extract_for_timing recover
+read_constraints
+set_propagated_clock [all_clocks]
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
+note_limits
+set extraction_spread 0.2
+
 set kept {}
 set removed 0
 for {set batch_number 1} {$batch_number <= 12} {incr batch_number} {
@@ -386,7 +421,7 @@ for {set batch_number 1} {$batch_number <= 12} {incr batch_number} {
   while {[llength $batch]} {
     lassign [remove_batch $batch] failing violations
     if {![dict size $failing] && ![dict size $violations]} {
-      end_trial -keep
+      trial_close 1
       break
     }
 
@@ -402,8 +437,9 @@ for {set batch_number 1} {$batch_number <= 12} {incr batch_number} {
         }
       }
     }
-    end_trial -undo
+    trial_close 0
     set rest {}
+    set named 0
     foreach entry $batch {
       lassign $entry name ends nets
       set stays 0
@@ -419,20 +455,28 @@ for {set batch_number 1} {$batch_number <= 12} {incr batch_number} {
       }
       if {$stays} {
         dict set kept $name 1
+        incr named
       } else {
         lappend rest $entry
       }
     }
 
-    # Keep the whole batch where no cell of it can be named as the cause.
-    if {[llength $rest] == [llength $batch]} {
-      foreach entry $batch {
-        dict set kept [lindex $entry 0] 1
+    # Where no cell of the batch can be named as the cause, try its first half and leave the other
+    # half to a later batch, since the rerouted wires of any part can move a path nearby. A part of
+    # fewer than 32 cells stays, since halving it further took many routed trials for a few cells.
+    if {!$named} {
+      if {[llength $batch] < 32} {
+        foreach entry $batch {
+          dict set kept [lindex $entry 0] 1
+        }
+        set named [llength $batch]
+        set rest {}
+      } else {
+        set rest [lrange $batch 0 [expr {[llength $batch] / 2 - 1}]]
       }
-      set rest {}
     }
     note "hold batch $batch_number: [dict size $failing] endpoints below their limit, [dict size $violations] nets over a\
-      limit ([join [dict keys $violations] {, }]), [expr {[llength $batch] - [llength $rest]}] of [llength $batch] cells kept"
+      limit ([join [dict keys $violations] {, }]), $named of [llength $batch] cells kept, [llength $rest] tried again"
     set batch $rest
   }
   incr removed [llength $batch]

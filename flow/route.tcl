@@ -20,19 +20,34 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 
-# Repair setup, and list each cell that the repair resized or added. On the derivative the repair
-# changes only the cells of failing paths, where the layout tool offers that; run on every cell, it
-# resized about 1,000 cells with no path failing, which the recovery stage then took back.
+# Repair setup, and list each cell that the repair resized or added. The repair changes only the
+# cells of failing paths, where the layout tool offers that; run on every cell, it resized about
+# 1,000 cells of the derivative with no path failing, which the recovery stage then took back.
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-if {$design eq "demotion_engine_16" && [llength [info procs repair_setup_failing]]} {
+
+# Set the hold checks aside during the repair and hold the hold cells of the clock tree stage. A
+# repair that sees hold mends, within its own try, the hold that its sizing breaks. On the lane
+# inputs, whose window is narrow, that cost more setup than the sizing won, so the whole try was
+# taken back and no cell changed. Hold repair follows below.
+set hold_cells [get_cells -quiet hold*]
+set_dont_touch $hold_cells
+set_false_path -hold -from [all_clocks]
+if {[llength [info procs repair_setup_failing]]} {
   repair_setup_failing
 } else {
   repair_timing -setup
 }
+unset_dont_touch $hold_cells
+
+# restore the constraints' own hold checks, the crossings' false paths among them
+unset_path_exceptions -hold -from [all_clocks]
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 set changed 0
 set channel [open $build_dir/route.setup_repair.txt w]
 puts $channel "# Cells that setup repair on global-route wires resized or added, written by flow/route.tcl"
@@ -83,6 +98,101 @@ set_propagated_clock [all_clocks]
 if {[llength [info procs repair_routed]]} {
   repair_routed $bottom_layer $top_layer
 }
+
+# Hold floor on extracted wires
+# Repair hold again wherever an endpoint is left under the +5 ps goal at either corner, and route
+# the new cells. The routed repair above is the layout tool's own, so it may be missing, and it
+# takes back a round that costs setup, which can leave such endpoints. The repair aims at the flow's
+# 10 ps margin, since sign-off extracts again and read hold up to 1.3 ps lower at release 2.0.
+set hold_floor 5.0
+set hold_margin 10.0
+extract_for_timing routed_hold
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Run a change, place only the cells that it adds, so that the routed wires of the others stay,
+# route them and extract again.
+proc place_and_route_new {change} {
+  global block build_dir bottom_layer top_layer
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  global_route -start_incremental
+  uplevel 1 $change
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/route.congestion_hold.rpt
+  detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  extract_for_timing routed_hold
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+set previous ""
+for {set round 1} {1} {incr round} {
+  set fast [worst_slack -min -corner fast]
+  set slow [worst_slack -min -corner slow]
+  set worst [expr {min($fast, $slow)}]
+  puts [format "route: hold floor round %d, worst hold %.1f ps (fast), %.1f ps (slow)" $round $fast $slow]
+  if {$worst >= $hold_floor || $round > 3 || ($previous ne "" && $worst < $previous + 0.1)} break
+  set previous $worst
+  place_and_route_new {
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+
+# Pad each endpoint that is still under the margin with a delay cell ahead of its pin, where setup
+# at the slow corner has room for it. The repair buffers a driver's net for all of its loads, and
+# on a lane input that net also feeds a path with next to no setup slack, so it adds nothing there.
+set pad_cell BUFx2_ASAP7_75t_L
+set pad_setup 30.0
+set pad_pins [dict create]
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup eq "INF" || $setup < $pad_setup} {
+      puts [format "route: %s keeps %.1f ps of hold, with %s ps of setup" [get_full_name $pin] \
+        [get_property $path slack] $setup]
+      continue
+    }
+    dict set pad_pins [get_full_name $pin] $pin
+  }
+}
+if {[dict size $pad_pins]} {
+  place_and_route_new {
+    dict for {name pin} $pad_pins {
+      lassign [[$block findITerm $name] getAvgXY] - x y
+      insert_buffer -buffer_cell $pad_cell -load_pins [list $pin] -location [list [ord::dbu_to_microns $x] \
+        [ord::dbu_to_microns $y]] -buffer_name hold_floor -net_name hold_floor_net
+    }
+  }
+}
+puts "route: [dict size $pad_pins] endpoints padded with $pad_cell, worst hold [format %.1f [worst_slack -min -corner fast]] ps\
+  (fast), [format %.1f [worst_slack -min -corner slow]] ps (slow)"
+
+# list the endpoints still under the floor; sign-off judges them
+set channel [open $build_dir/route.hold_floor.txt w]
+puts $channel "# Endpoints under $hold_floor ps of hold after routing, written by flow/route.tcl"
+set under 0
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_floor -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    puts $channel [format "%s\t%.1f\t%s" $corner [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    incr under
+  }
+}
+close $channel
+puts "route: $under endpoint checks under $hold_floor ps of hold after routing, listed in route.hold_floor.txt"
 
 # Write the layout before extraction, which drops the router's patches. The recovery stage
 # takes it from here and fills the rows.
