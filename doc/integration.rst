@@ -619,8 +619,9 @@ rises. The engine sets it when a pop leaves the FIFO holding exactly the mark (i
 low-water interrupt). The ``dest_empty`` interrupt (bit 3) tells you that copies have already stalled.
 
 Read ``ID`` to learn which part you drive (interface description, section Stepping). Release 1.0 reads 0x44450001. Release 1.1,
-the first metal stepping on the base layers of 1.0, reads 0x44450011, and release 2.0, on the second base layers, reads
-0x44450002. Releases 1.1 and 2.0 have the low-water interrupt. Release 1.0 has no ``DEST_LOW``, so on it 0x160 answers with
+the first metal stepping on the base layers of 1.0, reads 0x44450011, release 2.0, on the second base layers, reads
+0x44450002, and release 3.0 at 1.25 GHz, on the third, reads 0x44450003. Releases 1.1, 2.0 and 3.0 have the low-water
+interrupt. Release 1.0 has no ``DEST_LOW``, so on it 0x160 answers with
 ``pslverr`` 1 and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` stays 0. Releases 1.0 and 1.1 have the same pins, abstract and macro
 placement, and the top takes either without a change. Release 2.0 has base layers of its own, and its hand-off files come from its
 own layout (section Hand-off files).
@@ -737,7 +738,7 @@ The 16-bank derivative
 
 A controller whose channels carry 4 GiB of fast tier places ``demotion_engine_16`` in place of ``demotion_engine``, four of
 them, one for each channel. It has the engine's ports, budgets, clocks, resets, scan and registers, with 16 banks, and reads
-``ID`` 0x44451001, by which software tells it from the 32-bank engine. It tracks frames 0 to 65,535. A notification of a
+``ID`` 0x44451002 (0x44451001 at release 2.1), by which software tells it from the 32-bank engine. It tracks frames 0 to 65,535. A notification of a
 higher frame is counted in ``UNTRACKED_COUNT`` and dropped, so the request pipeline must not count on the engine to demote
 frames past 4 GiB. Its hand-off files stand in ``handoff/demotion_engine_16/``, under the same names with its cell name, and are
 built and checked as the engine's are (``make views``, ``make handoff`` and ``make check-integration`` with

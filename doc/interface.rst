@@ -352,7 +352,7 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
    * - 0x000
      - ``ID``
      - RO
-     - 0x44450002 or 0x44451001
+     - 0x44450003 or 0x44451002
      - bits 31:8 block code, 0x444500 for ``demotion_engine`` and 0x444510 for ``demotion_engine_16``; bits 7:4 metal
        stepping, bits 3:0 base-layer stepping (section Stepping)
    * - 0x004
@@ -546,6 +546,14 @@ steppings from 1, and bits 7:4 count the metal-only steppings on that base from 
    * - 2.1
      - 0x44451001
      - ``demotion_engine_16``, first base layers, no metal stepping
+     - in the base layers
+   * - 3.0
+     - 0x44450003
+     - ``demotion_engine`` at 1.25 GHz, third base layers, no metal stepping
+     - in the base layers
+   * - 3.0
+     - 0x44451002
+     - ``demotion_engine_16`` from the RTL of release 3.0, second base layers, no metal stepping
      - in the base layers
 
 Releases 1.1, 2.0 and 2.1 differ at the ports and registers only in ``ID`` and, for 2.1, the bank count (table Frame number split),

@@ -607,7 +607,7 @@ The 16-bank derivative
 
 A controller whose channels carry 4 GiB of fast tier places ``demotion_engine_16``, a hard block of its own built from the same
 RTL beside ``demotion_engine``. Its top module has the engine's ports and holds one engine, ``u_engine``, at ``NUM_BANKS`` 16 and
-``ID`` 0x44451001, so that software tells the two blocks apart by ``ID`` alone. It tracks frames 0 to 65,535 and sweeps them in
+``ID`` 0x44451002 (0x44451001 at release 2.1), so that software tells the two blocks apart by ``ID`` alone. It tracks frames 0 to 65,535 and sweeps them in
 2,048 word-cycles. It keeps release 2.0's SRAM clock gates, register clock gates, hold repair at global route and recovery stage,
 and has its own outline, floorplan, sign-off configuration and hand-off views. Build it with ``DESIGN=demotion_engine_16``.
 
@@ -621,8 +621,8 @@ and has its own outline, floorplan, sign-off configuration and hand-off views. B
      - 32, 131,072
      - 16, 65,536
    * - ``ID``
-     - 0x44450002
-     - 0x44451001
+     - 0x44450003 (0x44450002 at release 2.0)
+     - 0x44451002 (0x44451001 at release 2.1)
    * - macros
      - 41, 24,625 um2
      - 25, 13,389.4 um2
