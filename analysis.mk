@@ -131,3 +131,25 @@ class-drift-case:
 	@grep -q "class_drift: FAIL .*line [0-9]* can't be parsed" $(CLASSES_DIR)/case/drift.log \
 	  || { echo "class_drift failed, but not on the garbled row"; exit 1; }
 	@echo "class_drift fails its deliberately bad case, as it must"
+
+# Setup and hold slack of each access-lane input and their sum, the window that hold cells can only
+# move between the two, on one stage's layout (cts, global_route or route). The bad case asks for
+# the placed layout, whose clocks are ideal.
+.PHONY: lane-windows lane-windows-case
+lane_windows = $(subst -threads $(THREADS) ,-threads $(ANALYSIS_THREADS) ,$(call pnr_script,scripts/lane_windows.tcl, \
+  BUILD_DIR=$(BUILD) LAYOUT_STAGE=$(1) WINDOWS_FILE=$(CLASSES_DIR)/lane_windows_$(1).tsv SPEF_DIR=$(SPEF_DIR) \
+  FLOW_THREADS=$(ANALYSIS_THREADS) PNR_HOOKS=$(PNR_HOOKS)))
+lane-windows:
+	@mkdir -p $(CLASSES_DIR)
+	@$(call lane_windows,$(CLASSES_STAGE)) > $(CLASSES_DIR)/lane_windows_$(CLASSES_STAGE).log 2>&1 \
+	  || { grep -h "FAIL\|Error" $(CLASSES_DIR)/lane_windows_$(CLASSES_STAGE).log | tail -3; exit 1; }
+	@grep "^lane_windows:" $(CLASSES_DIR)/lane_windows_$(CLASSES_STAGE).log
+
+lane-windows-case:
+	@mkdir -p $(CLASSES_DIR)/case
+	@if $(call lane_windows,place) > $(CLASSES_DIR)/case/lane_windows.log 2>&1; then \
+	  echo "lane_windows timed the placed layout"; exit 1; fi
+	@grep "lane_windows: FAIL" $(CLASSES_DIR)/case/lane_windows.log
+	@grep -q "lane_windows: FAIL LAYOUT_STAGE must be cts, global_route or route, not place" $(CLASSES_DIR)/case/lane_windows.log \
+	  || { echo "lane_windows failed, but not on the placed layout"; exit 1; }
+	@echo "lane_windows fails its deliberately bad case, as it must"

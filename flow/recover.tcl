@@ -396,22 +396,21 @@ proc remove_batch {batch} {
   }
   global_route -end_incremental -congestion_report_file $build_dir/recover.congestion.rpt
   detailed_route -output_drc $build_dir/recover.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  # Keep the constraints read before the batches. Read again, they take the register nearest the
+  # mean arrival anew, and a new pick moved every lane input by about 2 ps, whatever the batch held.
   extract_for_timing recover
-  read_constraints
-  set_propagated_clock [all_clocks]
-  set_max_transition [expr {0.95 * $slew_limit}] [current_design]
   return [list [failing_endpoints] [limit_violations]]
 }
 
 # Judge the batches against limits noted on an extraction of this layout. Against the routing
-# stage's, re-extraction moved endpoints that no batch touched by up to 0.13 ps, so those already
-# below their margin may move by 0.2 ps.
+# stage's, re-extraction moved endpoints that no batch touched by up to 0.13 ps, and between
+# batches by up to 0.25 ps, so those already below their margin may move by 0.5 ps.
 extract_for_timing recover
 read_constraints
 set_propagated_clock [all_clocks]
 set_max_transition [expr {0.95 * $slew_limit}] [current_design]
 note_limits
-set extraction_spread 0.2
+set extraction_spread 0.5
 
 set kept {}
 set removed 0
@@ -475,8 +474,14 @@ for {set batch_number 1} {$batch_number <= 12} {incr batch_number} {
         set rest [lrange $batch 0 [expr {[llength $batch] / 2 - 1}]]
       }
     }
-    note "hold batch $batch_number: [dict size $failing] endpoints below their limit, [dict size $violations] nets over a\
-      limit ([join [dict keys $violations] {, }]), $named of [llength $batch] cells kept, [llength $rest] tried again"
+    set examples {}
+    foreach name [lrange [dict keys $failing] 0 2] {
+      lassign [dict get $failing $name] delay corner - slack limit
+      lappend examples [format "%s %s %s %.2f ps against %.2f" $name $delay $corner $slack $limit]
+    }
+    note "hold batch $batch_number: [dict size $failing] endpoints below their limit ([join $examples {, }]),\
+      [dict size $violations] nets over a limit ([join [dict keys $violations] {, }]), $named of [llength $batch] cells kept,\
+      [llength $rest] tried again"
     set batch $rest
   }
   incr removed [llength $batch]

@@ -180,6 +180,83 @@ if {[dict size $pad_pins]} {
 puts "route: [dict size $pad_pins] endpoints padded with $pad_cell, worst hold [format %.1f [worst_slack -min -corner fast]] ps\
   (fast), [format %.1f [worst_slack -min -corner slow]] ps (slow)"
 
+# Balance the access lanes' capture endpoints
+# A lane input's setup and hold slack add up to a window of about 13 to 24 ps, which hold cells can
+# only move between the two, at two slow-corner picoseconds for each fast-corner one. Where such an
+# endpoint misses the +10 ps setup goal or the +5 ps hold goal, step the threshold of one cell on
+# the path of its worse side, slower for hold and faster for setup, and keep the step that leaves
+# its lesser margin highest. The design's worst setup and hold may fall only where they stood under
+# their goals already, and not below the margin that the step leaves. A threshold swap keeps the
+# cell's footprint and wires.
+set setup_goal 10.0
+proc endpoint_margins {pin} {
+  global setup_goal hold_floor
+  return [list [expr {[get_property $pin slack_max] - $setup_goal}] [expr {[get_property $pin slack_min] - $hold_floor}]]
+}
+proc threshold_twin {master direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base threshold]} {
+    return ""
+  }
+  set index [expr {[lsearch {SL L R} $threshold] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[lindex {SL L R} $index]
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+read_rvt_views
+set lane_ports [get_ports {acc0_* acc1_*} -filter "direction == input"]
+set steps 0
+foreach pin [get_fanout -from $lane_ports -endpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  set start [endpoint_margins $pin]
+  for {set step 0} {$step < 16} {incr step} {
+    lassign [endpoint_margins $pin] setup_margin hold_margin_left
+    set least [expr {min($setup_margin, $hold_margin_left)}]
+    if {$least >= 0} break
+    set direction [expr {$hold_margin_left < $setup_margin ? "slower" : "faster"}]
+    set path [lindex [find_timing_paths -to $pin -path_delay [expr {$direction eq "slower" ? "min" : "max"}] \
+      -group_path_count 1] 0]
+    set design_setup [expr {min([worst_slack -max], $setup_goal)}]
+    set design_hold [expr {min([worst_slack -min], $hold_floor)}]
+    set best ""
+    set best_least [expr {$least + 0.1}]
+    foreach point [get_property $path points] {
+      set point_pin [$point pin]
+      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $point_pin]
+      if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} continue
+      set master [get_property $cell ref_name]
+      set twin [threshold_twin $master $direction]
+      if {$twin eq ""} continue
+      replace_cell $cell $twin
+      set after [tcl::mathfunc::min {*}[endpoint_margins $pin]]
+      if {$after > $best_least && [worst_slack -max] >= min($design_setup, $after + $setup_goal) - 0.01 && \
+          [worst_slack -min] >= min($design_hold, $after + $hold_floor) - 0.01} {
+        set best $cell
+        set best_twin $twin
+        set best_least $after
+      }
+      replace_cell $cell $master
+    }
+    if {$best eq ""} break
+    replace_cell $best $best_twin
+    incr steps
+  }
+  if {$step} {
+    lassign $start setup_before hold_before
+    lassign [endpoint_margins $pin] setup_after hold_after
+    puts [format "route: %s, %d threshold steps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [get_full_name $pin] $step \
+      [expr {$setup_before + $setup_goal}] [expr {$setup_after + $setup_goal}] [expr {$hold_before + $hold_floor}] \
+      [expr {$hold_after + $hold_floor}]]
+  }
+}
+puts [format "route: %d threshold steps on the lanes' capture paths, worst setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow)" \
+  $steps [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+
 # list the endpoints still under the floor; sign-off judges them
 set channel [open $build_dir/route.hold_floor.txt w]
 puts $channel "# Endpoints under $hold_floor ps of hold after routing, written by flow/route.tcl"

@@ -11,8 +11,8 @@ foreach name {BUILD_DIR LAYOUT_STAGE WINDOWS_FILE} {
   }
 }
 set stage $::env(LAYOUT_STAGE)
-if {$stage ni {cts global_route}} {
-  fail "LAYOUT_STAGE must be cts or global_route, not $stage"
+if {$stage ni {cts global_route route}} {
+  fail "LAYOUT_STAGE must be cts, global_route or route, not $stage"
 }
 set layout_file $::env(BUILD_DIR)/$stage.odb
 if {![file isfile $layout_file] || [file size $layout_file] == 0} {
@@ -27,9 +27,25 @@ set_thread_count 4
 set ::clock_tree_built 1
 read_layout $layout_file
 read_constraints
+# The routed layout takes sign-off's extraction for each corner from SPEF_DIR, or the recovery
+# stage's own for both.
+if {$stage eq "route"} {
+  if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    set spef_files [dict create slow $::env(SPEF_DIR)/SS.spef fast $::env(SPEF_DIR)/FF.spef]
+  } else {
+    set spef_files [dict create slow $::env(BUILD_DIR)/route.spef fast $::env(BUILD_DIR)/route.spef]
+  }
+  dict for {corner path} $spef_files {
+    if {![file isfile $path] || [file size $path] == 0} {
+      fail "missing or empty parasitics $path"
+    }
+    read_spef -corner $corner $path
+  }
+}
 foreach step {first second} {
   set_propagated_clock [all_clocks]
-  if {$stage eq "global_route"} {
+  if {$stage eq "route"} {
+  } elseif {$stage eq "global_route"} {
     estimate_parasitics -global_routing
   } else {
     set_wire_rc -clock -layer M5
