@@ -72,27 +72,11 @@ foreach inst [concat $banks $staging $dirty] {
 
 source [file join $flow_dir floorplan_taps.tcl]
 
-# Pins by edge: access lanes north, the fast-tier read west and the slow-tier write east within
-# the band between the bank rows, and the remap commit, registers, interrupt, clocks, resets and
-# scan south, with the clock mid-south.
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-set band_bottom [expr {$south_y + $bank_height + 1.0}]
-set band_top [expr {$north_y - 1.0}]
-set south_middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [port_names {acc0_* acc1_*}] -region top:*
-set_io_pin_constraint -pin_names [port_names {rd_*}] -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [port_names {wr_*}] -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [port_names {clk}] -region bottom:[expr {$south_middle - 2}]-[expr {$south_middle + 2}]
-set_io_pin_constraint -pin_names [port_names {remap_* apb_* irq apb_clk rst_n apb_rst_n scan_*}] -region bottom:*
-place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2
+# Pins stay where release 2.1's abstract has them, so that the controller's top takes every later
+# layout of the derivative without a change. That abstract has the access lanes north, the fast-tier
+# read west and the slow-tier write east within the band between the bank rows, and the remap
+# commit, registers, interrupt, clocks, resets and scan south, with the clock mid-south.
+place_ports
 
 # swap the flops for scan flops
 source [file join $flow_dir scan_replace.tcl]

@@ -131,13 +131,16 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$stage.electrical.txt
 }
 
-# Pins stay where the committed abstract has them, so that the controller's top takes every later
-# layout without a change. Each signal pin gets its layer and rectangle from handoff/; the pin order
+# Pins stay where the committed abstract has them (handoff/ for the engine, its own folder there for
+# the derivative), so that the controller's top takes every later layout without a change. Each signal pin gets its layer and rectangle from handoff/; the pin order
 # of that file put the access lanes north, the fast-tier read west, the slow-tier write east, and
 # the remap commit, registers, interrupt, clocks, resets and scan south, with the clock mid-south.
 proc place_ports {} {
   global project_dir design
   set abstract $project_dir/handoff/$design.lef
+  if {![file exists $abstract]} {
+    set abstract $project_dir/handoff/$design/$design.lef
+  }
   set channel [open $abstract]
   set pins [dict create]
   set name ""
