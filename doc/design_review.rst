@@ -400,15 +400,75 @@ release 3.0 and then held fixed while the RTL and layout change.
      - medium
      - The access lanes' budget is the larger of 580 ps and 65% of the period, 580.45 ps at 893 ps and 580 ps at 800 ps
        (193 ps inside the block after the uncertainty).
-     - runs/031: the trial's north input and output paths against 580 ps. Release 3.0's sign-off timing in ``func`` at
-       800 ps covers it in full; that run is not made yet.
+     - runs/031: the trial's north input and output paths against 580 ps; runs/037: release 3.0's sign-off timing in
+       ``func`` at 800 ps with the lanes at 580 ps
    * - R22
      - The copy rate in time rises by 11.6% only while read data returns within 40 cycles, which is 32.0 ns at 1.25 GHz
        against 35.7 ns at 1.12 GHz. A DDR5 controller that returns in 33 to 35 ns gives no gain.
      - low
      - The specification and integration notes state the latency condition in ns for each grade and claim the faster rate
        only under it.
-     - Release 3.0's documents. Not covered yet, since the 1.25 GHz grade is not built.
+     - The specification (section Copy, dirty lines and the commit fence) and the integration notes (section Measured
+       rates) of release 3.0
+
+The changes by class that the trial called for (runs/031) were reviewed the same way before they were made, working concrete
+cases through each change in ordinary operation, at limits and mode changes, and against the budgets. Its findings are R23 to
+R27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - A registered slot initialization request opens a hole in the order delay. With a start at t the slot enters its
+       wait at t+1, reads a timer not yet loaded and a tracker not yet busy, enters its main pass at t+2 and sends its
+       first read near t+5 instead of t+33 (N = 32). A write notified at t-1 can then reach the DDR5 controller after the
+       read, no dirty bit is set and the commit loses the write. A second start at t+1 would also find the tracker busy.
+     - high
+     - The slot's wait, its timer load and the tracker's busy follow the one request register, which also blocks a start
+       in the next cycle. The first read still comes N + 2 cycles after the start.
+     - The locked bench's order-delay runs on the changed RTL; the copy control's assertion that a slot's first read comes
+       at least the order delay after its frame enters the compare, which fails on the bench fault ``wait_skips_request``
+       at both periods (runs/033)
+   * - R24
+     - A lane capture register outside the ingress's busy lets the fence's drain end while it holds a beat. The fence
+       rises at E+1 while the lane still accepts a write to the frame, the drain ends at E+3, the commit finds the summary
+       clean, and the frame is parked and remapped while the line's set lands at E+5.
+     - high
+     - The capture register's valid counts in the ingress's busy, and the specification's drain covers the new stage.
+     - The locked bench's fence runs on the changed RTL; the ingress's assertion that the drain never ends while a lane
+       stage holds a beat, which fails on the bench fault ``capture_busy_dropped`` at both periods. No bench check
+       catches that fault without the assertion (runs/033).
+   * - R25
+     - A 5 ps hold margin at global route equals the +5 ps goal. Release 2.0's worst hold moved from +9.9 ps at global route
+       to +8.4 ps at sign-off, so endpoints repaired to exactly +5 ps would land under the goal, and a later fix costs two
+       SS picoseconds for each FF picosecond.
+     - medium
+     - The margin at global route stays at 10 ps until the drift per class from global route to sign-off is measured. The
+       routing stage repairs hold again on the routed database wherever an endpoint stays under +5 ps.
+     - The drift table by class in runs/037; sign-off's hold at every corner
+   * - R26
+     - The hold-cell bar of 1,800 was not covered: release 2.0 kept 47% of its global-route hold cells, and the trial's
+       3,970 to 4,330 would keep about 1,900 to 2,050.
+     - medium
+     - The tap and repair combination is chosen with its hold cells after the recovery stage counted against the bar,
+       measured before it is adopted.
+     - Hold cells after the recovery stage for each combination run (runs/035, runs/036); the hold table of the analysis
+       at release (runs/037)
+   * - R27
+     - Quadrant trunks do not earn the gain credited to them. Port paths earn no reconvergence credit, and the copy units
+       and the scheduler, hands and queues sit across the midlines, so their paths would still share only the root while
+       the taps add about 15 ps of insertion.
+     - low
+     - Trunks are defined by the floorplan's unit groups, no trunk gain is counted on port paths, and the register tree's
+       insertion is measured and cut as a lever of its own.
+     - Insertion at SS and FF and slack by class for each clock change (runs/034). The tree builder refused trees on group
+       trunks, so no trunk was built and none is counted; the insertion was cut by the tree's skew bound instead.
 
 With the bench of the base of release 3.0 the sign-off's mutants give 29 of 30 and 19 of 20 for the engine and 27 of 30 and
 19 of 20 for the derivative (runs/029). These remain open:
