@@ -63,9 +63,10 @@ foreach inst [$block getInsts] {
   puts $channel [join [list $name [$master getName] [$master getType] [format %.5f $area] $clock $register $slack] "\t"]
 
   # Cells with an RVT twin whose every pin keeps the slack in hand, outside the clock network
-  # and the spare cells, which keep their threshold for later fixes.
+  # and the spare cells, which keep their threshold for later fixes. Cells that the layout holds
+  # (the AXI outputs' port buffers) keep their master too.
   if {[$master getType] ne "CORE" || $clock || $slack eq "-" || $slack <= $rvt_slack} continue
-  if {[string match spare_* $name]} continue
+  if {[string match spare_* $name] || [$inst isDoNotTouch]} continue
   set twin [rvt_twin [$master getName]]
   if {$twin ne ""} {
     lappend candidates [list $name [$master getName] $twin]
