@@ -5,7 +5,9 @@ import argparse
 import re
 import sys
 
-ROW = re.compile(r"^(?P<name>\S.*?)\s+(?P<count>\d+)\s+(?P<timed>\d+)(?:\s+\d+)+\s+(?P<worst>-?\d+\.\d|-)$")
+# The class name fills the first 34 characters of a row, and counts and the worst slack follow.
+NAME_WIDTH = 34
+ROW = re.compile(r"^\s*(?P<count>\d+)\s+(?P<timed>\d+)(?:\s+\d+)+\s+(?P<worst>-?\d+\.\d|-)$")
 
 
 def fail(message):
@@ -23,11 +25,14 @@ def read_table(path):
         fail(f"{path} is not a table of slack by endpoint class")
     rows = {}
     for number, line in enumerate(lines[2:], start=3):
-        match = ROW.match(line)
-        if not match:
+        name = line[:NAME_WIDTH].strip()
+        match = ROW.match(line[NAME_WIDTH:])
+        if not name or not match:
             fail(f"{path} line {number} can't be parsed: {line!r}")
+        if name in rows:
+            fail(f"{path} line {number} repeats the class {name}")
         worst = match.group("worst")
-        rows[match.group("name").strip()] = None if worst == "-" else float(worst)
+        rows[name] = None if worst == "-" else float(worst)
     return lines[0], rows
 
 
@@ -41,8 +46,16 @@ def main():
     title_after, after = read_table(args.after)
     if title_before.split(",")[0] != title_after.split(",")[0]:
         fail("the tables measure different things: " + title_before.split(",")[0] + " and " + title_after.split(",")[0])
-    if set(before) != set(after):
-        fail("the tables' classes differ: " + ", ".join(sorted(set(before) ^ set(after))))
+    # Classes named after a cell master ("other ...", pins that the timer makes endpoints) change name when the recovery
+    # stage swaps a threshold, so only they may be missing from one side; they are left out and named.
+    differ = set(before) ^ set(after)
+    named = sorted(name for name in differ if not name.startswith("other "))
+    if named:
+        fail("the tables' classes differ: " + ", ".join(named))
+    for name in sorted(differ):
+        print(f"class_drift: {name} is in one table only and is left out")
+        before.pop(name, None)
+        after.pop(name, None)
 
     # write the drift, worst first
     print(f"{'class':34} {'before ps':>10} {'after ps':>10} {'drift ps':>9}")
