@@ -470,13 +470,24 @@ R27.
      - Insertion at SS and FF and slack by class for each clock change (runs/034). The tree builder refused trees on group
        trunks, so no trunk was built and none is counted; the insertion was cut by the tree's skew bound instead.
 
-With the bench of the base of release 3.0 the sign-off's mutants give 29 of 30 and 19 of 20 for the engine and 27 of 30 and
-19 of 20 for the derivative (runs/029). These remain open:
+With the bench of the base of release 3.0, on the base's RTL, the sign-off's mutants gave 29 of 30 and 19 of 20 for the
+engine and 27 of 30 and 19 of 20 for the derivative (runs/029). On the RTL of release 3.0 they give 29 of 30 and 19 of 20 for
+the engine and 27 of 30, 18 of 20 for the derivative (runs/037). The bench is held fixed, so a survivor gets no new test. These
+remain open:
 
 * The derivative's control mutant that holds the copy control's abort finish on for one frame slot survives.
   ``commit_behind_aborts`` reaches the case only in the highest slot, because a frame in a lower slot waits for the commit
   unit for two to four cycles, and a write must land in that window.
 * Two checks rest on timing that the interface description leaves free. ``dest_push_pop`` takes the destination pop to
   follow the last write response by a fixed number of cycles, which is how it now catches the mutant that moves the end of
-  the fence's drain. ``take_bit_pairs`` takes each pop to free its queue entry before the hand's next request. Release 3.0's
-  RTL must keep both, since the bench is held fixed.
+  the fence's drain. ``take_bit_pairs`` takes each pop to free its queue entry before the hand's next request. The RTL of
+  release 3.0 keeps both, since the bench is held fixed.
+* The derivative's new control survivor holds slot 7's initialization request match at 0 in the logic of its
+  ``slot_init``; no run of the derivative's bench catches it, and the cause was not looked into.
+* The engine's new control survivor inverts lane 1's skid entry write condition in the logic of the entry's write flag, and
+  no bench run catches it. By reasoning, the flag is read only for a beat that waits in one of lane 1's skid entries.
+* Only the ingress's assertion catches a lane capture register left out of the drain (R24); no bench check fails on that
+  fault. The R23 assertion replaced the copy control's check that the slot timer reads 0 at a main-pass load, which is one
+  cycle stricter on a slot's first burst.
+* The engine misses its setup and hold goals on the access lanes by 0.8 and 3.0 ps (runs/037), where the lanes' window,
+  not a cone in the RTL, binds.

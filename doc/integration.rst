@@ -342,48 +342,53 @@ bounded by one core period, as in the block's constraints.
      - fast (FF)
      - source
    * - ``clk`` insertion delay, earliest to latest sink
-     - 160.3 to 368.3 ps
+     - 136.3 to 354.2 ps
      - not measured
-     - 87.7 to 232.2 ps
-     - ``make verify`` (targets check) on the layout of runs/024
+     - 77.7 to 216.0 ps
+     - ``make verify`` (targets check) on the layout of release 3.0, runs/037
    * - ``clk`` mean arrival at the registers
-     - 325.3 ps
-     - 245.4 ps
-     - 201.2 ps
-     - runs/024
+     - 295.0 ps (release 2.0: 325.3 ps)
+     - 220.3 ps (245.4 ps)
+     - 179.9 ps (201.2 ps)
+     - runs/037 (runs/024)
    * - ``apb_clk`` insertion delay, earliest to latest sink
-     - 126.4 to 149.9 ps
+     - 83.9 to 103.8 ps
      - not measured
-     - 73.8 to 87.0 ps
-     - ``make verify`` (targets check) on the layout of runs/024
+     - 48.9 to 63.5 ps
+     - ``make verify`` (targets check) on the layout of release 3.0, runs/037
    * - ``apb_clk`` mean arrival at the registers
-     - 141.1 ps
-     - 103.3 ps
-     - 81.8 ps
-     - runs/024
+     - 92.9 ps (release 2.0: 141.1 ps)
+     - 68.7 ps (103.3 ps)
+     - 55.3 ps (81.8 ps)
+     - runs/037 (runs/024)
 
 The earliest ``clk`` sinks are the SRAM clock gates, which clock the macros ahead of their registers (the specification,
 section Floorplan).
 
-.. list-table:: Clock and port timing of the block (runs/024)
+.. list-table:: Clock and port timing of the block, release 3.0 at 800 ps (runs/037)
    :header-rows: 1
    :widths: 50 30 20
 
    * - figure
-     - value
+     - value (release 2.0, runs/024)
      - limit
    * - port-register skew, farthest register on a port path from the mean arrival
-     - 18.9 ps
-     - 30 ps (the specification's), 44.65 ps (the sign-off command's)
-   * - worst hold slack, every path and port (FF), into bank 1's SRAM
-     - +8.4 ps
-     - 0 (+5 ps, release 2.0's target)
-   * - worst setup slack (SS), from bank 9's SRAM read data, an estimate on the SRAM's typical-only view
-     - +27.1 ps
-     - 0 (+10 ps, release 2.0's target)
+     - 23.2 ps (18.9 ps)
+     - 30 ps (the specification's)
+   * - worst hold slack, every path and port (FF), ``acc1_valid`` into lane 1's capture register
+     - +2.0 ps (+8.4 ps into bank 1's SRAM)
+     - 0 (+5 ps, the target, open)
+   * - worst setup slack (SS), ``acc*`` inputs into the lanes' capture registers
+     - +9.2 ps (+27.1 ps from bank 9's SRAM read data)
+     - 0 (+10 ps, the target, open)
    * - clock slew at the registers (TT)
-     - 35.0 ps
+     - 36.3 ps (35.0 ps)
      - 60 ps
+
+The access-lane inputs keep 580 ps outside the block at 1.25 GHz, and with the 0 ps minimum input delay their setup and hold
+slack add up to 12 to 24 ps. A top that launches the lanes from registers clocked later than the engine's mean arrival, or
+captures their ready earlier, takes that time from the block's +9.2 ps of setup, and one that launches earlier from its +2.0 ps
+of hold.
 
 Port budgets
 ------------
@@ -569,21 +574,22 @@ power rests on their abstract models, draw most of it.
    * - figure
      - value
      - source
-   * - power, workload run at TT
-     - 235.6 mW, of which the macros' own figures and views 220.9 mW and standard cells 14.9 mW
-     - runs/024
+   * - power, workload run at TT, 1.25 GHz
+     - 241.0 mW, of which the macros' own figures and views 224.3 mW and standard cells 17.0 mW (release 2.0 at 1.12 GHz:
+       235.6 mW)
+     - runs/037 (runs/024)
    * - mean current in each rail
-     - 337 mA
-     - runs/024, power over the supply
+     - 344 mA
+     - runs/037, power over the supply
    * - mean current in one M9 strap
      - 14 mA
-     - runs/024, over 24 straps
+     - runs/037, over 24 straps
    * - static drop in the block, worse rail
-     - 1.66% (11.6 mV)
-     - runs/024
+     - 2.12% (14.8 mV)
+     - runs/037
    * - left for the top, bumps to the block's straps
-     - 1.34% (9.4 mV)
-     - the limit less runs/024
+     - 0.88% (6.2 mV)
+     - the limit less runs/037
 
 The order delay
 ---------------
@@ -809,19 +815,19 @@ multiple of 10.8 um and y0 a multiple of 0.064 um, which leaves 35.37 um between
 four on one grid of the top, at x0 + 2.315 + n x 10.8 um for VSS and x0 + 5.515 + n x 10.8 um for VDD.
 ``make check-integration DESIGN=demotion_engine_16`` places four derivatives so and checks every pin.
 
-.. list-table:: Figures of the derivative's sign-off (runs/027)
+.. list-table:: Figures of the derivative's sign-off on the RTL of release 3.0 (runs/037; release 2.1 in runs/027)
    :header-rows: 1
 
    * - figure
      - derivative
    * - power at TT with the workload's activity, an estimate from the macros' abstract power
-     - 151.0 mW, of which 107 mW the fixed macro figures and 12.6 mW the standard cells
+     - 151.3 mW, of which 107 mW the fixed macro figures and 12.9 mW the standard cells
    * - static IR drop, worse rail
-     - 2.03% (14.2 mV)
+     - 1.73%
    * - setup slack at SS, hold slack at the worst corner
-     - +29.0 ps, +7.5 ps
+     - +31.3 ps, +9.3 ps
    * - port-register skew, clock slew
-     - 12.8 ps, 31.3 ps
+     - 10.4 ps, 36.5 ps
 
 Its timing models are written and checked as the engine's are, so the clocking and port budget rules of the sections above
 hold for it unchanged.

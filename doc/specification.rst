@@ -378,20 +378,31 @@ macros, which block M1 to M4 only.
 Signals use M1 to M7. M8 and M9 carry the power mesh, fed from the controller's bumps on M9. The banks draw 160 of roughly 220 mW
 (5 mW a bank and 3 mW a two-port macro, estimates from the abstract models), so the mesh is densest over the ring. The static
 drop must stay within 3% on each rail. The clock enters at the south edge and runs as a trunk to the centre, then to the ring;
-SRAM clock pins hang on the register tree through their clock gates. Each gate stands beside its macro's clock pin and is
-driven by a small buffer of its own (BUFx4), placed beside the driver of the tree net that it taps, so that the tree net carries
-one 0.6 fF pin and the long wire loads the buffer. The buffer's input starts on the net that drives the nearest leaf of the
-ungated tree and is moved up one net at a time until the macro is clocked 50 ps ahead of the mean of the registers that drive
-its inputs, with the gate's delay counted. A step that passes 80 ps or gains nothing is taken back, and the walk runs twice,
-because the taps made later load the nets near the root. That meets most of the 50 ps of hold that the macros' inputs need
-without delay cells, and their read paths gain the same time. The gate's enable must meet the gate's setup at the gate's own
-clock pin, which is earlier than the macro's by the gate's delay.
+SRAM clock pins hang on the register tree through their clock gates. The tree is built with a skew bound of 40 ps, since a
+bound of 25 ps or less makes the tree builder delay every leaf to the depth of the gated branches, and that took two more
+levels and about 60 ps more insertion at SS. Each SRAM gate stands beside its macro's clock pin and is driven by a BUFx6f
+branch of its own, repeated every 70 um, from a BUFx24 that stands beside the tree's root on the same input. Each gate tries
+every tap from that root's net down to the net that drives its nearest leaf, with its branch placed again at each try, and
+keeps the lowest tap that clocks the macro 50 to 80 ps ahead of the mean of the registers that drive its inputs (early
+arrivals at the fast corner), or the tap nearest that window. That meets most of the 50 ps of hold that the macros' inputs
+need without delay cells, and their read paths gain the same time. The gate's enable must meet the gate's setup at the gate's
+own clock pin, which is earlier than the macro's by the gate's delay. The access lanes' capture registers and the AXI output
+registers are moved to leaves within 15 um that arrive nearer the tree's mean at both corners, because the port budgets count
+from the register nearest that mean. The capture registers are placed within about 20 um of their pins and the AXI output
+registers within 20 um of their edge, with BUFx6f port buffers on the AXI outputs.
 
-Hold is repaired once, on global-route parasitics, with the kit's hold delay cells (HB1xp67 to HB4xp67) and a 10 ps margin.
-After detailed routing a recovery stage works on the extracted wires. It swaps to RVT the LVT cells whose every pin has more
-than 100 ps of setup slack, outside the clock network and the spare cells, and takes back those on any path left with under
-20 ps of setup at the slow corner or 10 ps of hold at either corner. It then takes out, in routed batches, each hold cell whose
-delay every path through it can spare at both corners with 10 ps in hand. Nets are held to 95% of the slew limit. Tied pins of
+Setup is repaired on global-route parasitics on the cells of failing paths only, with the hold checks set aside for the
+repair, which would otherwise take back its whole try for the hold cells that its sizing needs. Hold is then repaired there
+with the kit's hold delay cells (HB1xp67 to HB4xp67) and a 10 ps margin, the +5 ps goal and 5 ps for the drift to sign-off.
+After detailed routing, hold is repaired again on extracted wires while an endpoint stays under +5 ps, an endpoint still under
+10 ps whose setup has 30 ps to give gets a buffer ahead of its pin, and each access-lane capture endpoint that misses +10 ps of
+setup or +5 ps of hold has the threshold of one cell at a time stepped on the path of its worse side. A lane input's setup and
+hold slack add up to a window of 12 to 24 ps at 800 ps, which hold cells can only move between the two, at two slow-corner
+picoseconds for each fast-corner one. A recovery stage then works on the extracted wires. It swaps to RVT the LVT cells whose
+every pin has more setup slack than 100 ps x period / 893 ps (90 ps at 800 ps), outside the clock network and the spare cells,
+and takes back those on any path left with under 20 ps of setup at the slow corner or 10 ps of hold at either corner. It then
+takes out, in routed batches, each hold cell whose delay every path through it can spare at both corners with 10 ps in hand.
+Nets are held to 95% of the slew limit. Tied pins of
 one cell or macro share one tie cell, placed beside them. The Vt rule bounds SLVT cells to 28% of the cells; LVT and RVT are
 free, and the hand-off abstract is written with each RVT cell as its LVT twin, since the top's router reads no implant layer.
 
@@ -602,6 +613,68 @@ The sign-off configuration holds the figures that the sign-off command measures.
 power and the hold cells, from the power and hold tables of ``make analysis``. Power figures rest on the macros' abstract power
 model and are estimates.
 
+The 1.25 GHz grade
+------------------
+
+Release 3.0 runs ``demotion_engine`` at 800 ps in release 2.0's outline, pins, macro placement, power grid and abstract, with
+``ID`` 0x44450003. Its port budgets stay in ns where the neighbour's time does not shrink with the engine's clock: the access
+lanes keep 580 ps outside the block (193 ps inside), the AXI ports 400 ps (373 ps inside) and the remap port 360 ps (413 ps
+inside). The cycle targets are those of release 2.0. The copy rate in time rises with the clock only while the DDR5 controller
+returns read data within 40 cycles, 32.0 ns at 1.25 GHz (section Copy, dirty lines and the commit fence).
+
+The grade keeps release 2.0's power and area targets. The figures are those of release 3.0's sign-off (runs/037), at SS for
+setup and at every corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 at 893 ps
+     - target at 800 ps
+     - release 3.0 at 800 ps
+   * - setup slack at SS
+     - +27.1 ps
+     - at least +10 ps
+     - +9.2 ps, on an access-lane input
+   * - hold slack at every corner
+     - +8.4 ps
+     - at least +5 ps
+     - +2.0 ps at FF, on an access-lane input
+   * - power (``power_mw``)
+     - 235.6 mW
+     - at most 256 mW
+     - 241.0 mW
+   * - standard-cell power
+     - 14.9 mW
+     - at most 23.2 mW
+     - 17.0 mW
+   * - hold cells
+     - 1,432
+     - at most 1,800
+     - 1,623
+   * - cell area (``cell_area_um2``)
+     - 11,597 um2
+     - at most 12,100 um2
+     - 11,636 um2
+   * - SLVT share of cells
+     - 1.9%
+     - at most 28%
+     - 3.3%
+   * - port-register skew, clock slew
+     - 18.9 ps, 35.0 ps
+     - at most 30 ps, 60 ps
+     - 23.2 ps, 36.3 ps
+   * - static IR drop, worse rail
+     - 1.66%
+     - at most 3%
+     - 2.12%
+
+The register tree's mean insertion at SS is 295 ps, against about 340 ps with release 2.0's tree at 800 ps. An access-lane
+input's setup and hold slack add up to 12 to 24 ps at 800 ps, since the lanes keep their 580 ps outside the block, the clock's
+5% derates apply to the whole insertion on a port path and the minimum input delay is 0 ps; +10 ps of setup with +5 ps of hold
+need 15 ps, and the sign-off's worst setup and hold both lie on lane inputs. Power figures rest on the macros' abstract power
+model and are estimates.
+
 The 16-bank derivative
 ----------------------
 
@@ -663,9 +736,9 @@ corner banks, and the bank pipeline keeps its depth, so the round trip stays 5 c
 The clock enters at the south edge and trunks to the centre, as in the engine. The SRAM gates hang on the register tree through
 BUFx6f branches, repeated every 70 um. Each gate tries every tap from the root's net down to the net that drives its nearest
 leaf, with its branch and repeaters placed again at each try, and keeps the lowest tap that clocks the macro 50 to 80 ps ahead
-of its input registers, or the tap nearest that window. A BUFx4 branch, as in the engine, costs about 0.40 ps a micron against
-the tree's 0.29, and from a corner far from the root it could not lead the registers. Setup repair on global-route wires changes
-only the cells of failing paths. The spare cells keep the engine's clusters on a grid of 9 by 5 windows in place of 12 by 5,
+of its input registers, or the tap nearest that window. A BUFx4 branch, as in release 2.0's engine, costs about 0.40 ps a
+micron against the tree's 0.29, and from a corner far from the root it could not lead the registers. The derivative keeps a
+skew bound of 20 ps and taps from the tree's own root. The spare cells keep the engine's clusters on a grid of 9 by 5 windows in place of 12 by 5,
 scaled to the derivative's cell count, which gives 39 clusters and 546 cells where the engine has 49 and 686. The mesh keeps the engine's pitch on M8 and M9, and the fixed macro power is 16 x 5 + 9 x 3 =
 107 mW.
 

@@ -60,14 +60,14 @@ that leaves its lesser margin highest, while the design's worst setup and hold d
 margin that the step leaves. A threshold swap keeps the footprint and the wires. Within that stage the swap to RVT needs the
 RVT views, which the routing stage now reads before the pass.
 
-=====================================================  ==============================  ==============================
-engine, routed, flow's timer                           before the pass                 after (47 steps)
-=====================================================  ==============================  ==============================
-worst setup at SS                                      +1.5 ps (lane 1 ``capture_line``)  +8.5 ps
-worst hold at FF                                       -1.9 ps (lane 1 ``capture_valid``)  +2.4 ps
-lane 1 ``capture_valid``, setup / hold                 +23.2 / -1.9 ps                 +9.3 / +2.4 ps
-lane 0 ``capture_valid``, setup / hold                 +18.0 / +2.0 ps                 +9.5 / +4.5 ps
-=====================================================  ==============================  ==============================
+=====================================================  ====================================  ================
+engine, routed, flow's timer                           before the pass                       after (47 steps)
+=====================================================  ====================================  ================
+worst setup at SS                                      +1.5 ps (lane 1 ``capture_line``)     +8.5 ps
+worst hold at FF                                       -1.9 ps (lane 1 ``capture_valid``)    +2.4 ps
+lane 1 ``capture_valid``, setup / hold                 +23.2 / -1.9 ps                       +9.3 / +2.4 ps
+lane 0 ``capture_valid``, setup / hold                 +18.0 / +2.0 ps                       +9.5 / +4.5 ps
+=====================================================  ====================================  ================
 
 A slower threshold stretches a path more at SS than at FF, so each step also narrows the window: lane 1's ``capture_valid``
 went from 21.3 to 11.7 ps. The two ``capture_valid`` endpoints, whose port also feeds ready and the count, stay under the

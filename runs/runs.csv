@@ -52,3 +52,13 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 032,signoff,27.1,0,8.4,0,0,36222,72066,demotion_engine: make signoff --release on clean clones of 694ed8a and 8868970: SIGNOFF PASS 30 checks with record and 13 goals both times; mutants 29/30 19/20; 62 min for both blocks
 032,signoff,29.0,0,7.5,0,0,22174,51559,demotion_engine_16 in the same runs: SIGNOFF PASS 30 checks with record and 17 goals; mutants 27/30 19/20
 032,ci,,,,,,,,.ci/run on clean clones with an empty HOME: 1596 s on 12a9f40 (another bench build running) and 1606 s on 1024b15; bench runs at both periods beside both blocks
+033,global_route,-0.5,,,,,,72974,demotion_engine RTL of release 3.0 with main's flow at the time (lanes captured plainly; reply count; filter clear match); 4 threads; filter +29.0 queues +25.6 sweep +44.3; lanes -0.5
+033,global_route,0.9,,,,,,71899,demotion_engine copy-side RTL (word pick; init request; staging enables) with main's flow at the time; 4 threads; copy control +0.9 dirty tracker +12.0 staging gate +16.5
+034,global_route,9.1,,10.0,,,,72277,demotion_engine clock tree: re-read fix; top-down SRAM taps on BUFx6f from own root; skew bound 40; port registers at mean; release 2.0 RTL; insertion SS 281 ps FF 167 ps; 2420 hold cells at GR
+035,route,-4.2,,-7.7,,,,,demotion_engine port regions, partial setup repair, hold floor, recovery thresholds on main's clock tree; 4 threads; 3234 hold cells left after recovery
+036,route,1.0,,-2.0,0,0,,72311,demotion_engine integrated RTL and flow on 8 threads before the lane balance; 1522 hold cells left; sign-off slack +1.48 / -2.14 ps
+036,route,9.2,,2.2,0,0,,72311,demotion_engine with the lane threshold balance and steadier recovery; 1522 hold cells left; sign-off slack +9.2 / +2.0 ps
+037,signoff,9.2,0,2.0,0,0,11636,72311,demotion_engine release 3.0 at 800 ps: make signoff --release on a clean clone of bbee354: SIGNOFF FAIL on the two pending goals (setup +9.2 hold +2.0 ps) and the record (release 2.0 figures); 28 checks passed; mutants 29/30 19/20
+037,signoff,9.2,0,2.0,0,0,11636,72311,demotion_engine record run on a clean clone of 3ee9338: SIGNOFF OPEN (28 passed; goals open in signoff/pending); own checks passed; standard-cell power 16.99 mW; hold cells 1623
+037,signoff,31.3,0,9.3,0,0,8972,52544,demotion_engine_16 record run on a clean clone of 3ee9338: SIGNOFF PASS 29 checks with 17 goals; own checks passed; mutants 27/30 18/20; standard-cell power 12.91 mW; hold cells 1391
+037,ci,,,,,,,,.ci/run on a clean clone of bbee354 with an empty HOME: passed in 2188 s beside a release sign-off run; not timed idle
