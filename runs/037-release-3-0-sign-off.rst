@@ -56,7 +56,27 @@ ran on a clean clone of it (section Release run).
 Release run
 -----------
 
-The release run of 8069c6e had not ended when this record was written.
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 8069c6e, with the locked limits beside it and an empty HOME, gave
+for the engine::
+
+    PASS  record       18 of 18 items passed, 0 s
+    FAIL  goals        11 of 13 items passed, 0 s
+            fail setup_slack_ns: 0.009163 (at least 0.01) [open: +9.2 ps at SS against +10 ps, ...]
+            fail hold_slack_ns: 0.002027 (at least 0.005) [open: +2.0 ps at FF against +5 ps, ...]
+    SIGNOFF FAIL demotion_engine (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+A release run admits nothing open, so the two pending goals fail it; every other check passed, the record among them. The
+project's own checks passed after it: equivalence of the routed netlist, the four-state reset runs, the scan shift through
+all 16 chains, the integration and Liberty checks, and the targets with the analysis tables (standard-cell power 16.992 mW,
+hold cells 1,623). For the derivative::
+
+    PASS  goals        17 of 17 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS demotion_engine_16: 30 passed; not applicable: frozen, antenna, levels, faults
+    own checks and sign-off of demotion_engine_16: passed
+
+The run took 57 minutes for both blocks and ended ``sign-off of demotion_engine demotion_engine_16: failed``, on the engine's
+two open goals alone.
 
 Targets
 -------

@@ -62,3 +62,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 037,signoff,9.2,0,2.0,0,0,11636,72311,demotion_engine record run on a clean clone of 3ee9338: SIGNOFF OPEN (28 passed; goals open in signoff/pending); own checks passed; standard-cell power 16.99 mW; hold cells 1623
 037,signoff,31.3,0,9.3,0,0,8972,52544,demotion_engine_16 record run on a clean clone of 3ee9338: SIGNOFF PASS 29 checks with 17 goals; own checks passed; mutants 27/30 18/20; standard-cell power 12.91 mW; hold cells 1391
 037,ci,,,,,,,,.ci/run on a clean clone of bbee354 with an empty HOME: passed in 2188 s beside a release sign-off run; not timed idle
+037,signoff,9.2,0,2.0,0,0,11636,72311,release run make signoff --release on a clean clone of 8069c6e: demotion_engine SIGNOFF FAIL on the two pending goals alone (29 passed with the record); demotion_engine_16 SIGNOFF PASS 30 checks with record and 17 goals; own checks passed for both; 57 min
