@@ -332,8 +332,24 @@ proc corner_arrival {pin corner} {
   }
   return [expr {($early + $late) / 2.0}]
 }
+# The tree builder buffers a gate's own branch too, so look past the tree's buffers for the gate.
 proc behind_gate {clock_input} {
-  return [string match ICG* [[[[[$clock_input getNet] getFirstOutput] getInst] getMaster] getName]]
+  set net [$clock_input getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
 }
 proc reference_arrival {} {
   set pin [lindex [at_mean_arrival clk] end]
