@@ -490,4 +490,6 @@ remain open:
   fault. The R23 assertion replaced the copy control's check that the slot timer reads 0 at a main-pass load, which is one
   cycle stricter on a slot's first burst.
 * The engine misses its setup and hold goals on the access lanes by 0.8 and 3.0 ps (runs/037), where the lanes' window,
-  not a cone in the RTL, binds.
+  not a cone in the RTL, binds. A fourth attempt (runs/038) met both at sign-off's slack check with the valid pins captured
+  plainly, SLVT lane paths and a lane hold margin of 6 ps, but the tree built on its netlist left 2,019 hold cells against
+  R26's bar of 1,800, and it is not adopted.

@@ -113,7 +113,7 @@ Targets
      - at most 1,800
      - 1,432
      - 1,623
-     - +9.3 psCELLS
+     - 1,391
    * - cell area
      - at most 12,100 um2 (derivative 9,500 um2)
      - 11,597 um2

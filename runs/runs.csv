@@ -63,3 +63,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 037,signoff,31.3,0,9.3,0,0,8972,52544,demotion_engine_16 record run on a clean clone of 3ee9338: SIGNOFF PASS 29 checks with 17 goals; own checks passed; mutants 27/30 18/20; standard-cell power 12.91 mW; hold cells 1391
 037,ci,,,,,,,,.ci/run on a clean clone of bbee354 with an empty HOME: passed in 2188 s beside a release sign-off run; not timed idle
 037,signoff,9.2,0,2.0,0,0,11636,72311,release run make signoff --release on a clean clone of 8069c6e: demotion_engine SIGNOFF FAIL on the two pending goals alone (29 passed with the record); demotion_engine_16 SIGNOFF PASS 30 checks with record and 17 goals; own checks passed for both; 57 min
+038,ci,,,,,,,,.ci/run on a clean clone of 85777f2 with an empty HOME on a machine otherwise idle but for three short timing runs on 2 threads: passed in 1691 s
+038,route,2.9,0,4.2,,,,,demotion_engine run A: SLVT lane input paths with the 10 ps hold margin everywhere on release 3.0's RTL; flow's timer after recovery; 1978 hold cells left by recovery; not adopted
+038,route,,,,,,,,demotion_engine run B: plain valid capture in the RTL with SLVT lane paths and a 6 ps lane hold margin; recovery stopped on six lane endpoints at 9.7 ps of hold against its 10 ps; not adopted
+038,signoff,12.1,0,6.9,0,0,11645,72300,demotion_engine run C (as B with recovery holding the lanes to 6 ps): sign-off with the record flag on a clean clone: SIGNOFF FAIL on equiv and rtl (two gated registers moved to an ungated leaf by the clock-tree stage); analysis hold cells 2004 against 1800; not adopted
+038,route,9.1,0,10.0,,,,,demotion_engine run D (as C with the clock-tree stage's gate test fixed): sign-off's slack check setup +10.5 hold +8.6 ps and equivalence passed; analysis hold cells 2019 against 1800; not adopted
+038,route,7.1,0,4.6,,,,,demotion_engine run E (as D on release 3.0's RTL): routed figures in the flow's timer; recovery stopped on eight lane endpoints that lost 0.24 ps of hold; not adopted
