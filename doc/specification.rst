@@ -381,8 +381,9 @@ drop must stay within 3% on each rail. The clock enters at the south edge and ru
 SRAM clock pins hang on the register tree through their clock gates. The tree is built with a skew bound of 40 ps, since a
 bound of 25 ps or less makes the tree builder delay every leaf to the depth of the gated branches, and that took two more
 levels and about 60 ps more insertion at SS. Each SRAM gate stands beside its macro's clock pin and is driven by a BUFx6f
-branch of its own, repeated every 70 um, from a BUFx24 that stands beside the tree's root on the same input. Each gate tries
-every tap from that root's net down to the net that drives its nearest leaf, with its branch placed again at each try, and
+branch of its own, repeated every 70 um. Each gate tries every tap from the top of the tree down to the net that drives its
+nearest leaf: the top is the trunk net from the pin's buffer to the root where the tree has such a stage, as in release 3.0's
+layout, and otherwise a BUFx24 beside the root on the root's input. Its branch is placed again at each try, and the gate
 keeps the lowest tap that clocks the macro 50 to 80 ps ahead of the mean of the registers that drive its inputs (early
 arrivals at the fast corner), or the tap nearest that window. That meets most of the 50 ps of hold that the macros' inputs
 need without delay cells, and their read paths gain the same time. The gate's enable must meet the gate's setup at the gate's
