@@ -115,5 +115,8 @@ What was not run
 * Run D's own checks, analysis tables and whole sign-off: it ran only sign-off's slack and equivalence checks and the
   analysis's hold table. The derivative took run C's RTL change and passed its whole sign-off on it (setup +39.0 ps, hold
   +8.3 ps), which is not adopted either.
-* No attempt was made on the SRAM clock lead of the new tree, for example stronger SRAM branch buffers or the SRAM root on the
-  pin's trunk stage.
+* The SRAM clock lead of the new tree was tried only in the clock-tree stage, on run D's placed database at 4 threads, where
+  that stage gave 15.1 to 52.8 ps as at 8 threads. BUFx12f SRAM branches in place of BUFx6f gave 16.7 to 52.1 ps, and BUFx12f
+  branches on the root's output net in place of the BUFx24 gave 19.9 to 62.0 ps (3 of 50 at 50 ps or more), against 22.5 to
+  84.3 ps (18 of 50) at release 3.0, where the branches tap the trunk net above the root. Neither went further, and a buffer
+  of the clock pin's own ahead of the tree, which release 3.0's tree has, was not tried.
