@@ -115,8 +115,14 @@ What was not run
 * Run D's own checks, analysis tables and whole sign-off: it ran only sign-off's slack and equivalence checks and the
   analysis's hold table. The derivative took run C's RTL change and passed its whole sign-off on it (setup +39.0 ps, hold
   +8.3 ps), which is not adopted either.
-* The SRAM clock lead of the new tree was tried only in the clock-tree stage, on run D's placed database at 4 threads, where
+* The SRAM clock lead of the new tree was tried first in the clock-tree stage alone, on run D's placed database at 4 threads, where
   that stage gave 15.1 to 52.8 ps as at 8 threads. BUFx12f SRAM branches in place of BUFx6f gave 16.7 to 52.1 ps, and BUFx12f
   branches on the root's output net in place of the BUFx24 gave 19.9 to 62.0 ps (3 of 50 at 50 ps or more), against 22.5 to
-  84.3 ps (18 of 50) at release 3.0, where the branches tap the trunk net above the root. Neither went further, and a buffer
-  of the clock pin's own ahead of the tree, which release 3.0's tree has, was not tried.
+  84.3 ps (18 of 50) at release 3.0, where the branches tap the trunk net above the root. A BUFx12f on the clock pin's net
+  ahead of the tree, so that the branches tap the trunk net above the root as at release 3.0, gave 32.4 to 81.4 ps (28 of 50)
+  there. Run D with that buffer, and with the BUFx24 built only where a branch would tap the root's output, at 8 threads gave
+  29.6 to 78.7 ps (24 of 50) and left 1,007 hold cells by the recovery stage's count, but the tree built there put
+  the lanes' window at 9.1 to 19.5 ps (median 15.2 ps), and the flow's timer read setup +0.6 ps and hold +2.9 ps, both on
+  lane inputs. The lanes' window follows where the tree puts their capture registers against its mean at each corner, which
+  moved by more than the SLVT paths gained; a leaf branch for the capture registers placed by the flow, as the SRAM branches
+  are, was not tried.
