@@ -67,15 +67,15 @@ D     as C, with the clock-tree fault fixed                  +9.1 / +10.0 ps    
 E     as D on release 3.0's RTL                              stopped (4)         -                  -            -
 ====  =====================================================  ==================  =================  ===========  ==========
 
-(1) The recovery stage's own count; the others are the analysis's hold table (release 3.0: 1,522 and 1,623).
-(2) The recovery stage's RVT swaps took six lane endpoints from 10.0 to 9.7 ps of hold, under its 10 ps, with no RVT cell
-on their paths to take back.
-(3) Run C's whole sign-off with the record flag, on a clean clone, gave SIGNOFF FAIL with 27 checks passed and the
-equivalence and RTL checks failed: ``2 of 15347 registers' next states differ from the synthesised netlist:
-u_copy.u_write.wr_wdata[143], u_copy.u_write.wr_wdata[150]`` (section The clock-tree fault). The project's own equivalence
-run gave no answer within its budget, and the hold-cell target failed.
-(4) After routing the lanes stood at setup +7.1 ps and hold +4.6 ps, with the threshold balance of runs/036 stepping 44
-cells, and the recovery stage stopped on eight lane endpoints that lost 0.24 ps of hold with no RVT cell to take back.
+* (1) The recovery stage's own count; the others are the analysis's hold table (release 3.0: 1,522 and 1,623).
+* (2) The recovery stage's RVT swaps took six lane endpoints from 10.0 to 9.7 ps of hold, under its 10 ps, with no RVT cell
+  on their paths to take back.
+* (3) Run C's whole sign-off with the record flag, on a clean clone, gave SIGNOFF FAIL with 27 checks passed and the
+  equivalence and RTL checks failed: ``2 of 15347 registers' next states differ from the synthesised netlist:
+  u_copy.u_write.wr_wdata[143], u_copy.u_write.wr_wdata[150]`` (section The clock-tree fault). The project's own equivalence
+  run gave no answer within its budget, and the hold-cell target failed.
+* (4) After routing the lanes stood at setup +7.1 ps and hold +4.6 ps, with the threshold balance of runs/036 stepping 44
+  cells, and the recovery stage stopped on eight lane endpoints that lost 0.24 ps of hold with no RVT cell to take back.
 
 In run C the lane windows (setup plus hold, ``make lane-windows``) were 20.5 to 41.1 ps at global route, 24.4 to 46.6 ps on the
 routing stage's extraction and 24.7 to 47.6 ps on sign-off's, against 12.0 to 26.0 ps at release 3.0. The lanes' hold fell by
