@@ -70,3 +70,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 038,route,9.1,0,10.0,,,,,demotion_engine run D (as C with the clock-tree stage's gate test fixed): sign-off's slack check setup +10.5 hold +8.6 ps and equivalence passed; analysis hold cells 2019 against 1800; not adopted
 038,route,7.1,0,4.6,,,,,demotion_engine run E (as D on release 3.0's RTL): routed figures in the flow's timer; recovery stopped on eight lane endpoints that lost 0.24 ps of hold; not adopted
 038,ci,,,,,,,,.ci/run on a clean clone of e511de9 with an empty HOME: passed in 1642 s beside clock-tree trials of runs/038 on 4 to 8 threads
+038,ci,,,,,,,,.ci/run on a clean clone of 9271884 with an empty HOME on an idle machine: passed in 1532 s
