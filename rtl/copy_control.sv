@@ -134,6 +134,7 @@ module copy_control
   logic                                      engine_finish;
   logic [FRAME_SLOTS-1:0]                    queued;
   logic [SLOT_ID_W-1:0]                      queued_slot;
+  logic [SLOT_ID_W-1:0]                      queued_pointer;
   logic [3:0]                                next_word;
   logic [1:0]                                engine_group;
   logic [15:0]                               group_lines;
@@ -291,13 +292,13 @@ module copy_control
 
   // re-copy engine
   always_comb begin
-    queued_slot = '0;
     for (int s = 0; s < FRAME_SLOTS; s++) begin
       queued[s] = phase[s] == PHASE_QUEUED;
     end
-    for (int s = FRAME_SLOTS - 1; s >= 0; s--) begin
-      if (queued[s]) begin
-        queued_slot = SLOT_ID_W'(s);
+    queued_slot = queued_pointer;
+    for (int i = FRAME_SLOTS - 1; i >= 0; i--) begin
+      if (queued[queued_pointer + SLOT_ID_W'(i)]) begin
+        queued_slot = queued_pointer + SLOT_ID_W'(i);
       end
     end
     next_word = '0;
@@ -334,6 +335,15 @@ module copy_control
   assign engine_request = burst_ready && !engine_stop;
   assign word_pop = word_count != '0 && (head_lines == '0 || engine_stop);
   assign engine_finish = engine_active && !scan_waiting && word_count == '0 && (engine_words == '0 || engine_stop);
+
+  // serve waiting slots in turn, from the one after the last served
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queued_pointer <= '0;
+    end else if (!engine_active && |queued) begin
+      queued_pointer <= queued_slot + SLOT_ID_W'(1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

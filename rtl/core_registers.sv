@@ -160,7 +160,7 @@ module core_registers
   end
 
   // core reset indication
-  // The minimum rst_n of 32 clk cycles keeps this flag high for at least 31 cycles (27.7 ns), which spans two
+  // The minimum rst_n of 32 clk cycles keeps this flag high for at least 31 cycles (24.8 ns at 800 ps), which spans two
   // apb_clk edges, so the register domain sees every core reset and never waits on a request the core dropped.
   always_ff @(posedge clk) begin
     if (rst) begin

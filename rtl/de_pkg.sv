@@ -27,7 +27,7 @@ package de_pkg;
   localparam int BURST_LINES = 16;
   localparam int SEGMENTS = 4;
   localparam int DEST_FIFO_DEPTH = 16;
-  localparam int VICTIM_QUEUE_DEPTH = 32;
+  localparam int VICTIM_QUEUE_WORDS = 17;
 
   // register defaults
   localparam logic [2:0] DEFAULT_THRESHOLD = 3'd4;

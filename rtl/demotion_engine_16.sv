@@ -73,11 +73,11 @@ module demotion_engine_16 (
   output logic         irq
 );
 
-  // Give the derivative its own ID, block code 0x444510 on its second base layers, so that
+  // Give the derivative its own ID, block code 0x444510 on its third base layers, so that
   // software tells it from the 32-bank engine by ID alone.
   demotion_engine #(
     .NUM_BANKS (16),
-    .ID        (32'h44451002)
+    .ID        (32'h44451003)
   ) u_engine (
     .clk         (clk),
     .rst_n       (rst_n),

@@ -26,18 +26,14 @@ module victim_queue
   input  logic                   victim_pop
 );
 
-  localparam int TAKE_SIZE = 16;
-  localparam int OCCUPANCY_W = $clog2(VICTIM_QUEUE_DEPTH + 1);
-
-  // A take is issued only while at most 16 frames are queued or reserved, so at most 17 words with
-  // a victim are held: the head register and 16 entries behind it.
-  localparam int ENTRIES = VICTIM_QUEUE_DEPTH / 2;
+  // The head register and the entries behind it hold one word of flags each.
+  localparam int ENTRIES = VICTIM_QUEUE_WORDS - 1;
   localparam int POINTER_W = $clog2(ENTRIES);
+  localparam int HELD_W = $clog2(VICTIM_QUEUE_WORDS + 1);
 
-  logic [OCCUPANCY_W-1:0]          occupancy;
-  logic [1:0]                      reserved;
+  logic [2:0]                      in_flight;
+  logic [HELD_W-1:0]               held;
   logic [4:0]                      flag_sum;
-  logic                            counted;
 
   logic                            head_valid;
   logic [HAND_BANK_W-1:0]          head_bank;
@@ -83,27 +79,23 @@ module victim_queue
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      counted <= 1'b0;
       entered <= '0;
     end else begin
-      counted <= flags_valid;
       entered <= flags_valid ? flag_sum : 5'd0;
     end
   end
 
-  // frame and reservation counts
-  // A word's frames enter the occupancy, and its reservation ends, one cycle after the word itself enters the
-  // queue, so the count of its flags has a cycle of its own. Until then the reservation still covers the word.
-  assign take_allowed = (reserved == 2'd0 && occupancy <= OCCUPANCY_W'(TAKE_SIZE))
-                        || (reserved == 2'd1 && occupancy == '0);
+  // words held and takes in flight
+  // A take reserves one word from its request until its flags arrive, when the word enters the queue or, with no
+  // victim, is dropped. A hand has at most three takes in flight, so every request can take while the queue is short.
+  assign held = HELD_W'(head_valid) + HELD_W'(entry_count);
+  assign take_allowed = held + HELD_W'(in_flight) < HELD_W'(VICTIM_QUEUE_WORDS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      occupancy <= '0;
-      reserved <= '0;
+      in_flight <= '0;
     end else begin
-      occupancy <= occupancy + OCCUPANCY_W'(entered) - OCCUPANCY_W'(pop);
-      reserved <= reserved + 2'(reserve) - 2'(counted);
+      in_flight <= in_flight + 3'(reserve) - 3'(flags_valid);
     end
   end
 
@@ -206,10 +198,10 @@ module victim_queue
   assign victim_valid = head_valid;
   assign victim_frame = FRAME_W'({head_word, 2'(HAND), head_bank, head_slot});
 
-  // reserved entries never exceed free ones
+  // words held and reserved never exceed the queue
   property reservation_fits;
     @(posedge clk) disable iff (rst !== 1'b0)
-      TAKE_SIZE * int'(reserved) <= VICTIM_QUEUE_DEPTH - int'(occupancy);
+      int'(held) + int'(in_flight) <= VICTIM_QUEUE_WORDS;
   endproperty
 
   assert property (reservation_fits);
@@ -223,7 +215,7 @@ module victim_queue
 
   property flags_reserved;
     @(posedge clk) disable iff (rst !== 1'b0)
-      (flags_valid || counted) |-> reserved != 2'd0;
+      flags_valid |-> in_flight != 3'd0;
   endproperty
 
   assert property (flags_reserved);
