@@ -220,9 +220,13 @@ the last sweep started. Four hands run at once. Hand h updates the banks whose t
 plus the pipeline, whatever the set traffic. The length of the last full sweep, from its start to its last update, is in
 ``SWEEP_CYCLES``.
 
-Each hand has a victim queue of 32 entries. A hand's request carries the take bit only when at least 16 entries are free beyond
-those reserved by requests still in flight. Victims of one word enter the queue in slot order. The copy control takes victims
-from the four queues round-robin.
+Each hand has a victim queue that holds the flags of 17 words, with up to 16 victims in each. A hand's request carries the take
+bit when the words queued and the hand's taken requests still in flight leave at least one word free. A word counts as queued
+from the cycle after its flags reach the queue until the cycle after its last victim is popped, and a taken request counts as
+in flight from the cycle after its request register is valid until its flags reach the queue. A hand has at most three taken
+requests in flight, so every request takes while its queue holds 13 words or fewer, whatever bank it goes to. A taken word
+without a victim frees its place when its flags arrive. Victims of one word enter the queue in slot order. The copy control
+takes victims from the four queues round-robin.
 
 The round trip of a hand's request, from the cycle in which its request register is valid to the cycle in which its response
 register holds the victim flags, is at most 6 cycles without contention. ``ROUND_TRIP`` holds the longest one seen since the
@@ -278,7 +282,8 @@ A pass ends when the slot has no read address, read beat, write beat or write re
 the slot's non-zero bitmap words, clears the bits it read, and copies those lines again. A re-copy burst covers one aligned group of
 16 lines, from its first to its last dirty line; clean lines between them are copied again. Its read address issues at least
 ``ORDER_DELAY`` cycles after its bits were cleared. Passes repeat until a pass ends with the bitmap empty. The number of re-copy
-passes is counted in ``RECOPY_COUNT``.
+passes is counted in ``RECOPY_COUNT``. One slot's re-copy pass runs at a time, and slots waiting for one are served in turn,
+starting from the slot after the one served last.
 
 When a pass ends with the bitmap empty, the commit fence goes up (one slot at a time), the lanes drain, and the bitmap is checked
 again. If it is still empty, the frame is parked through set lane 0 and the remap commit is sent. Otherwise the fence drops and

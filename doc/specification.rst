@@ -100,9 +100,9 @@ Units
      - Hand h owns the banks whose top two bank bits equal h and walks them bank-interleaved, one word every 2 cycles, so each
        bank sees a hand every 16 cycles.
    * - victim queue (4)
-     - 32 entries a hand. A request carries the take bit only when 16 entries are free beyond those reserved by takes in flight.
-       A take reserves 16 entries at issue. Its victims enter the queue when its flags arrive, and the unused entries return
-       one cycle later, once the count of the flags is registered (R2).
+     - The flags of 17 words a hand, in a head register and 16 entries. A take reserves one word from its request until its
+       flags arrive, when the word enters the queue or, with no victim, is dropped. A request carries the take bit when the
+       words held and reserved leave one free, so no taken frame can be lost (R2).
    * - copy control
      - 8 frame slots (fast frame, slow frame, counters, passes, state). Takes victims round-robin and destination frames from a
        16-entry FIFO that software fills.
@@ -186,11 +186,11 @@ reads the old word, so the merge stage forwards the older write data when the re
 is done a cycle early so that the merge stage holds only the forwarding mux, the reference and age update and the threshold
 compare.
 
-The victim queue counts the flags into a register at t+6, where the take's victims enter the queue's occupancy and its
-reservation ends. A hand samples the take condition one cycle before each of its requests, which around this reply is at t+5
-and t+7. The count is missing at the first and present at the second either way, so the take bits are those of a count made at
-t+5. A 6-cycle round trip would move the count past the sample at t+7, and a take would then wait one more request for the
-unused entries.
+A take's reservation ends on the edge on which its flags reach the victim queue at t+5, which is also the edge that enters its
+word, so the words held and reserved together do not change there. A hand samples the take condition one cycle before each of
+its requests, at t+1, t+3 and t+5 around this reply, so at most three of its taken requests are in flight at a sample. A 6-cycle
+round trip frees a word without victims one request later and changes no other take bit. The victims are counted into a
+register at t+6 for ``VICTIM_COUNT``.
 
 Copy, dirty lines and the commit fence
 --------------------------------------
