@@ -413,7 +413,7 @@ mode times the paths of ``scan_en`` itself, so the test program must let it sett
    * - ``acc0_*``, ``acc1_*``
      - north
      - ``clk``
-     - 580.45 ps (65% of the period, and never under 580 ps)
+     - 580 ps for ``demotion_engine``, 580.45 ps for ``demotion_engine_16`` (65% of the period, and never under 580 ps)
      - 4.5 ns
    * - ``rd_*``
      - west
@@ -438,7 +438,7 @@ mode times the paths of ``scan_en`` itself, so the test program must let it sett
    * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - south
      - ``clk``
-     - 45% of the period (402 ps)
+     - 45% of the period (360 ps for ``demotion_engine``, 402 ps for ``demotion_engine_16``)
      - 4.5 ns
    * - ``scan_in[15]``, ``scan_out[15]``
      - south

@@ -85,10 +85,11 @@ two-entry skid buffer is full. The engine samples a lane only in the cycle of a 
 may wait, change or be withdrawn.
 
 A notification is offered after the request pipeline has translated its address, so a remap commit can overtake it. Ready is 0 on
-both lanes from before the commit's final bitmap check until two cycles after the ``remap_ready`` handshake, and the engine never
-waits for an offered notification to send the commit. The request pipeline must translate again every request whose notification
-was not accepted at the handshake, and withdraw or change that notification before ready is 1 again, because a write that kept the
-old fast frame would be lost (the integration notes, section The order delay).
+both lanes from before the commit's final bitmap check. Ready is 0 in the cycle after the edge that takes the ``remap_ready``
+handshake, and can be 1 again from the next. The engine never waits for an offered notification to send the commit. The request
+pipeline must translate again every request whose notification was not accepted at the handshake, and withdraw or change that
+notification before ready is 1 again, because a write that kept the old fast frame would be lost (the integration notes, section
+The order delay).
 
 Every accepted notification is a set of its frame, unless a recent-frame filter hit removes it from the set path or the frame is
 not tracked. A write notification is also compared with the frames being copied, and sets the line's bit in the dirty-line bitmap
@@ -113,12 +114,14 @@ of the matching frame slot. The filter never removes a notification from that di
      - ``frame[15:8]``
      - 0 to 65,535; a notification above is counted in ``UNTRACKED_COUNT`` and dropped
 
-The recent-frame filter holds the last 16 distinct frames that went to the set path. A notification whose frame is in the filter
-is counted in ``FILTER_HITS`` and makes no set. Entries of a word are cleared in the cycle in which a hand's update of that word
-is granted, so the first notification of a frame after each sweep of its word always makes a set, except that a notification
-accepted within four cycles before that grant can be filtered. Such a frame then looks accessed before the sweep. The park of a
-frame at its commit also removes that frame's entry, so the first notification of the frame after the lanes reopen makes a set and
-the frame is tracked again. The order of two notifications of one lane is kept. Two lanes are independent.
+The recent-frame filter has 16 entries, which the frames that go to the set path fill in turn, so a frame leaves it 16 insertions
+after its own or when it is cleared. Both lanes look up the entries as they stand before the insertions of the same cycle. A
+notification whose frame is in the filter is counted in ``FILTER_HITS`` and makes no set. Entries of a word are cleared in the
+cycle in which a hand's update of that word is granted, so the first notification of a frame after each sweep of its word always
+makes a set, except that a notification accepted within four cycles before that grant can be filtered. Such a frame then looks
+accessed before the sweep. The park of a frame at its commit also removes that frame's entry, so the first notification of the
+frame after the lanes reopen makes a set and the frame is tracked again. The order of two notifications of one lane is kept. Two
+lanes are independent.
 
 Frame states
 ------------
@@ -191,8 +194,8 @@ Where requests meet
      - The set wins: the line stays dirty and is copied again in the next pass.
    * - remap commit and notifications
      - The fence drops ready on both lanes before the final bitmap check. Every notification accepted before the fence is
-       applied before that check. A line marked then makes the engine lower the fence and run another pass. Ready returns
-       two cycles after the ``remap_ready`` handshake.
+       applied before that check. A line marked then makes the engine lower the fence and run another pass. Ready is 0 in
+       the cycle after the edge that takes the ``remap_ready`` handshake, and can be 1 again from the next.
    * - remap commit and a notification offered but not accepted
      - The engine sends the commit without waiting for it. The request pipeline translates the request again and withdraws or
        changes the notification before ready returns (section Access lanes).
@@ -214,11 +217,12 @@ Where requests meet
 Sweeps
 ------
 
-A sweep starts on a write of 1 to ``COMMAND.sweep``, or when ``CTRL.sweep_enable`` is 1 and ``SWEEP_PERIOD`` cycles have passed since
-the last sweep started. Four hands run at once. Hand h updates the banks whose two top bank bits equal h, one word every
-2 cycles, taking word w of each of its banks in turn before word w+1. A full sweep takes 4,096 cycles at 32 banks (2,048 at 16)
-plus the pipeline, whatever the set traffic. The length of the last full sweep, from its start to its last update, is in
-``SWEEP_CYCLES``.
+A sweep starts on a write of 1 to ``COMMAND.sweep``, or when ``CTRL.sweep_enable`` is 1 and ``SWEEP_PERIOD`` cycles have passed
+since the last sweep started. Four hands run at once. Hand h updates the banks whose two top bank bits equal h, one word every 2
+cycles, taking word w of each of its banks in ascending bank order before word w+1. A full sweep takes 4,096 cycles at 32 banks
+(2,048 at 16) plus the pipeline, whatever the set traffic. The length of the last full sweep, from its start to its last update, is
+in ``SWEEP_CYCLES``. The period counts from the last sweep start, or from the core reset before the first, whether or not
+``sweep_enable`` is 1. A period that ends during a sweep starts the next sweep when that one ends.
 
 Each hand has a victim queue that holds the flags of 17 words, with up to 16 victims in each. A hand's request carries the take
 bit when the words queued and the hand's taken requests still in flight leave at least one word free. A word counts as queued
@@ -272,11 +276,11 @@ in the cycle its bitmap clearing starts; its first read address issues at least 
      - 1 on the last beat of each burst
 
 The main pass reads the frame in 64 bursts of 16 lines, in line order. A burst's read address issues only when one of the four
-16-line staging segments is free, so ``rd_rready`` is 1 whenever ``rst_n`` is not asserted. Bursts of different slots interleave.
-Write addresses are issued in the order of the read addresses, each no later than the burst's first write beat, and the write
-beats follow in the same order. ``wr_bready`` is 1 whenever ``rst_n`` is not asserted. At most four read bursts are outstanding.
-The engine counts read beats from the burst length, so ``rd_rlast`` is not used; a connected block must still drive it as AXI4
-requires.
+16-line staging segments is free, so ``rd_rready`` is 1 whenever the core is not in reset. Bursts of different slots interleave.
+Write addresses are issued in the order of the read addresses, each no later than the burst's first write beat, and the write beats
+follow in the same order. A write address can be offered while its burst's read address still waits for ``rd_arready``.
+``wr_bready`` is 1 whenever the core is not in reset. At most four read bursts are outstanding. The engine counts read beats from
+the burst length, so ``rd_rlast`` is not used; a connected block must still drive it as AXI4 requires.
 
 A pass ends when the slot has no read address, read beat, write beat or write response outstanding. The copy control then reads
 the slot's non-zero bitmap words, clears the bits it read, and copies those lines again. A re-copy burst covers one aligned group of
@@ -308,10 +312,11 @@ You can see only that ready is 0 and, later, the commit, so you must not rely on
 Exactly one remap commit is sent for each frame copied without error. It follows the last write response of that frame.
 
 A frame is aborted when a read response or a write response of its bursts is not OKAY, once its outstanding beats and responses
-have returned, or when a pass ends with a non-empty bitmap after ``MAX_PASSES`` re-copy passes. An aborted frame is released
-(taken to ref 1, age 0) through a set lane, counted in ``ABORT_COUNT``, and its fast frame, destination and reason are held in
-``LAST_ABORT``. Its destination is not used again; software may push it again. Write beats of a burst whose read failed still go
-out, with the data that arrived.
+have returned, or when a pass ends with a non-empty bitmap after ``MAX_PASSES`` re-copy passes. Finished frames pass through the
+commit unit one at a time, so an abort also waits for a remap commit ahead of it, for as long as ``remap_ready`` holds that commit.
+An aborted frame is released (taken to ref 1, age 0) through a set lane, counted in ``ABORT_COUNT``, and its fast frame,
+destination and reason are held in ``LAST_ABORT``. Its destination is not used again; software may push it again. Write beats of a
+burst whose read failed still go out, with the data that arrived.
 
 An error response stops the frame's read addresses within one or two cycles, as the table below gives, counted from the cycle t
 in which the response is transferred. A burst of the frame whose read address has not been offered by then is dropped, and it
@@ -342,8 +347,9 @@ Registers are 32 bits wide at the byte offsets below. ``paddr[1:0]`` is ignored.
 completes with ``pslverr`` 1. A write to an RO register is ignored and completes with ``pslverr`` 0. A read of a WO register
 returns 0.
 
-The first three registers are in the register domain and answer with no wait state. The others are in the core domain. An access
-to them crosses to the core and back, with ``pready`` 0 until it completes (at most 12 ``apb_clk`` cycles).
+The first three registers are in the register domain and answer with no wait state. The others are in the core domain. An access to
+them crosses to the core and back, with ``pready`` 0 until it completes (at most 12 ``apb_clk`` cycles of access phase, also for
+the first access after a register reset and for an access that meets a core reset).
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +395,7 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
      - ``SWEEP_PERIOD``
      - RW
      - 0x10000
-     - cycles from one periodic sweep start to the next
+     - bits 31:0, cycles from one periodic sweep start to the next
    * - 0x110
      - ``ORDER_DELAY``
      - RW
@@ -465,7 +471,8 @@ to them crosses to the core and back, with ``pready`` 0 until it completes (at m
      - ``LAST_ABORT``
      - RO
      - 0
-     - bits 16:0 fast frame, bits 29:28 reason (0 read error, 1 write error, 2 passes exhausted), bit 31 valid
+     - bits 16:0 fast frame, bits 29:28 reason (0 read error, 1 write error, 2 passes exhausted), bit 31 valid. The reason
+       gives the error that stopped the frame first (section Copy), a read error when both stop it on one edge.
    * - 0x14C
      - ``LAST_ABORT_DEST``
      - RO
@@ -589,11 +596,11 @@ Resets
 Both are active low and are synchronized by two flip-flops in their own domain, so each takes effect two to three cycles of its
 clock after it is asserted and ends two to three cycles after it is released. Both clocks must run during a reset.
 
-While ``rst_n`` is asserted, and until the core has left reset, the engine drives ``accN_ready``, ``rd_arvalid``, ``rd_rready``,
-``wr_awvalid``, ``wr_wvalid``, ``wr_bready`` and ``remap_valid`` to 0. The connected blocks must reset their side of the access,
-AXI and remap interfaces with ``rst_n``, as the integration notes say. After the core reset the initialization pass writes every
-frame as parked (section Frame states), and the lanes become ready when it ends. The contents of the SRAMs before that are not used. A notification
-offered in the first cycle in which ready is 1 is accepted.
+From the cycle in which ``rst_n`` takes effect until the core has left reset, the engine drives ``accN_ready``, ``rd_arvalid``,
+``rd_rready``, ``wr_awvalid``, ``wr_wvalid``, ``wr_bready`` and ``remap_valid`` to 0. The connected blocks must reset their side of
+the access, AXI and remap interfaces with ``rst_n``, as the integration notes say. After the core reset the initialization pass
+writes every frame as parked (section Frame states), and the lanes become ready when it ends. The contents of the SRAMs before that
+are not used. A notification offered in the first cycle in which ready is 1 is accepted.
 
 While the core domain is in reset as seen from the register domain (``APB_STATUS.core_reset``), an access to a core-domain register
 completes at once with ``pslverr`` 1. An access already waiting for the core when the core reset arrives completes with

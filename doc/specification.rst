@@ -333,8 +333,8 @@ acknowledge until the request falls. The interrupt level is synchronized into th
 
 A reset of one domain alone leaves the other running. The minimum lengths in the interface description follow from the crossing.
 A core reset must last long enough for the register domain to see it, so that an access waiting for the core ends with an error
-and does not wait for an acknowledge that the reset has cleared: 32 cycles of ``clk`` are 28.6 ns, almost three ``apb_clk``
-periods, against the two periods and a setup time that the two-stage synchronizer needs. A register reset must reach both stages
+and does not wait for an acknowledge that the reset has cleared: 32 cycles of ``clk`` are 25.6 ns at 800 ps (28.6 ns at
+893 ps), more than two ``apb_clk`` periods, against the two periods and a setup time that the two-stage synchronizer needs. A register reset must reach both stages
 of its own synchronizer and clear the request register: 4 ``apb_clk`` cycles. After a core reset the core side waits to see the
 request low before it takes a new one, and after a register reset the register side waits for the acknowledge to fall, so
 neither side acts on a half-finished handshake. ``rst_n`` also resets the engine's side of the access, AXI and remap interfaces,
