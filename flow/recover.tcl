@@ -138,6 +138,10 @@ dict for {net pins} [limit_violations] {
 }
 note "start: [dict size $limit_pins] pins break a slew, capacitance or fanout limit"
 
+# Find the constraints' reference register before any swap. Asked again after the swap, the mean
+# arrival would name another register than the one that the port delays count from.
+set reference_pin [lindex [at_mean_arrival clk] end]
+
 # RVT swap
 # Candidates are LVT cells with an RVT twin whose every pin keeps the threshold of setup slack, outside
 # the clock network and the spare cells. SLVT cells keep their threshold. The twin has the same
@@ -172,9 +176,11 @@ foreach candidate $candidates {
 }
 note "RVT: [llength $candidates] cells above $rvt_slack ps of setup slack swapped, [timing_summary]"
 
-# Take back the swapped cells on the worst path of each endpoint below its limit, round by round.
+# Take back the swapped cells on the worst path of each endpoint below its limit, and the other loads
+# of that path's nets, round by round. An RVT load changes the delay and slew of the net that it
+# loads, so it moves a path that it is not on.
 # An RVT register's clock pin loads its leaf net otherwise, so where the path holds no swapped cell
-# the registers on the leaf nets of its ends go back, and where a round takes back none at all, the
+# the registers on the clock paths of its ends go back, and where a round takes back none at all, the
 # whole fan-in cone of those endpoints. The cells on a net that now breaks a limit go back too, with
 # those on its driver's input nets, since an RVT cell drives more weakly, its slew carries on, and
 # RVT registers on a leaf net slow the clock edge of a register that drives the net. Where none of
@@ -205,8 +211,28 @@ proc limit_neighbours {net} {
   return $cells
 }
 # A port's delays count from the register that the constraints took as the mean arrival, so the
-# clock side of a port's path is that register's leaf. RVT registers there move every port path.
-set reference_pin [lindex [at_mean_arrival clk] end]
+# clock side of a port's path is that register's clock path. RVT registers on any net of a clock
+# path load the buffer that drives it, so they move every path that starts or ends there.
+proc clock_path_nets {clock_pin} {
+  set nets {}
+  set pin $clock_pin
+  for {set level 0} {$level < 40} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    lappend nets $net
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} break
+    set pin ""
+    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[sta::is_clock $input]} {
+        set pin $input
+        break
+      }
+    }
+    if {$pin eq ""} break
+  }
+  return $nets
+}
 proc leaf_neighbours {path} {
   global reference_pin
   set cells {}
@@ -216,9 +242,11 @@ proc leaf_neighbours {path} {
     } else {
       set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
     }
-    foreach net [get_nets -quiet -of_objects $clock_pins] {
-      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        lappend cells [get_full_name [get_cells -of_objects $load]]
+    foreach clock_pin $clock_pins {
+      foreach net [clock_path_nets $clock_pin] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          lappend cells [get_full_name [get_cells -of_objects $load]]
+        }
       }
     }
   }
@@ -246,6 +274,9 @@ for {set round 1} {$round <= 40} {incr round} {
       if {![get_property $point_pin is_port]} {
         lappend cells [get_full_name [get_cells -of_objects $point_pin]]
       }
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $point_pin] -filter "direction == input"] {
+        lappend cells [get_full_name [get_cells -of_objects $load]]
+      }
     }
     set count [take_back $cells]
     if {!$count} {
@@ -261,6 +292,13 @@ for {set round 1} {$round <= 40} {incr round} {
   note "RVT round $round: [dict size $failing] endpoints below their limit, [dict size $violations] nets over a limit,\
     $taken cells taken back"
   if {!$taken} {
+    # keep the worst failing path, clock included, for the diagnosis
+    dict for {name check} $failing {
+      lassign $check delay corner pin
+      report_checks -to $pin -path_delay $delay -corner $corner -format full_clock_expanded -digits 3 \
+        > $build_dir/recover.failing.txt
+      break
+    }
     set names [dict keys $violations]
     dict for {name check} $failing {
       lassign $check delay corner - slack limit
