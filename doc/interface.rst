@@ -567,12 +567,21 @@ steppings from 1, and bits 7:4 count the metal-only steppings on that base from 
      - 0x44451002
      - ``demotion_engine_16`` from the RTL of release 3.0, second base layers, no metal stepping
      - in the base layers
+   * - 4.0
+     - 0x44450004
+     - ``demotion_engine`` at 1.25 GHz, fourth base layers, no metal stepping
+     - in the base layers
+   * - 4.0
+     - 0x44451003
+     - ``demotion_engine_16`` from the RTL of release 4.0, third base layers, no metal stepping
+     - in the base layers
 
-Releases 1.1, 2.0 and 2.1 differ at the ports and registers only in ``ID`` and, for 2.1, the bank count (table Frame number split),
-and this page describes them all. Release 1.0 has no
+Releases 1.1 to 3.0 differ from this page at the ports and registers in ``ID``, for 2.1 in the bank count (table Frame number
+split), and in two rules. Their victim queue counts 32 frames, and a hand's request carries the take bit only when 16 of them
+are free beyond 16 reserved for each taken request in flight, so a sweep can leave victims in some banks untaken for good.
+Their re-copy engine serves the lowest-numbered waiting slot first. Release 1.0 differs in the same and also has no
 ``DEST_LOW``, ``IRQ_STATUS.dest_low`` or ``IRQ_ENABLE.dest_low``. On it, a read or write of 0x160 completes with ``pslverr`` 1,
-and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes. Apart from these and ``ID``, release 1.0 behaves as
-this page describes.
+and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes.
 
 Resets
 ------

@@ -621,7 +621,9 @@ Release 3.0 runs ``demotion_engine`` at 800 ps in release 2.0's outline, pins, m
 ``ID`` 0x44450003. Its port budgets stay in ns where the neighbour's time does not shrink with the engine's clock: the access
 lanes keep 580 ps outside the block (193 ps inside), the AXI ports 400 ps (373 ps inside) and the remap port 360 ps (413 ps
 inside). The cycle targets are those of release 2.0. The copy rate in time rises with the clock only while the DDR5 controller
-returns read data within 40 cycles, 32.0 ns at 1.25 GHz (section Copy, dirty lines and the commit fence).
+returns read data within 40 cycles, 32.0 ns at 1.25 GHz (section Copy, dirty lines and the commit fence). Release 4.0 keeps the grade and the
+outline, pins, macro placement and power grid on its fourth base layers (``ID`` 0x44450004), with the victim queue and re-copy
+engine that this specification describes.
 
 The grade keeps release 2.0's power and area targets. The figures are those of release 3.0's sign-off (runs/037), at SS for
 setup and at every corner for hold.
@@ -681,7 +683,7 @@ The 16-bank derivative
 
 A controller whose channels carry 4 GiB of fast tier places ``demotion_engine_16``, a hard block of its own built from the same
 RTL beside ``demotion_engine``. Its top module has the engine's ports and holds one engine, ``u_engine``, at ``NUM_BANKS`` 16 and
-``ID`` 0x44451002 (0x44451001 at release 2.1), so that software tells the two blocks apart by ``ID`` alone. It tracks frames 0 to 65,535 and sweeps them in
+``ID`` 0x44451003 (0x44451002 at release 3.0, 0x44451001 at release 2.1), so that software tells the two blocks apart by ``ID`` alone. It tracks frames 0 to 65,535 and sweeps them in
 2,048 word-cycles. It keeps release 2.0's SRAM clock gates, register clock gates, hold repair at global route and recovery stage,
 and has its own outline, floorplan, sign-off configuration and hand-off views. Build it with ``DESIGN=demotion_engine_16``.
 
@@ -695,8 +697,8 @@ and has its own outline, floorplan, sign-off configuration and hand-off views. B
      - 32, 131,072
      - 16, 65,536
    * - ``ID``
-     - 0x44450003 (0x44450002 at release 2.0)
-     - 0x44451002 (0x44451001 at release 2.1)
+     - 0x44450004 (0x44450003 at release 3.0, 0x44450002 at release 2.0)
+     - 0x44451003 (0x44451002 at release 3.0, 0x44451001 at release 2.1)
    * - macros
      - 41, 24,625 um2
      - 25, 13,389.4 um2
