@@ -189,8 +189,8 @@ compare.
 A take's reservation ends on the edge on which its flags reach the victim queue at t+5, which is also the edge that enters its
 word, so the words held and reserved together do not change there. A hand samples the take condition one cycle before each of
 its requests, at t+1, t+3 and t+5 around this reply, so at most three of its taken requests are in flight at a sample. A 6-cycle
-round trip frees a word without victims one request later and changes no other take bit. The victims are counted into a
-register at t+6 for ``VICTIM_COUNT``.
+round trip changes no take bit, since its flags still reach the queue before the next sample at t+7. The victims are counted
+into a register one cycle after the flags arrive, for ``VICTIM_COUNT``.
 
 Copy, dirty lines and the commit fence
 --------------------------------------

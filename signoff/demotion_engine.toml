@@ -95,22 +95,22 @@ figure = "die_height_um"
 min = 216.539
 max = 216.541
 
-# power target of releases 2.0 and 3.0 (the specification, Power and area targets of release 2.0), held at 1.25 GHz
+# power target of releases 2.0 to 4.0 (the specification, Power and area targets of release 2.0), held at 1.25 GHz
 [[goal]]
 figure = "power_mw"
 max = 256.0
 
-# cell area target of releases 2.0 and 3.0 (the specification, Power and area targets of release 2.0)
+# cell area target of releases 2.0 to 4.0 (the specification, Power and area targets of release 2.0)
 [[goal]]
 figure = "cell_area_um2"
 max = 12100
 
-# setup slack target of releases 2.0 and 3.0 at SS (the specification, Power and area targets of release 2.0), at 800 ps
+# setup slack target of releases 2.0 to 4.0 at SS (the specification, Power and area targets of release 2.0), at 800 ps
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
 
-# hold slack target of releases 2.0 and 3.0 at every corner (the specification, Power and area targets of release 2.0)
+# hold slack target of releases 2.0 to 4.0 at every corner (the specification, Power and area targets of release 2.0)
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
