@@ -204,7 +204,8 @@ bench_fault_assertion = $(call bench_fault_case,$(1),$(2),$(3),$(4),%Error: .*$(
 
 .PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults \
         bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
-        bench-fault-pop-late bench-fault-capture-busy bench-fault-wait-request
+        bench-fault-take-margin bench-fault-capture-busy bench-fault-wait-request bench-fault-take-phases \
+        bench-fault-recopy-lowest
 
 # A push and a pop of the destination FIFO in one cycle counted as a fall (test=r6, sub-test dest_push_pop).
 bench-fault-push-pop:
@@ -250,13 +251,11 @@ bench-fault-init-hit:
 bench-fault-abort-finish:
 	@$(call bench_fault,abort_finish_live,copy_control.sv,s/^      if (end_valid \&\& end_slot == SLOT_ID_W.(s)) begin$$/      if (1) begin/,test=r5$(comma)seed=8,commit_behind_aborts)
 
-# Each hand's victim queue counts a pop into its occupancy a cycle late, so a request in the cycle after a pop goes
-# without the take bit. The take bits of a sweep whose victims pop as they come then move from two requests in a row
-# to every other request, and both or neither of two victims two orders apart are taken (test=regs, sub-test
-# take_bit_pairs). No other run of the engine failed on it at 893 ps.
-BENCH_FAULT_POP_LATE := s/^  logic  *pop;$$/  logic pop, pop_late;\n  always_ff @(posedge clk) pop_late <= pop;/; s/- OCCUPANCY_W.(pop);/- pop_late;/
-bench-fault-pop-late:
-	@$(call bench_fault,pop_count_late,victim_queue.sv,$(BENCH_FAULT_POP_LATE),test=regs$(comma)seed=11,take_bit_pairs: step [0-9]* copied)
+# Each hand's victim queue takes only while two words are free, one more than the rule asks, so a dense sweep takes
+# 16 words a hand instead of 17 (test=r2, sub-test queue_fill). The queue never overflows, so no assertion fires.
+BENCH_FAULT_TAKE_MARGIN := s/ < HELD_W.(VICTIM_QUEUE_WORDS);/ < VICTIM_QUEUE_WORDS - 1;/
+bench-fault-take-margin:
+	@$(call bench_fault,take_margin,victim_queue.sv,$(BENCH_FAULT_TAKE_MARGIN),test=r2$(comma)seed=5,queue_fill: VICTIM_COUNT after the sweep with an empty queue)
 
 # A lane's capture register left out of the ingress's busy, so a beat accepted as the fence rises does not hold the
 # drain, and the drain can end while the beat is still on its way to the bitmap and the set lane. Only the ingress's
@@ -272,6 +271,21 @@ BENCH_FAULT_WAIT_REQUEST := s/!((init_request || init_busy) \&\& init_owner/!(in
 bench-fault-wait-request:
 	@$(call bench_fault_case,wait_skips_request,copy_control.sv,$(BENCH_FAULT_WAIT_REQUEST),test=workload,%Error: .*copy_control.sv:[0-9]*: Assertion failed in .*: first read of slot [0-9]* issued within the order delay)
 
+# The take rule of release 3.0 and before: a request takes only while fewer than two takes of its hand are in flight,
+# so with empty queues the take bits fall on the first two of every four requests, and banks 2, 3, 6 and 7 of a hand
+# (2 and 3 at 16 banks) are never taken (test=rules, sub-test take_word_banks).
+BENCH_FAULT_TAKE_PHASES := s/ < HELD_W.(VICTIM_QUEUE_WORDS);/ < VICTIM_QUEUE_WORDS \&\& in_flight < 2;/
+bench-fault-take-phases:
+	@$(call bench_fault,take_phases,victim_queue.sv,$(BENCH_FAULT_TAKE_PHASES),test=rules$(comma)seed=14,take_word_banks: VICTIM_COUNT [0-9]* after sweep 1)
+
+# The re-copy engine of release 3.0 and before: the lowest-numbered waiting slot is served first, so slots 0 to 2,
+# written in every pass, keep slot 3 waiting until one of them has used its passes (test=rules, sub-test
+# recopy_turns).
+BENCH_FAULT_RECOPY_LOWEST := s/queued\[queued_pointer + /queued[/; s/queued_slot = queued_pointer + /queued_slot = /
+bench-fault-recopy-lowest:
+	@$(call bench_fault,recopy_lowest,copy_control.sv,$(BENCH_FAULT_RECOPY_LOWEST),test=rules$(comma)seed=14,recopy_turns: slot 3's re-copy burst)
+
 bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate \
               bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
-              bench-fault-pop-late bench-fault-capture-busy bench-fault-wait-request
+              bench-fault-take-margin bench-fault-capture-busy bench-fault-wait-request bench-fault-take-phases \
+              bench-fault-recopy-lowest
