@@ -87,8 +87,10 @@ bench_runs = failed=0; total=0; \
 	test $$failed -eq 0
 
 # A track walk over the whole table takes at least 131,072 cycles, far more than a bench run may, so it runs here
-# alone on both blocks and is not among the runs of either description.
-BENCH_WALK_RUN := test=walk,seed=13
+# alone on both blocks and is not among the runs of either description. Its last sweep fills all four queues, and
+# popping those 1,088 victims brings the run to about 363,000 cycles at 800 ps, so its watchdog is raised from the
+# bench's 400,000 cycles.
+BENCH_WALK_RUN := test=walk,seed=13,watchdog_cycles=600000
 
 .PHONY: bench bench-16 bench-walk bench-periods
 bench: $(BENCH_DIR)/obj/bench
