@@ -27,7 +27,7 @@ made after the RTL was written. Each has a directed test, and the fix column say
        returned, and 32 taken frames were lost to demotion for good.
      - high
      - Reserve 16 entries per take at issue, return the unused ones when the flags arrive, take only with 16 unreserved.
-     - bench ``test=r2``; assertion in the victim queue that reserved entries never exceed free ones
+     - bench ``test=r2``; assertion in the victim queue that the words held and reserved never exceed its 17 words
    * - R3
      - The dirty tracker's one write port met two lane sets and a clear at three addresses in one cycle. Dropping a set lost a
        dirty line, deferring the clear wiped a later set, and sets always winning starved the re-copy.
@@ -172,7 +172,8 @@ column.
      - a lane 1 notification accepted in a cycle in which the walk pushes onto set lane 1 (``VICTIM_COUNT`` 84, 96
        expected), and a track set dropped when it meets the sweep in one read-modify-write (95, 96 expected)
    * - A walk over the whole table
-     - bench ``test=walk`` at both bank counts (``make bench-walk``, outside the 12 runs because it takes 131,072 cycles)
+     - bench ``test=walk`` at both bank counts (``make bench-walk``, outside the design description's runs because it takes
+       131,072 cycles)
      - ``TRACK_COUNT`` without its top bit, so a count of 131,072 walks nothing
    * - ``test=r2`` and ``test=regs`` at 16 banks, with a non-zero ``UNTRACKED_COUNT``
      - ``make bench-16``, all 12 runs
@@ -480,8 +481,9 @@ remain open:
   unit for two to four cycles, and a write must land in that window.
 * Two checks rest on timing that the interface description leaves free. ``dest_push_pop`` takes the destination pop to
   follow the last write response by a fixed number of cycles, which is how it now catches the mutant that moves the end of
-  the fence's drain. ``take_bit_pairs`` takes each pop to free its queue entry before the hand's next request. The RTL of
-  release 3.0 keeps both, since the bench is held fixed.
+  the fence's drain. ``take_bit_pairs`` took each pop to free its queue entry before the hand's next request. The RTL of
+  release 3.0 keeps both, since the bench is held fixed. Under the word-based take rule that followed, ``take_bit_pairs``
+  expects both victims of each pair taken, which no longer depends on the pops' timing (runs/039).
 * The derivative's new control survivor holds slot 7's initialization request match at 0 in the logic of its
   ``slot_init``; no run of the derivative's bench catches it, and the cause was not looked into.
 * The engine's new control survivor inverts lane 1's skid entry write condition in the logic of the entry's write flag, and
