@@ -84,8 +84,7 @@
       "+test=r6 +seed=9",
       "+test=resets +seed=10",
       "+test=regs +seed=11",
-      "+test=model_cex +seed=12",
-      "+test=rules +seed=14"
+      "+test=model_cex +seed=12"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

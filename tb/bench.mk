@@ -275,17 +275,17 @@ bench-fault-wait-request:
 
 # The take rule of release 3.0 and before: a request takes only while fewer than two takes of its hand are in flight,
 # so with empty queues the take bits fall on the first two of every four requests, and banks 2, 3, 6 and 7 of a hand
-# (2 and 3 at 16 banks) are never taken (test=rules, sub-test take_word_banks).
+# (2 and 3 at 16 banks) are never taken (test=r2, sub-test take_word_banks).
 BENCH_FAULT_TAKE_PHASES := s/ < HELD_W.(VICTIM_QUEUE_WORDS);/ < VICTIM_QUEUE_WORDS \&\& in_flight < 2;/
 bench-fault-take-phases:
-	@$(call bench_fault,take_phases,victim_queue.sv,$(BENCH_FAULT_TAKE_PHASES),test=rules$(comma)seed=14,take_word_banks: VICTIM_COUNT [0-9]* after sweep 1)
+	@$(call bench_fault,take_phases,victim_queue.sv,$(BENCH_FAULT_TAKE_PHASES),test=r2$(comma)seed=5,take_word_banks: VICTIM_COUNT [0-9]* after sweep 1)
 
 # The re-copy engine of release 3.0 and before: the lowest-numbered waiting slot is served first, so slots 0 to 2,
-# written in every pass, keep slot 3 waiting until one of them has used its passes (test=rules, sub-test
+# written in every pass, keep slot 3 waiting until one of them has used its passes (test=r3, sub-test
 # recopy_turns).
 BENCH_FAULT_RECOPY_LOWEST := s/queued\[queued_pointer + /queued[/; s/queued_slot = queued_pointer + /queued_slot = /
 bench-fault-recopy-lowest:
-	@$(call bench_fault,recopy_lowest,copy_control.sv,$(BENCH_FAULT_RECOPY_LOWEST),test=rules$(comma)seed=14,recopy_turns: slot 3's re-copy burst)
+	@$(call bench_fault,recopy_lowest,copy_control.sv,$(BENCH_FAULT_RECOPY_LOWEST),test=r3$(comma)seed=6,recopy_turns: slot 3's re-copy burst)
 
 bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate \
               bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
