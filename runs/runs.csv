@@ -71,4 +71,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 038,route,7.1,0,4.6,,,,,demotion_engine run E (as D on release 3.0's RTL): routed figures in the flow's timer; recovery stopped on eight lane endpoints that lost 0.24 ps of hold; not adopted
 038,ci,,,,,,,,.ci/run on a clean clone of e511de9 with an empty HOME: passed in 1642 s beside clock-tree trials of runs/038 on 4 to 8 threads
 038,ci,,,,,,,,.ci/run on a clean clone of 9271884 with an empty HOME on an idle machine: passed in 1532 s
-039,bench,,,,,,,,bench on the word-based take rule and the re-copy turns (708c451): make bench-periods 52 runs pass (13 a block at 0.893 and 0.800 ns); bench-faults 13 faults fail at both periods; test=rules fails on the RTL of f377f77 at both bank counts and periods; 13 runs at 32 banks 37.9 s at 800 ps
+039,bench,,,,,,,,bench on the word-based take rule and the re-copy turns (708c451): make bench-periods 48 runs pass; bench-faults 13 faults fail at both periods; the take cases of test=r2 and recopy_turns of test=r3 fail on the RTL of f377f77 at both bank counts and periods; mutants engine 29/30 19/20 and derivative 28/30 18/20; 12 runs at 32 banks 23.8 s at 800 ps
