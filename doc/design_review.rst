@@ -26,8 +26,10 @@ made after the RTL was written. Each has a directed test, and the fix column say
      - The take bit ignored takes in flight. With 16 entries free, requests at t, t+2 and t+4 all took before the first flags
        returned, and 32 taken frames were lost to demotion for good.
      - high
-     - Reserve 16 entries per take at issue, return the unused ones when the flags arrive, take only with 16 unreserved.
-     - bench ``test=r2``; assertion in the victim queue that the words held and reserved never exceed its 17 words
+     - The queue holds 17 words of flags. A take reserves one word from its request until its flags arrive, and a request
+       takes only while the words held and reserved leave one free, so every request takes while the queue is short.
+     - bench ``test=r2`` (``queue_fill``, ``take_bank_two``, ``take_word_banks``, ``take_two_words``); assertion in the
+       victim queue that the words held and reserved never exceed its 17 words
    * - R3
      - The dirty tracker's one write port met two lane sets and a clear at three addresses in one cycle. Dropping a set lost a
        dirty line, deferring the clear wiped a later set, and sets always winning starved the re-copy.
