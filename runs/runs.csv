@@ -72,3 +72,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 038,ci,,,,,,,,.ci/run on a clean clone of e511de9 with an empty HOME: passed in 1642 s beside clock-tree trials of runs/038 on 4 to 8 threads
 038,ci,,,,,,,,.ci/run on a clean clone of 9271884 with an empty HOME on an idle machine: passed in 1532 s
 039,bench,,,,,,,,bench on the word-based take rule and the re-copy turns (708c451): make bench-periods 48 runs pass; bench-faults 13 faults fail at both periods; the take cases of test=r2 and recopy_turns of test=r3 fail on the RTL of f377f77 at both bank counts and periods; mutants engine 29/30 19/20 and derivative 28/30 18/20; 12 runs at 32 banks 23.8 s at 800 ps
+040,route,,,,,,,72509,demotion_engine new RTL (word-based take rule and re-copy turns) on release 3.0's flow: routed +4.6 / +2.3 ps; recovery stopped on 46 lane endpoints that lost 0.22 ps of hold to an RVT swap of the constraints' reference register
+040,route,10.6,0,2.4,0,0,,72509,demotion_engine with the recovery stage holding port paths to the constraints' reference register; flow's timer; 1221 hold cells left by recovery
+040,route,34.4,0,10.2,0,0,,52459,demotion_engine_16 new RTL; flow's timer; 747 hold cells left by recovery
+040,signoff,11.5,0,2.1,0,0,11637,72468,demotion_engine release 4.0 record run on a clean clone of dfc25dc: SIGNOFF OPEN (28 passed; hold goal open); own checks passed; standard-cell power 17.108 mW; hold cells 1591; mutants 29/30 19/20
+040,signoff,37.1,0,8.4,0,0,8883,52434,demotion_engine_16 release 4.0 record run on a clean clone of a21aabd: SIGNOFF PASS 29 checks with 17 goals; own checks passed; standard-cell power 13.008 mW; hold cells 1271; mutants 28/30 18/20
