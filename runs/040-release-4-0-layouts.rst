@@ -145,6 +145,12 @@ rows from them.
      - 5, 2,054, 981
      - 5, 2,054, 981
 
+CI
+--
+
+``.ci/run`` on a clean clone of 8a9f1c8 with an empty HOME, on a machine otherwise idle, ended ``ci: passed`` in 1,862 s.
+Both blocks' flows and checks ended before the testbench's side, whose 13 faulted RTL copies at both periods ran last.
+
 Not done or not checked
 -----------------------
 
@@ -153,3 +159,4 @@ Not done or not checked
   SRAM branches.
 * Mutant survivors got no new test in this change: engine 25 and 90, derivative 14, 26, 103 and 105.
 * No ``make signoff`` with the release flag ran on this layout, and no ECO or metal change is involved.
+* CI took 31 minutes, over its 30-minute aim.

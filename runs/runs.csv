@@ -77,3 +77,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 040,route,34.4,0,10.2,0,0,,52459,demotion_engine_16 new RTL; flow's timer; 747 hold cells left by recovery
 040,signoff,11.5,0,2.1,0,0,11637,72468,demotion_engine release 4.0 record run on a clean clone of dfc25dc: SIGNOFF OPEN (28 passed; hold goal open); own checks passed; standard-cell power 17.108 mW; hold cells 1591; mutants 29/30 19/20
 040,signoff,37.1,0,8.4,0,0,8883,52434,demotion_engine_16 release 4.0 record run on a clean clone of a21aabd: SIGNOFF PASS 29 checks with 17 goals; own checks passed; standard-cell power 13.008 mW; hold cells 1271; mutants 28/30 18/20
+040,ci,,,,,,,,.ci/run on a clean clone of 8a9f1c8 with an empty HOME on an otherwise idle machine: passed in 1862 s
