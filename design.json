@@ -90,7 +90,7 @@
     "defines": {
       "BENCH_ENGINE": "demotion_engine",
       "BENCH_NUM_BANKS": "32",
-      "EXPECTED_ID": "32'h44450004"
+      "EXPECTED_ID": "32'h44450005"
     },
     "data": []
   },

@@ -91,7 +91,7 @@
     "defines": {
       "BENCH_ENGINE": "demotion_engine_16",
       "BENCH_NUM_BANKS": "16",
-      "EXPECTED_ID": "32'h44451003"
+      "EXPECTED_ID": "32'h44451004"
     },
     "data": []
   },

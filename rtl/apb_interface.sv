@@ -1,7 +1,7 @@
 // APB completer and register-domain registers
 
 module apb_interface #(
-  parameter logic [31:0] ID = 32'h44450004
+  parameter logic [31:0] ID = 32'h44450005
 ) (
   input  logic        apb_clk,
   input  logic        apb_reset,

@@ -156,6 +156,7 @@ module copy_control
 
   // finished-slot pick
   logic [FRAME_SLOTS-1:0]                    done_ready;
+  logic [SLOT_ID_W-1:0]                      done_pointer;
   logic [SLOT_ID_W-1:0]                      done_pick;
   logic                                      done_load;
 
@@ -511,15 +512,15 @@ module copy_control
     end
   end
 
-  // hand finished slots to the commit unit
+  // hand finished slots to the commit unit in turn, from the one after the last taken
   always_comb begin
-    done_pick = '0;
     for (int s = 0; s < FRAME_SLOTS; s++) begin
       done_ready[s] = phase[s] == PHASE_DONE;
     end
-    for (int s = FRAME_SLOTS - 1; s >= 0; s--) begin
-      if (done_ready[s]) begin
-        done_pick = SLOT_ID_W'(s);
+    done_pick = done_pointer;
+    for (int i = FRAME_SLOTS - 1; i >= 0; i--) begin
+      if (done_ready[done_pointer + SLOT_ID_W'(i)]) begin
+        done_pick = done_pointer + SLOT_ID_W'(i);
       end
     end
   end
@@ -529,8 +530,10 @@ module copy_control
   always_ff @(posedge clk) begin
     if (rst) begin
       done_valid <= 1'b0;
+      done_pointer <= '0;
     end else if (done_load) begin
       done_valid <= 1'b1;
+      done_pointer <= done_pick + SLOT_ID_W'(1);
     end else if (done_take) begin
       done_valid <= 1'b0;
     end
@@ -711,11 +714,12 @@ module copy_control
     end
   end
 
-  // count the order delay from each frame's entry into the compare
+  // Load the count with the slot's timer value at the initialization request. ORDER_DELAY can be written in the
+  // start cycle, and the frame enters the compare under the value of the cycle after it.
   always_ff @(posedge clk) begin
     for (int s = 0; s < FRAME_SLOTS; s++) begin
-      if (phase[s] == PHASE_FREE) begin
-        compare_wait[s] <= order_delay;
+      if (init_request && init_owner == SLOT_ID_W'(s)) begin
+        compare_wait[s] <= slot_delay;
       end else if (compare_wait[s] != '0) begin
         compare_wait[s] <= compare_wait[s] - 8'd1;
       end

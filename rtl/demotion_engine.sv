@@ -2,7 +2,7 @@
 
 module demotion_engine #(
   parameter int NUM_BANKS = 32,
-  parameter logic [31:0] ID = 32'h44450004
+  parameter logic [31:0] ID = 32'h44450005
 ) (
   // core clock and reset
   input  logic         clk,

@@ -77,7 +77,7 @@ module demotion_engine_16 (
   // software tells it from the 32-bank engine by ID alone.
   demotion_engine #(
     .NUM_BANKS (16),
-    .ID        (32'h44451003)
+    .ID        (32'h44451004)
   ) u_engine (
     .clk         (clk),
     .rst_n       (rst_n),

@@ -3,7 +3,7 @@
 module register_block
   import de_pkg::*;
 #(
-  parameter logic [31:0] ID = 32'h44450004
+  parameter logic [31:0] ID = 32'h44450005
 ) (
   // core domain
   input  logic                    clk,
