@@ -626,10 +626,11 @@ low-water interrupt). The ``dest_empty`` interrupt (bit 3) tells you that copies
 
 Read ``ID`` to learn which part you drive (interface description, section Stepping). Release 1.0 reads 0x44450001. Release 1.1,
 the first metal stepping on the base layers of 1.0, reads 0x44450011, release 2.0, on the second base layers, reads
-0x44450002, release 3.0 at 1.25 GHz, on the third, reads 0x44450003, and release 4.0, on the fourth, reads 0x44450004.
-``demotion_engine_16`` reads 0x44451001 at release 2.1, 0x44451002 at release 3.0 and 0x44451003 at release 4.0. Releases
-before 4.0 leave victims in some banks untaken and serve re-copy passes lowest slot first (interface description, section
-Stepping). Releases 1.1 and later have the low-water interrupt. Release 1.0 has no ``DEST_LOW``, so on it 0x160 answers with
+0x44450002, release 3.0 at 1.25 GHz, on the third, reads 0x44450003, release 4.0, on the fourth, reads 0x44450004, and
+release 5.0, on the fifth, reads 0x44450005. ``demotion_engine_16`` reads 0x44451001 at release 2.1, 0x44451002 at release 3.0,
+0x44451003 at release 4.0 and 0x44451004 at release 5.0. Releases before 5.0 hand finished frames to the commit unit lowest slot
+first, and releases before 4.0 also leave victims in some banks untaken and serve re-copy passes lowest slot first (interface
+description, section Stepping). Releases 1.1 and later have the low-water interrupt. Release 1.0 has no ``DEST_LOW``, so on it 0x160 answers with
 ``pslverr`` 1 and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` stays 0. Releases 1.0 and 1.1 have the same pins, abstract and macro
 placement, and the top takes either without a change. Release 2.0 has base layers of its own, and its hand-off files come from its
 own layout (section Hand-off files).

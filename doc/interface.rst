@@ -314,6 +314,9 @@ Exactly one remap commit is sent for each frame copied without error. It follows
 A frame is aborted when a read response or a write response of its bursts is not OKAY, once its outstanding beats and responses
 have returned, or when a pass ends with a non-empty bitmap after ``MAX_PASSES`` re-copy passes. Finished frames pass through the
 commit unit one at a time, so an abort also waits for a remap commit ahead of it, for as long as ``remap_ready`` holds that commit.
+They are taken in turn, starting from the slot after the one taken last. A frame that has finished therefore waits for at most
+eight commits or aborts of other frames: the one under way, the one already taken to follow it, and one of each of the six other
+slots.
 An aborted frame is released (taken to ref 1, age 0) through a set lane, counted in ``ABORT_COUNT``, and its fast frame,
 destination and reason are held in ``LAST_ABORT``. Its destination is not used again; software may push it again. Write beats of a
 burst whose read failed still go out, with the data that arrived.
@@ -575,11 +578,21 @@ steppings from 1, and bits 7:4 count the metal-only steppings on that base from 
      - 0x44451003
      - ``demotion_engine_16`` from the RTL of release 4.0, third base layers, no metal stepping
      - in the base layers
+   * - 5.0
+     - 0x44450005
+     - ``demotion_engine`` at 1.25 GHz, fifth base layers, no metal stepping
+     - in the base layers
+   * - 5.0
+     - 0x44451004
+     - ``demotion_engine_16`` from the RTL of release 5.0, fourth base layers, no metal stepping
+     - in the base layers
 
-Releases 1.1 to 3.0 differ from this page at the ports and registers in ``ID``, for 2.1 in the bank count (table Frame number
-split), and in two rules. Their victim queue counts 32 frames, and a hand's request carries the take bit only when 16 of them
-are free beyond 16 reserved for each taken request in flight, so a sweep can leave victims in some banks untaken for good.
-Their re-copy engine serves the lowest-numbered waiting slot first. Release 1.0 differs in the same and also has no
+Releases 1.1 to 4.0 differ from this page at the ports and registers in ``ID``, for 2.1 in the bank count (table Frame number
+split), and in the commit unit's order. They take the lowest-numbered finished slot first, so while ``remap_ready`` is slow a
+frame that has finished can wait behind many commits of frames that finished after it. Releases 1.1 to 3.0 also differ in two
+more rules. Their victim queue counts 32 frames, and a hand's request carries the take bit only when 16 of them are free beyond
+16 reserved for each taken request in flight, so a sweep can leave victims in some banks untaken for good. Their re-copy engine
+serves the lowest-numbered waiting slot first. Release 1.0 differs in the same and also has no
 ``DEST_LOW``, ``IRQ_STATUS.dest_low`` or ``IRQ_ENABLE.dest_low``. On it, a read or write of 0x160 completes with ``pslverr`` 1,
 and bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes.
 

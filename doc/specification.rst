@@ -119,8 +119,8 @@ Units
        word a cycle, shared round-robin between each lane's pending set, the re-copy clears and slot initialization (R3).
        Writes to one word merge, with the set winning. A 16-bit summary a slot in flip-flops says which words are non-zero.
    * - commit unit
-     - Fences the lanes, lets the ingress drain, checks the summary again, parks the frame through set lane 0 and sends the remap
-       commit.
+     - Takes finished slots one at a time, in turn from the slot after the one taken last. Fences the lanes, lets the ingress
+       drain, checks the summary again, parks the frame through set lane 0 and sends the remap commit.
    * - registers
      - APB4 completer on ``apb_clk`` with the register-domain registers. Every access to a core register crosses to the core
        domain by a four-phase request and acknowledge, and its read data comes back as a snapshot taken with the acknowledge.
@@ -225,7 +225,9 @@ starts a cycle after the frame entered the compare, so it is loaded with N-1 (0 
 first burst request is loaded at t+2+N at the earliest, N+1 cycles after the frame entered the compare. A wait that ignored
 the request register would read a timer not yet loaded (0 from its last use) and a tracker not yet busy at t+1, and the first
 read would go out about N cycles early. A write notified just before the frame entered the compare sets no dirty bit, and it
-could then reach the DDR5 controller after its line was read, so the commit would lose it.
+could then reach the DDR5 controller after its line was read, so the commit would lose it. N is the value of ``ORDER_DELAY``
+at t+1, which a write taken on the edge that ends cycle t already sets. An assertion in the copy control checks each slot's
+first read against a count loaded with the timer's own value at t+1.
 
 The copy control picks the head word's next re-copy burst (its group, first line and last line) one cycle before the burst
 request is loaded, and the request registers load that registered pick, with the length taken from its first and last line. A
@@ -623,7 +625,8 @@ lanes keep 580 ps outside the block (193 ps inside), the AXI ports 400 ps (373 p
 inside). The cycle targets are those of release 2.0. The copy rate in time rises with the clock only while the DDR5 controller
 returns read data within 40 cycles, 32.0 ns at 1.25 GHz (section Copy, dirty lines and the commit fence). Release 4.0 keeps the grade and the
 outline, pins, macro placement and power grid on its fourth base layers (``ID`` 0x44450004), with the victim queue and re-copy
-engine that this specification describes.
+engine that this specification describes. Release 5.0 keeps them again on its fifth base layers (``ID`` 0x44450005), with the
+commit unit's turn order that this specification describes.
 
 The grade keeps release 2.0's power and area targets. The figures are those of release 3.0's sign-off (runs/037), at SS for
 setup and at every corner for hold.
@@ -683,7 +686,7 @@ The 16-bank derivative
 
 A controller whose channels carry 4 GiB of fast tier places ``demotion_engine_16``, a hard block of its own built from the same
 RTL beside ``demotion_engine``. Its top module has the engine's ports and holds one engine, ``u_engine``, at ``NUM_BANKS`` 16 and
-``ID`` 0x44451003 (0x44451002 at release 3.0, 0x44451001 at release 2.1), so that software tells the two blocks apart by ``ID`` alone. It tracks frames 0 to 65,535 and sweeps them in
+``ID`` 0x44451004 (0x44451003 at release 4.0, 0x44451002 at release 3.0, 0x44451001 at release 2.1), so that software tells the two blocks apart by ``ID`` alone. It tracks frames 0 to 65,535 and sweeps them in
 2,048 word-cycles. It keeps release 2.0's SRAM clock gates, register clock gates, hold repair at global route and recovery stage,
 and has its own outline, floorplan, sign-off configuration and hand-off views. Build it with ``DESIGN=demotion_engine_16``.
 
@@ -697,8 +700,8 @@ and has its own outline, floorplan, sign-off configuration and hand-off views. B
      - 32, 131,072
      - 16, 65,536
    * - ``ID``
-     - 0x44450004 (0x44450003 at release 3.0, 0x44450002 at release 2.0)
-     - 0x44451003 (0x44451002 at release 3.0, 0x44451001 at release 2.1)
+     - 0x44450005 (0x44450004 at release 4.0, 0x44450003 at release 3.0, 0x44450002 at release 2.0)
+     - 0x44451004 (0x44451003 at release 4.0, 0x44451002 at release 3.0, 0x44451001 at release 2.1)
    * - macros
      - 41, 24,625 um2
      - 25, 13,389.4 um2
