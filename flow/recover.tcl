@@ -13,9 +13,9 @@ set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 
 # Thresholds at 800 ps. An endpoint that was below either margin already must not get worse.
-# Hold keeps the +5 ps goal at both corners with 5 ps in hand for sign-off's own extraction,
-# which read hold 1.3 ps below this stage's 10 ps at release 2.0.
-set hold_margin 10.0
+# Hold keeps the +5 ps goal at both corners with 3 ps in hand for sign-off's own extraction,
+# which read hold 0.3 to 2.5 ps below this stage's worst on the layouts of releases 2.0 to 5.0.
+set hold_margin 8.0
 
 # Setup keeps the +10 ps goal at the slow corner with 10 ps in hand for sign-off's extraction,
 # which read setup 10.4 ps apart from this stage's at release 2.0.

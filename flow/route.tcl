@@ -181,17 +181,21 @@ puts "route: [dict size $pad_pins] endpoints padded with $pad_cell, worst hold [
   (fast), [format %.1f [worst_slack -min -corner slow]] ps (slow)"
 
 # Balance the access lanes' capture endpoints
-# A lane input's setup and hold slack add up to a window of about 13 to 24 ps, which hold cells can
+# A lane input's setup and hold slack add up to a window of about 13 to 43 ps, which hold cells can
 # only move between the two, at two slow-corner picoseconds for each fast-corner one. Where such an
-# endpoint misses the +10 ps setup goal or the +5 ps hold goal, step the threshold of one cell on
+# endpoint misses +13 ps of setup or the +5 ps hold goal, step the threshold of one cell on
 # the path of its worse side, slower for hold and faster for setup, and keep the step that leaves
 # its lesser margin highest. The design's worst setup and hold may fall only where they stood under
 # their goals already, and not below the margin that the step leaves. A threshold swap keeps the
 # cell's footprint and wires.
+# The lanes aim 3 ps above the setup goal. Their budgets count from the register nearest the tree's
+# mean arrival, which the recovery stage and sign-off pick again on their own extraction, and a new
+# pick moved every lane input by up to 2 ps on the layout of release 5.0.
 set setup_goal 10.0
+set lane_setup_target [expr {$setup_goal + 3.0}]
 proc endpoint_margins {pin} {
-  global setup_goal hold_floor
-  return [list [expr {[get_property $pin slack_max] - $setup_goal}] [expr {[get_property $pin slack_min] - $hold_floor}]]
+  global lane_setup_target hold_floor
+  return [list [expr {[get_property $pin slack_max] - $lane_setup_target}] [expr {[get_property $pin slack_min] - $hold_floor}]]
 }
 proc threshold_twin {master direction} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base threshold]} {
@@ -234,7 +238,7 @@ foreach pin [get_fanout -from $lane_ports -endpoints_only -flat] {
       if {$twin eq ""} continue
       replace_cell $cell $twin
       set after [tcl::mathfunc::min {*}[endpoint_margins $pin]]
-      if {$after > $best_least && [worst_slack -max] >= min($design_setup, $after + $setup_goal) - 0.01 && \
+      if {$after > $best_least && [worst_slack -max] >= min($design_setup, $after + $lane_setup_target) - 0.01 && \
           [worst_slack -min] >= min($design_hold, $after + $hold_floor) - 0.01} {
         set best $cell
         set best_twin $twin
@@ -250,7 +254,7 @@ foreach pin [get_fanout -from $lane_ports -endpoints_only -flat] {
     lassign $start setup_before hold_before
     lassign [endpoint_margins $pin] setup_after hold_after
     puts [format "route: %s, %d threshold steps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [get_full_name $pin] $step \
-      [expr {$setup_before + $setup_goal}] [expr {$setup_after + $setup_goal}] [expr {$hold_before + $hold_floor}] \
+      [expr {$setup_before + $lane_setup_target}] [expr {$setup_after + $lane_setup_target}] [expr {$hold_before + $hold_floor}] \
       [expr {$hold_after + $hold_floor}]]
   }
 }
