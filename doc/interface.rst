@@ -314,9 +314,8 @@ Exactly one remap commit is sent for each frame copied without error. It follows
 A frame is aborted when a read response or a write response of its bursts is not OKAY, once its outstanding beats and responses
 have returned, or when a pass ends with a non-empty bitmap after ``MAX_PASSES`` re-copy passes. Finished frames pass through the
 commit unit one at a time, so an abort also waits for a remap commit ahead of it, for as long as ``remap_ready`` holds that commit.
-They are taken in turn, starting from the slot after the one taken last. A frame that has finished therefore waits for at most
-eight commits or aborts of other frames: the one under way, the one already taken to follow it, and one of each of the six other
-slots.
+They are taken in turn, starting from the slot after the one taken last, and a slot is taken only when the commit unit is free
+to start it. A frame that has finished therefore waits for at most one commit or abort of each other slot, seven in all.
 An aborted frame is released (taken to ref 1, age 0) through a set lane, counted in ``ABORT_COUNT``, and its fast frame,
 destination and reason are held in ``LAST_ABORT``. Its destination is not used again; software may push it again. Write beats of a
 burst whose read failed still go out, with the data that arrived.

@@ -119,8 +119,8 @@ Units
        word a cycle, shared round-robin between each lane's pending set, the re-copy clears and slot initialization (R3).
        Writes to one word merge, with the set winning. A 16-bit summary a slot in flip-flops says which words are non-zero.
    * - commit unit
-     - Takes finished slots one at a time, in turn from the slot after the one taken last. Fences the lanes, lets the ingress
-       drain, checks the summary again, parks the frame through set lane 0 and sends the remap commit.
+     - Takes finished slots one at a time, in turn from the slot after the one taken last, each when it is idle. Fences the
+       lanes, lets the ingress drain, checks the summary again, parks the frame through set lane 0 and sends the remap commit.
    * - registers
      - APB4 completer on ``apb_clk`` with the register-domain registers. Every access to a core register crosses to the core
        domain by a four-phase request and acknowledge, and its read data comes back as a snapshot taken with the acknowledge.

@@ -15,6 +15,7 @@ module commit_unit
   input  logic [FRAME_W-1:0]                   done_frame,
   input  logic [SLOW_FRAME_W-1:0]              done_dest,
   output logic                                 done_take,
+  output logic                                 idle,
   output logic                                 release_valid,
   output logic [SLOT_ID_W-1:0]                 release_slot,
   output logic                                 retry_valid,
@@ -68,7 +69,8 @@ module commit_unit
   logic                       sequence_clk;
   logic                       abort_clk;
 
-  assign done_take = state == COMMIT_IDLE && done_valid;
+  assign idle = state == COMMIT_IDLE;
+  assign done_take = idle && done_valid;
 
   // The lanes are fenced and drained, and every pending bitmap set is written.
   assign settled = drained && !sets_pending;

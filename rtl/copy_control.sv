@@ -62,6 +62,7 @@ module copy_control
   output logic [FRAME_W-1:0]                        done_frame,
   output logic [SLOW_FRAME_W-1:0]                   done_dest,
   input  logic                                      done_take,
+  input  logic                                      commit_idle,
   input  logic                                      release_valid,
   input  logic [SLOT_ID_W-1:0]                      release_slot,
   input  logic                                      retry_valid,
@@ -525,7 +526,9 @@ module copy_control
     end
   end
 
-  assign done_load = |done_ready && !done_valid;
+  // Hand a slot over only while the commit unit is idle. A pick made during a commit could pass a slot
+  // that finishes before the commit ends, and the slot in the unit would then come round ahead of it.
+  assign done_load = |done_ready && !done_valid && commit_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -132,6 +132,7 @@ module copy_path
   logic [FRAME_W-1:0]                   done_frame;
   logic [SLOW_FRAME_W-1:0]              done_dest;
   logic                                 done_take;
+  logic                                 commit_idle;
   logic                                 release_valid;
   logic [SLOT_ID_W-1:0]                 release_slot;
   logic                                 retry_valid;
@@ -188,6 +189,7 @@ module copy_path
     .done_frame       (done_frame),
     .done_dest        (done_dest),
     .done_take        (done_take),
+    .commit_idle      (commit_idle),
     .release_valid    (release_valid),
     .release_slot     (release_slot),
     .retry_valid      (retry_valid),
@@ -320,6 +322,7 @@ module copy_path
     .done_frame       (done_frame),
     .done_dest        (done_dest),
     .done_take        (done_take),
+    .idle             (commit_idle),
     .release_valid    (release_valid),
     .release_slot     (release_slot),
     .retry_valid      (retry_valid),
