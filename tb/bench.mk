@@ -207,7 +207,7 @@ bench_fault_assertion = $(call bench_fault_case,$(1),$(2),$(3),$(4),%Error: .*$(
 .PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults \
         bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
         bench-fault-take-margin bench-fault-capture-busy bench-fault-wait-request bench-fault-take-phases \
-        bench-fault-recopy-lowest
+        bench-fault-recopy-lowest bench-fault-commit-lowest bench-fault-delay-free
 
 # A push and a pop of the destination FIFO in one cycle counted as a fall (test=r6, sub-test dest_push_pop).
 bench-fault-push-pop:
@@ -287,7 +287,22 @@ BENCH_FAULT_RECOPY_LOWEST := s/queued\[queued_pointer + /queued[/; s/queued_slot
 bench-fault-recopy-lowest:
 	@$(call bench_fault,recopy_lowest,copy_control.sv,$(BENCH_FAULT_RECOPY_LOWEST),test=r3$(comma)seed=6,recopy_turns: slot 3's re-copy burst)
 
+# The commit pick of release 4.0: the lowest-numbered finished slot goes to the commit unit first, so under a slow
+# remap_ready the lowest slots take every commit while the frames of higher slots wait (test=r4, sub-test
+# commit_turns).
+BENCH_FAULT_COMMIT_LOWEST := s/done_ready\[done_pointer + /done_ready[/; s/done_pick = done_pointer + /done_pick = /
+bench-fault-commit-lowest:
+	@$(call bench_fault,commit_lowest,copy_control.sv,$(BENCH_FAULT_COMMIT_LOWEST),test=r4$(comma)seed=7,commit_turns: frame 0x[0-9a-f]* finished [0-9]* cycles after copy_enable)
+
+# The order-delay count of release 4.0: the copy control's check loads it from ORDER_DELAY while the slot is free, so
+# that a write of a lower ORDER_DELAY taken on the edge that ends the start cycle leaves the count at the old value,
+# and the slot's first read, legal under the new one, fails the check (test=r5, sub-test order_delay_start).
+BENCH_FAULT_DELAY_FREE := s/^      if (init_request \&\& init_owner == SLOT_ID_W.(s)) begin$$/      if (phase[s] == PHASE_FREE) begin/; \
+                          s/compare_wait\[s\] <= slot_delay;/compare_wait[s] <= order_delay;/
+bench-fault-delay-free:
+	@$(call bench_fault_case,delay_count_free,copy_control.sv,$(BENCH_FAULT_DELAY_FREE),test=r5$(comma)seed=8,%Error: .*copy_control.sv:[0-9]*: Assertion failed in .*: first read of slot [0-9]* issued within the order delay)
+
 bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate \
               bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
               bench-fault-take-margin bench-fault-capture-busy bench-fault-wait-request bench-fault-take-phases \
-              bench-fault-recopy-lowest
+              bench-fault-recopy-lowest bench-fault-commit-lowest bench-fault-delay-free
