@@ -1,0 +1,151 @@
+The bench on the commit turns and an ORDER_DELAY write on the start edge
+========================================================================
+
+The RTL of 64657df changes two things in the copy control. Finished slots go to the commit unit in turn, from the slot after
+the one taken last, where release 4.0 took the lowest-numbered finished slot. Under a slow ``remap_ready`` the lowest slots then
+took every commit, and a frame that finished early in a high slot waited until the victim queues ran dry. The copy control's
+check that a slot's first read comes at least the order delay after its frame enters the compare now loads its count at the
+initialization request, from the slot timer's value. Release 4.0 loaded it from ``ORDER_DELAY`` while the slot was free, so a
+lower ``ORDER_DELAY`` taken on the edge that ends the start cycle stopped simulation on that check, although the slot's first
+read was legal. ``ID`` becomes 0x44450005 and 0x44451004. The bench had no case for either change.
+
+Directed cases
+--------------
+
+Two sub-tests at the ports, each from a core reset. ``commit_turns`` ends ``test=r4`` and ``order_delay_start`` ends
+``test=r5``; the sign-off takes 12 runs at most, and both descriptions hold 12.
+
+``commit_turns`` tracks the 16 frames of order 3 in each hand, and a sweep at threshold 1 queues all 64. The remap receiver
+takes a commit with a probability of 1/2,500 in each cycle, read data and write responses are prompt, there are no
+notifications, and the bench tops the destination FIFO up to 16 whenever it reads below 12. It counts, for every finished frame, the commits of
+other frames between its last write response and its own commit, or the 16th commit, and allows 7, one for each other slot.
+The count is exact only while frames finish in turn, which they do here (see the listed miss below). The case stops at the 16th
+commit, about 52,700 cycles after ``copy_enable``.
+
+``order_delay_start`` holds every slot with a finished copy, one of them in the commit unit with its remap commit held. With
+``ORDER_DELAY`` at 163 it aligns ``apb_clk`` against ``clk``, lets the held commit go a chosen number of cycles after the
+aligned edge and writes ``ORDER_DELAY`` = 46 from that edge. The released slot starts two cycles after the handshake, and each
+step lets the commit go one cycle later. The frame's first read shows which value it counted, so the first step whose frame
+counts 46 is the one whose write the core took on the edge that ends the start cycle. The bench dates the frame's entry into
+the compare from the handshake, because the sign-off's design check refuses a bench that reaches inside the design::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/demotion_engine_tb.sv:1716 bind copy_control
+
+A probe bound into the copy control, in an earlier commit, gave the start cycle and the cycle that took the write. It put the
+case at the same step and cycle as the ports do on both blocks at both periods (start in cycle 76,811 at 32 banks and 800 ps,
+75,621 at 893 ps, 64,513 and 63,124 at 16 banks), and was taken out.
+
+Each sub-test fails on the RTL of 271f97d and passes at HEAD, at both bank counts and both periods. The RTL of 271f97d was
+copied into ``build/old_rtl-32/rtl`` and ``build/old_rtl-16/rtl`` (``git archive 271f97d rtl``) and the bench built against
+it with the command of ``bench_build`` and each block's defines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - sub-test
+     - 271f97d
+     - HEAD
+   * - ``commit_turns``
+     - four frames of the first eight still wait at the 16th commit, behind 16 commits of other frames, at both bank counts
+       and periods
+     - at most 7 commits of other frames ahead of any of 23 finished frames
+   * - ``order_delay_start``
+     - steps 0 to 4 count 163; step 5 stops on the copy control's assertion, about 49 cycles after its start
+     - outcomes ``AAAAAEB``: the case at step 5, the frame read 50 cycles after it entered the compare, and copied and
+       committed
+
+Lines at 32 banks and 800 ps on the RTL of 271f97d::
+
+    BENCH FAIL: [121228] commit_turns: frame 0x00031 finished 8177 cycles after copy_enable and still waited at commit 16, 44491 cycles later behind 16 commits of other frames, more than 7
+    BENCH FAIL: [121228] commit_turns: frame 0x001b1 finished 8224 cycles after copy_enable and still waited at commit 16, 44444 cycles later behind 16 commits of other frames, more than 7
+    [75679] r5: order_delay_start: step 4: handshake 37 cycles after the aligned edge, in cycle 75508; frame 0x0000c entered the compare in cycle 75511 and read 167 cycles later, under ORDER_DELAY 163
+    [61488000] %Error: copy_control.sv:732: Assertion failed in demotion_engine_tb.dut.u_copy.u_control: first read of slot 2 issued within the order delay of its frame entering the compare
+
+At 16 banks and 893 ps the frames are 0x00031, 0x00071, 0x000b1 and 0x000f1, and the assertion names
+``demotion_engine_tb.dut.u_engine.u_copy.u_control``. At HEAD::
+
+    [121228] r4: commit_turns: 23 finished frames, at most 7 commits of other frames between a finish and its commit (frame 0x00033)
+    CASE order_delay_start at step 5: handshake in cycle 76809, slot start in cycle 76811 with ORDER_DELAY 163, 46 from the next cycle; frame 0x0000d read 50 cycles after entering the compare
+
+The remap receiver gained a ready with a probability of 1/N in each cycle and a ready held to one chosen cycle. Its default
+still draws one random number a cycle, so every other run saw the same stimulus and reached its timed cases at the same steps.
+
+A listed miss: a frame that finishes out of turn
+------------------------------------------------
+
+When the commit unit takes a frame, the copy control picks the next finished slot for its hand-off at once. A frame that
+finishes after that pick has passed its slot sees the slot in the commit unit come round again before its own turn. In
+``test=commit_recopy`` (``make bench-commit-recopy``), ``commit_turns`` writes the second frame once in its main pass, so its
+re-copy pass makes it finish after the third, which the hand-off has already picked. It is then committed behind 8 commits of
+other frames, from 7 other slots, on both blocks at both periods::
+
+    BENCH FAIL: [58828] commit_turns: frame 0x000b0 finished 8231 cycles after copy_enable and was committed 22351 cycles later behind 8 commits of other frames, more than 7
+    BENCH FAIL: [56856] commit_turns: frame 0x00070 finished 8236 cycles after copy_enable and was committed 22500 cycles later behind 8 commits of other frames, more than 7
+
+The wait is bounded, but it breaks the rule of at most one commit of each other slot. Either the rule allows one more commit
+for a frame that finishes out of turn, or the pick waits until the commit unit takes the frame. The run stays outside the
+design descriptions' runs and CI until one of them changes.
+
+Faults
+------
+
+Two faults restore release 4.0's rules in a copy of the copy control, and each is caught at 893 and 800 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - fault
+     - change
+     - caught by
+   * - ``commit_lowest``
+     - the lowest-numbered finished slot goes to the commit unit first
+     - ``test=r4``: ``commit_turns: frame 0x00031 finished 8189 cycles after copy_enable and still waited at commit 16``
+   * - ``delay_count_free``
+     - the check's order-delay count loaded from ``ORDER_DELAY`` while the slot is free
+     - ``test=r5``: ``Assertion failed in demotion_engine_tb.dut.u_copy.u_control: first read of slot 5 issued within the
+       order delay of its frame entering the compare``
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - now
+   * - ``make bench-periods``
+     - not run; ``make bench`` and ``make bench-16`` passed 12 of 12 each
+     - 48 of 48 runs pass
+   * - ``make bench-faults``
+     - not run (13 faults in runs/039)
+     - 15 faults, each failing its run at both periods, in 16 and 22 minutes with ``-j2`` at a load of 6 to 11
+   * - ``make bench-id-case``, ``make bench-walk``
+     - not run
+     - pass
+   * - ``make bench-commit-recopy``
+     - none
+     - fails on both blocks at both periods (listed miss)
+   * - sign-off design and bench checks
+     - not run
+     - pass on both blocks; the bench check's runs took 19.6 s (engine) and 12.7 s (derivative)
+   * - engine's 12 runs at 800 ps, one after the other
+     - 739,607 cycles, 26.0 and 29.0 s at a load of 9 to 10 with the bench of 64657df
+     - 828,896 cycles, 33.5 and 34.0 s on the same machine between those runs
+
+``test=r4`` grows from 60,381 to 125,394 cycles at 800 ps and ``test=r5`` from 55,073 to 79,349.
+
+Not done or not checked
+-----------------------
+
+* ``commit_turns`` allows 7 commits of other frames, which holds only while frames finish in turn. The interface description
+  states no commit order beyond one frame at a time, so the rule comes from the RTL's change alone.
+* ``order_delay_start`` takes the slot to start two cycles after the remap handshake that frees it, which the RTL keeps and the
+  interface description leaves free. A slower release would move the case to a later step and keep the check safe; a faster
+  one would make the first-read check one cycle less strict.
+* The runs on the RTL of 271f97d were built by hand, as above; no make target does it. Only ``test=r4`` and ``test=r5`` ran
+  there.
+* The sign-off's coverage, mutant and gate-level checks were not run. Neither the interface description's register table and
+  section Stepping nor the README name the new ``ID`` values.
