@@ -17,10 +17,10 @@ Two sub-tests at the ports, each from a core reset. ``commit_turns`` ends ``test
 
 ``commit_turns`` tracks the 16 frames of order 3 in each hand, and a sweep at threshold 1 queues all 64. The remap receiver
 takes a commit with a probability of 1/2,500 in each cycle, read data and write responses are prompt, there are no
-notifications, and the bench tops the destination FIFO up to 16 whenever it reads below 12. It counts, for every finished frame, the commits of
-other frames between its last write response and its own commit, or the 16th commit, and allows 7, one for each other slot.
-The count is exact only while frames finish in turn, which they do here (see the listed miss below). The case stops at the 16th
-commit, about 52,700 cycles after ``copy_enable``.
+notifications, and the bench tops the destination FIFO up to 16 whenever it reads below 12. It counts, for every finished
+frame, the commits of other frames between its last write response and its own commit, or the 16th commit, and allows 7, one
+for each other slot. The count is exact only while frames finish in turn, which they do here (see the listed miss below).
+The case stops at the 16th commit, about 52,700 cycles after ``copy_enable``.
 
 ``order_delay_start`` holds every slot with a finished copy, one of them in the commit unit with its remap commit held. With
 ``ORDER_DELAY`` at 163 it aligns ``apb_clk`` against ``clk``, lets the held commit go a chosen number of cycles after the
@@ -35,9 +35,9 @@ A probe bound into the copy control, in an earlier commit, gave the start cycle 
 case at the same step and cycle as the ports do on both blocks at both periods (start in cycle 76,811 at 32 banks and 800 ps,
 75,621 at 893 ps, 64,513 and 63,124 at 16 banks), and was taken out.
 
-Each sub-test fails on the RTL of 271f97d and passes at HEAD, at both bank counts and both periods. The RTL of 271f97d was
-copied into ``build/old_rtl-32/rtl`` and ``build/old_rtl-16/rtl`` (``git archive 271f97d rtl``) and the bench built against
-it with the command of ``bench_build`` and each block's defines.
+Each sub-test fails on the RTL of 271f97d and passes on that of 64657df, at both bank counts and both periods. The RTL of
+271f97d was copied into ``build/old_rtl-32/rtl`` and ``build/old_rtl-16/rtl`` (``git archive 271f97d rtl``) and the bench
+built against it with the command of ``bench_build`` and each block's defines.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ it with the command of ``bench_build`` and each block's defines.
 
    * - sub-test
      - 271f97d
-     - HEAD
+     - 64657df
    * - ``commit_turns``
      - four frames of the first eight still wait at the 16th commit, behind 16 commits of other frames, at both bank counts
        and periods
@@ -63,13 +63,14 @@ Lines at 32 banks and 800 ps on the RTL of 271f97d::
     [61488000] %Error: copy_control.sv:732: Assertion failed in demotion_engine_tb.dut.u_copy.u_control: first read of slot 2 issued within the order delay of its frame entering the compare
 
 At 16 banks and 893 ps the frames are 0x00031, 0x00071, 0x000b1 and 0x000f1, and the assertion names
-``demotion_engine_tb.dut.u_engine.u_copy.u_control``. At HEAD::
+``demotion_engine_tb.dut.u_engine.u_copy.u_control``. On the RTL of 64657df::
 
     [121228] r4: commit_turns: 23 finished frames, at most 7 commits of other frames between a finish and its commit (frame 0x00033)
     CASE order_delay_start at step 5: handshake in cycle 76809, slot start in cycle 76811 with ORDER_DELAY 163, 46 from the next cycle; frame 0x0000d read 50 cycles after entering the compare
 
 The remap receiver gained a ready with a probability of 1/N in each cycle and a ready held to one chosen cycle. Its default
-still draws one random number a cycle, so every other run saw the same stimulus and reached its timed cases at the same steps.
+still draws one random number a cycle, so the other ten runs of the engine at 800 ps took the same cycles as before and
+reached their timed cases at the same steps.
 
 A listed miss: a frame that finishes out of turn
 ------------------------------------------------
