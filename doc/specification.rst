@@ -399,15 +399,18 @@ repair, which would otherwise take back its whole try for the hold cells that it
 with the kit's hold delay cells (HB1xp67 to HB4xp67) and a 10 ps margin, the +5 ps goal and 5 ps for the drift to sign-off.
 After detailed routing, hold is repaired again on extracted wires while an endpoint stays under +5 ps, an endpoint still under
 10 ps whose setup has 30 ps to give gets a buffer ahead of its pin, and each access-lane capture endpoint that misses +13 ps of
-setup or +5 ps of hold has the threshold of one cell at a time stepped on the path of its worse side. The lanes aim 3 ps above
-the setup goal because their budgets count from the register nearest the tree's mean arrival, which each later extraction
-picks again, and a new pick moved every lane input by up to 2 ps. A lane input's setup and
+setup or +8 ps of hold has the threshold of one cell at a time stepped on the path of its worse side. The lanes aim 3 ps above
+the setup and hold goals because their budgets count from the register nearest the tree's mean arrival, which each later
+extraction picks again, and a new pick moved every lane input by up to 2 ps. A lane input's setup and
 hold slack add up to a window of 12 to 24 ps at 800 ps, which hold cells can only move between the two, at two slow-corner
 picoseconds for each fast-corner one. A recovery stage then works on the extracted wires. It swaps to RVT the LVT cells whose
 every pin has more setup slack than 100 ps x period / 893 ps (90 ps at 800 ps), outside the clock network and the spare cells,
-and takes back those on any path left with under 20 ps of setup at the slow corner or 8 ps of hold at either corner. It then
-takes out, in routed batches, each hold cell whose delay every path through it can spare at both corners with 8 ps in hand,
-the +5 ps goal and 3 ps for sign-off's own extraction, which read hold 0.3 to 2.5 ps below this stage's worst.
+and takes back those on any path left with under 20 ps of setup at the slow corner or 9 ps of hold at either corner. It then
+takes out, in routed batches, each hold cell whose delay every path through it can spare at both corners with 9 ps in hand,
+the +5 ps goal and 4 ps for sign-off's own extraction, which read hold up to 3.3 ps below this stage on the copy path's
+register-to-register paths. A batch that
+moves an endpoint below its limit is tried again without the cells that feed it, or halved where none does, and the cells of
+a part under 32 stay while the next batch goes on without them.
 Nets are held to 95% of the slew limit. Tied pins of
 one cell or macro share one tie cell, placed beside them. The Vt rule bounds SLVT cells to 28% of the cells; LVT and RVT are
 free, and the hand-off abstract is written with each RVT cell as its LVT twin, since the top's router reads no implant layer.

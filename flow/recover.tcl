@@ -13,9 +13,10 @@ set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 
 # Thresholds at 800 ps. An endpoint that was below either margin already must not get worse.
-# Hold keeps the +5 ps goal at both corners with 3 ps in hand for sign-off's own extraction,
-# which read hold 0.3 to 2.5 ps below this stage's worst on the layouts of releases 2.0 to 5.0.
-set hold_margin 8.0
+# Hold keeps the +5 ps goal at both corners with 4 ps in hand for sign-off's own extraction,
+# which read hold up to 3.3 ps below this stage on the copy path's register-to-register paths of
+# the layouts of release 5.0, and 0.3 to 1.6 ps below it at releases 2.0 to 4.0.
+set hold_margin 9.0
 
 # Setup keeps the +10 ps goal at the slow corner with 10 ps in hand for sign-off's extraction,
 # which read setup 10.4 ps apart from this stage's at release 2.0.
@@ -50,17 +51,17 @@ proc endpoints_below {delay corner limit} {
 # The checks that every change is held to: hold at both corners and setup at the slow one.
 set checks [list [list min fast $hold_margin] [list min slow $hold_margin] [list max slow $setup_margin]]
 proc note_limits {} {
-  global checks limits
+  global checks limits extraction_spread
   set limits {}
   foreach check $checks {
     lassign $check delay corner margin
-    dict set limits $check [endpoints_below $delay $corner $margin]
+    dict set limits $check [endpoints_below $delay $corner [expr {$margin + $extraction_spread}]]
   }
 }
 
 # Endpoints that fall below their margin, or below their slack before where that was lower. An
-# endpoint already below its margin may move by the extraction's own spread once the layout is
-# extracted again.
+# endpoint that stood below its margin, or within the extraction's own spread above it, may move
+# by that spread once the layout is extracted again.
 set extraction_spread 0.0
 proc failing_endpoints {} {
   global checks limits extraction_spread
@@ -71,8 +72,8 @@ proc failing_endpoints {} {
       lassign $endpoint slack pin
       set limit $margin
       set allowed 0.01
-      if {[dict exists $limits $check $name] && [lindex [dict get $limits $check $name] 0] < $margin} {
-        set limit [lindex [dict get $limits $check $name] 0]
+      if {[dict exists $limits $check $name]} {
+        set limit [expr {min($margin, [lindex [dict get $limits $check $name] 0])}]
         set allowed [expr {max($allowed, $extraction_spread)}]
       }
       if {$slack < $limit - $allowed} {
@@ -442,13 +443,15 @@ proc remove_batch {batch} {
 
 # Judge the batches against limits noted on an extraction of this layout. Against the routing
 # stage's, re-extraction moved endpoints that no batch touched by up to 0.13 ps, and between
-# batches by up to 0.25 ps, so those already below their margin may move by 0.5 ps.
+# batches by up to 0.25 ps, so those below their margin or within 0.5 ps above it may move by
+# 0.5 ps. Held to the margin itself, one setup endpoint 0.2 ps above it, which no batch touched,
+# failed every trial and stopped the removal with 2,910 hold cells left.
 extract_for_timing recover
 read_constraints
 set_propagated_clock [all_clocks]
 set_max_transition [expr {0.95 * $slew_limit}] [current_design]
-note_limits
 set extraction_spread 0.5
+note_limits
 
 set kept {}
 set removed 0
@@ -522,9 +525,10 @@ for {set batch_number 1} {$batch_number <= 12} {incr batch_number} {
       [llength $rest] tried again"
     set batch $rest
   }
+  # A batch that took nothing out has added its cells to those kept, so the next batch leaves them
+  # out. Stopping there left 2,910 hold cells behind a part of 27 that only moved a path nearby.
   incr removed [llength $batch]
   note "hold batch $batch_number: [llength $batch] cells out, $removed in all, [timing_summary]"
-  if {![llength $batch]} break
 }
 note "hold cells: $removed taken out, [llength [hold_cells]] left, [dict size $kept] kept for their endpoints"
 

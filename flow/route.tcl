@@ -183,19 +183,21 @@ puts "route: [dict size $pad_pins] endpoints padded with $pad_cell, worst hold [
 # Balance the access lanes' capture endpoints
 # A lane input's setup and hold slack add up to a window of about 13 to 43 ps, which hold cells can
 # only move between the two, at two slow-corner picoseconds for each fast-corner one. Where such an
-# endpoint misses +13 ps of setup or the +5 ps hold goal, step the threshold of one cell on
+# endpoint misses +13 ps of setup or +8 ps of hold, step the threshold of one cell on
 # the path of its worse side, slower for hold and faster for setup, and keep the step that leaves
 # its lesser margin highest. The design's worst setup and hold may fall only where they stood under
 # their goals already, and not below the margin that the step leaves. A threshold swap keeps the
 # cell's footprint and wires.
-# The lanes aim 3 ps above the setup goal. Their budgets count from the register nearest the tree's
-# mean arrival, which the recovery stage and sign-off pick again on their own extraction, and a new
-# pick moved every lane input by up to 2 ps on the layout of release 5.0.
+# The lanes aim 3 ps above the setup and hold goals. Their budgets count from the register nearest
+# the tree's mean arrival, which the recovery stage and sign-off pick again on their own extraction,
+# and a new pick moved every lane input by up to 2 ps on the layouts of release 5.0, where sign-off
+# also read hold up to 2.5 ps below the flow.
 set setup_goal 10.0
 set lane_setup_target [expr {$setup_goal + 3.0}]
+set lane_hold_target [expr {$hold_floor + 3.0}]
 proc endpoint_margins {pin} {
-  global lane_setup_target hold_floor
-  return [list [expr {[get_property $pin slack_max] - $lane_setup_target}] [expr {[get_property $pin slack_min] - $hold_floor}]]
+  global lane_setup_target lane_hold_target
+  return [list [expr {[get_property $pin slack_max] - $lane_setup_target}] [expr {[get_property $pin slack_min] - $lane_hold_target}]]
 }
 proc threshold_twin {master direction} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base threshold]} {
@@ -239,7 +241,7 @@ foreach pin [get_fanout -from $lane_ports -endpoints_only -flat] {
       replace_cell $cell $twin
       set after [tcl::mathfunc::min {*}[endpoint_margins $pin]]
       if {$after > $best_least && [worst_slack -max] >= min($design_setup, $after + $lane_setup_target) - 0.01 && \
-          [worst_slack -min] >= min($design_hold, $after + $hold_floor) - 0.01} {
+          [worst_slack -min] >= min($design_hold, $after + $lane_hold_target) - 0.01} {
         set best $cell
         set best_twin $twin
         set best_least $after
@@ -254,8 +256,8 @@ foreach pin [get_fanout -from $lane_ports -endpoints_only -flat] {
     lassign $start setup_before hold_before
     lassign [endpoint_margins $pin] setup_after hold_after
     puts [format "route: %s, %d threshold steps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [get_full_name $pin] $step \
-      [expr {$setup_before + $lane_setup_target}] [expr {$setup_after + $lane_setup_target}] [expr {$hold_before + $hold_floor}] \
-      [expr {$hold_after + $hold_floor}]]
+      [expr {$setup_before + $lane_setup_target}] [expr {$setup_after + $lane_setup_target}] [expr {$hold_before + $lane_hold_target}] \
+      [expr {$hold_after + $lane_hold_target}]]
   }
 }
 puts [format "route: %d threshold steps on the lanes' capture paths, worst setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow)" \
