@@ -105,22 +105,6 @@ bench-walk: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
 	echo "demotion_engine_16, 16 banks:"; $(call bench_runs,$(BENCH16_DIR),$(BENCH_WALK_RUN),$(BENCH16_PERIOD)) || status=1; \
 	exit $$status
 
-# commit_turns with a frame that finishes out of turn, in a run of its own outside CI. The turn rule lets the frame wait
-# behind 7 commits of other frames, and the RTL of 64657df commits it behind 8, so the run fails on both blocks at both
-# periods until the rule or the RTL changes.
-BENCH_COMMIT_RECOPY_RUN := test=commit_recopy,seed=7
-
-.PHONY: bench-commit-recopy
-bench-commit-recopy: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
-	@status=0; \
-	for period in $(BENCH_GRADE_PERIODS); do \
-	  echo "demotion_engine, 32 banks, at $$period ns:"; \
-	  $(call bench_runs,$(BENCH_DIR),$(BENCH_COMMIT_RECOPY_RUN),$$period) || status=1; \
-	  echo "demotion_engine_16, 16 banks, at $$period ns:"; \
-	  $(call bench_runs,$(BENCH16_DIR),$(BENCH_COMMIT_RECOPY_RUN),$$period) || status=1; \
-	done; \
-	exit $$status
-
 # the runs of both blocks at both grades' periods, four sets in all
 bench-periods: $(BENCH_DIR)/obj/bench $(BENCH16_DIR)/obj/bench
 	@status=0; \
