@@ -207,7 +207,7 @@ bench_fault_assertion = $(call bench_fault_case,$(1),$(2),$(3),$(4),%Error: .*$(
 .PHONY: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate bench-faults \
         bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
         bench-fault-take-margin bench-fault-capture-busy bench-fault-wait-request bench-fault-take-phases \
-        bench-fault-recopy-lowest bench-fault-commit-lowest bench-fault-delay-free
+        bench-fault-recopy-lowest bench-fault-commit-lowest bench-fault-delay-free bench-fault-handoff-busy
 
 # A push and a pop of the destination FIFO in one cycle counted as a fall (test=r6, sub-test dest_push_pop).
 bench-fault-push-pop:
@@ -302,7 +302,14 @@ BENCH_FAULT_DELAY_FREE := s/^      if (init_request \&\& init_owner == SLOT_ID_W
 bench-fault-delay-free:
 	@$(call bench_fault_case,delay_count_free,copy_control.sv,$(BENCH_FAULT_DELAY_FREE),test=r5$(comma)seed=8,%Error: .*copy_control.sv:[0-9]*: Assertion failed in .*: first read of slot [0-9]* issued within the order delay)
 
+# The hand-off of 64657df: the copy control loads its hand-off register whenever the register is empty, also while the
+# commit unit is busy, so a frame that finishes after a re-copy pass finds its slot passed over and waits behind 8
+# commits of other frames (test=r4, sub-test commit_recopy).
+BENCH_FAULT_HANDOFF_BUSY := s/assign done_load = |done_ready \&\& !done_valid \&\& commit_idle;/assign done_load = |done_ready \&\& !done_valid;/
+bench-fault-handoff-busy:
+	@$(call bench_fault,handoff_busy,copy_control.sv,$(BENCH_FAULT_HANDOFF_BUSY),test=r4$(comma)seed=7,commit_recopy: frame 0x[0-9a-f]* finished [0-9]* cycles after copy_enable and was committed [0-9]* cycles later behind [0-9]* commits)
+
 bench-faults: bench-fault-push-pop bench-fault-release bench-fault-queue-entry bench-fault-state-gate \
               bench-fault-filter-clear bench-fault-pass-count bench-fault-init-hit bench-fault-abort-finish \
               bench-fault-take-margin bench-fault-capture-busy bench-fault-wait-request bench-fault-take-phases \
-              bench-fault-recopy-lowest bench-fault-commit-lowest bench-fault-delay-free
+              bench-fault-recopy-lowest bench-fault-commit-lowest bench-fault-delay-free bench-fault-handoff-busy
