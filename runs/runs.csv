@@ -78,4 +78,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 040,signoff,11.5,0,2.1,0,0,11637,72468,demotion_engine release 4.0 record run on a clean clone of dfc25dc: SIGNOFF OPEN (28 passed; hold goal open); own checks passed; standard-cell power 17.108 mW; hold cells 1591; mutants 29/30 19/20
 040,signoff,37.1,0,8.4,0,0,8883,52434,demotion_engine_16 release 4.0 record run on a clean clone of a21aabd: SIGNOFF PASS 29 checks with 17 goals; own checks passed; standard-cell power 13.008 mW; hold cells 1271; mutants 28/30 18/20
 040,ci,,,,,,,,.ci/run on a clean clone of 8a9f1c8 with an empty HOME on an otherwise idle machine: passed in 1862 s
-041,bench,,,,,,,,commit_turns (test=r4) and order_delay_start (test=r5) on 64657df: make bench-periods 48 runs pass; bench-faults 15 faults fail at both periods; both sub-tests fail on the RTL of 271f97d at both bank counts and periods; test=commit_recopy fails at HEAD (8 commits ahead of a frame that finished out of turn against the rule's 7) and is a listed miss; engine's 12 runs 33.5 s at 800 ps at a load of 9
+041,bench,,,,,,,,commit_turns (test=r4) and order_delay_start (test=r5) on 64657df: make bench-periods 48 runs pass; bench-faults 15 faults fail at both periods; both sub-tests fail on the RTL of 271f97d at both bank counts and periods; commit_recopy (test=r4) fails on the RTL of 64657df at both bank counts and periods (8 commits ahead of a frame that finished out of turn against the rule's 7); on ff457b7 make bench-periods 48 runs pass and bench-faults 16 faults (with handoff_busy) fail at both periods; engine's 12 runs 28.2 and 28.7 s at 800 ps at a load of 5 to 8
