@@ -82,6 +82,8 @@ SIGNOFF_SECTION
 Not done or not checked
 -----------------------
 
+* The lanes' windows (setup plus hold, ``make lane-windows`` on sign-off's extraction) are 19.0 to 32.3 ps, median 27.4 ps,
+  the least on ``acc1_valid`` (setup +14.0 ps, hold +5.0 ps by the flow's timer on sign-off's parasitics).
 * The lanes' window still follows where the clock tree puts their capture registers against the register that the
   constraints take as the mean arrival, which each netlist moves: ``acc1_valid`` keeps +5.3 ps of hold at sign-off, and the
   copy path's register pairs +5.4 ps. The flow does not set those capture leaves.
