@@ -79,3 +79,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 040,signoff,37.1,0,8.4,0,0,8883,52434,demotion_engine_16 release 4.0 record run on a clean clone of a21aabd: SIGNOFF PASS 29 checks with 17 goals; own checks passed; standard-cell power 13.008 mW; hold cells 1271; mutants 28/30 18/20
 040,ci,,,,,,,,.ci/run on a clean clone of 8a9f1c8 with an empty HOME on an otherwise idle machine: passed in 1862 s
 041,bench,,,,,,,,commit_turns (test=r4) and order_delay_start (test=r5) on 64657df: make bench-periods 48 runs pass; bench-faults 15 faults fail at both periods; both sub-tests fail on the RTL of 271f97d at both bank counts and periods; commit_recopy (test=r4) fails on the RTL of 64657df at both bank counts and periods (8 commits ahead of a frame that finished out of turn against the rule's 7); on ff457b7 make bench-periods 48 runs pass and bench-faults 16 faults (with handoff_busy) fail at both periods; engine's 12 runs 28.2 and 28.7 s at 800 ps at a load of 5 to 8
+042,route,8.4,0,9.4,0,0,,72487,demotion_engine RTL of 64657df with release 4.0's flow; flow's timer; 1435 hold cells left by recovery (1821 with the HB port buffers); sign-off slack +11.2 / +8.0 ps
+042,route,8.9,0,8.2,0,0,,72487,demotion_engine RTL of 64657df; recovery floor 8 ps; lanes balanced to +13 ps setup; 1152 hold cells left; sign-off slack +12.2 / +5.7 ps; whole sign-off failed only on the pending row
+042,route,13.2,0,5.3,0,0,,73120,demotion_engine RTL of ff457b7; recovery stopped at a batch that took nothing out; 2910 hold cells left
+042,route,12.0,0,6.7,0,0,,73120,demotion_engine RTL of ff457b7; recovery spread and batch fix; floor 9 ps; lanes to +13 / +8 ps; 1230 hold cells left; sign-off slack +13.0 / +5.3 ps
+042,route,24.1,0,9.1,0,0,,51759,demotion_engine_16 RTL of ff457b7 with the same flow; 613 hold cells left; sign-off slack +38.7 / +6.1 ps
