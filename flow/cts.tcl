@@ -245,12 +245,29 @@ proc strip_branch {gate} {
     $load connect $upper
   }
 }
+# The derivative's branch buffer stands 15 um from the tap's driver towards its gate. Beside the
+# driver, 33 of its 34 branches on the tree's root net piled up at a row end next to the root
+# buffer, and sign-off read 3.5% of static drop there. The engine's branches stand beside its own
+# SRAM root, as its signed-off layout has them.
+set branch_offset [expr {$design eq "demotion_engine" ? 0.0 : 15.0}]
+proc place_toward {inst driver gate} {
+  global branch_offset
+  place_beside $inst $driver
+  if {$branch_offset <= 0.0} return
+  lassign [$inst getLocation] x y
+  lassign [[$gate findITerm CLK] getAvgXY] - gate_x gate_y
+  set length [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+  set step [ord::microns_to_dbu $branch_offset]
+  if {$length <= 2 * $step} return
+  set share [expr {double($step) / $length}]
+  $inst setLocation [expr {round($x + ($gate_x - $x) * $share)}] [expr {round($y + ($gate_y - $y) * $share)}]
+}
 proc tap_branch {gate tap} {
   set buffer [strip_branch $gate]
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $tap
-  place_beside $buffer [[$tap getFirstOutput] getInst]
+  place_toward $buffer [[$tap getFirstOutput] getInst] $gate
   repeat_branch $gate
 }
 
