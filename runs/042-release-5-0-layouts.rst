@@ -77,7 +77,100 @@ took its path from setup +16.1 and hold +5.5 ps to +11.8 and +6.8 ps in the flow
 Sign-off
 --------
 
-SIGNOFF_SECTION
+Both blocks' hand-off LEF, pin order and macro placement rebuilt byte for byte, and their Liberty views were renewed with
+``make handoff``. Each block then ran ``make signoff-block SIGNOFF_FLAGS=--record`` on a clean clone of main with the
+specification's locked limits beside it and an empty HOME: the engine on a789dc8, the derivative on 8652e4f. The engine::
+
+    PASS  slack        36 of 36 items passed, 458 s
+    PASS  mutants      2 of 2 items passed, 1336 s
+    PASS  goals        13 of 13 items passed, 0 s
+    SIGNOFF PASS demotion_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    check_targets: PASS standard-cell power: 15.682 mW at TT with the workload activity (...), at most 23.2 mW
+    check_targets: PASS hold cells: 1572 of all causes (...), at most 1800
+    own checks and sign-off of demotion_engine: passed
+
+Setup is +13.0 ps at SS and hold +5.3 ps at FF, on ``acc1_valid`` into lane 1's ready register, so the engine meets every goal
+and its pending row is gone. Its run took 33 minutes.
+
+The derivative's first record run, on 3b7ea95, failed on static IR drop alone (28 checks passed)::
+
+    FAIL  ir           0 of 2 items passed, 905 s
+            fail drop/VDD: 3.4797 % (at most 3), 24.4 mV at clkbuf_sram_175333 (87.048, 78.03)
+            fail drop/VSS: 3.3624 % (at most 3), 23.5 mV at clkbuf_sram_195335 (87.048, 78.3)
+
+On the derivative's new tree 33 of its 34 SRAM branches tapped the tree's root net ``clknet_0_clk``, and the clock-tree stage
+placed each branch buffer beside the tap's driver: 33 BUFx6f stood within a few microns of the root buffer at a row end, and
+the lowest 108 instances of the drop map lay in that spot. Each of the derivative's branch buffers now stands 15 um from the
+driver towards its gate, while the engine's stay beside its own SRAM root, so the engine's clock-tree database rebuilt byte for
+byte and its record run stands. The derivative's SRAM leads became 28.4 to 67.0 ps (27.1 to 64.5 ps before).
+
+The derivative's record run on 8652e4f::
+
+    PASS  ir           2 of 2 items passed, 868 s
+    PASS  goals        17 of 17 items passed, 0 s
+    SIGNOFF PASS demotion_engine_16: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    check_targets: FIGURE standard-cell power: 12.868 mW at TT with the workload activity (...), no target for demotion_engine_16
+    check_targets: FIGURE hold cells: 1079 of all causes (...), no target for demotion_engine_16
+    own checks and sign-off of demotion_engine_16: passed
+
+Its static drop is 2.37% (VDD) and 2.43% (VSS), still worst at branch buffers near the root, whose gates stand within 30 um
+of it and keep their place. The run took 32 minutes, and ``runs/signoff.csv`` takes both blocks' rows from the two runs.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - ``demotion_engine`` 4.0 (runs/040)
+     - ``demotion_engine`` 5.0
+     - ``demotion_engine_16`` 4.0 (runs/040)
+     - ``demotion_engine_16`` 5.0
+   * - setup slack at SS
+     - +11.5 ps
+     - +13.0 ps
+     - +37.1 ps
+     - +38.1 ps
+   * - hold slack at FF
+     - +2.1 ps
+     - +5.3 ps
+     - +8.4 ps
+     - +7.6 ps
+   * - power at TT (``power_mw``)
+     - 241.1 mW
+     - 239.7 mW
+     - 151.4 mW
+     - 151.3 mW
+   * - standard-cell power, hold cells (analysis)
+     - 17.1 mW, 1,591
+     - 15.7 mW, 1,572
+     - 13.0 mW, 1,271
+     - 12.9 mW, 1,079
+   * - cell area, synthesized cells (sign-off count)
+     - 11,637 um2, 72,468
+     - 11,656 um2, 73,079
+     - 8,883 um2, 52,434
+     - 8,913 um2, 51,734
+   * - port-register skew, clock slew (TT)
+     - 14.1 ps, 35.4 ps
+     - 11.9 ps, 40.6 ps
+     - 6.8 ps, 34.2 ps
+     - 7.1 ps, 35.5 ps
+   * - static IR drop
+     - 1.75%
+     - 1.84%
+     - 1.71%
+     - 2.43%
+   * - mutants caught (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+   * - round trip, full sweep, sustained copy
+     - 5, 4,102, 981
+     - 5, 4,102, 981
+     - 5, 2,054, 981
+     - 5, 2,054, 981
+
+The engine's SLVT share is 4.1% (3.3% at release 4.0).
 
 Not done or not checked
 -----------------------
