@@ -172,8 +172,16 @@ of it and keep their place. The run took 32 minutes, and ``runs/signoff.csv`` ta
 
 The engine's SLVT share is 4.1% (3.3% at release 4.0).
 
+CI
+--
+
+``.ci/run`` on a clean clone of 48989dd with an empty HOME, on a machine otherwise idle, ended ``ci: passed`` in 2,093 s.
+Both blocks' flows reproduced the figures above, and the testbench's 16 faulted RTL copies at both periods ended last.
+
 Not done or not checked
 -----------------------
+
+* No ``make signoff`` with the release flag ran on release 5.0.
 
 * The lanes' windows (setup plus hold, ``make lane-windows`` on sign-off's extraction) are 19.0 to 32.3 ps, median 27.4 ps,
   the least on ``acc1_valid`` (setup +14.0 ps, hold +5.0 ps by the flow's timer on sign-off's parasitics).

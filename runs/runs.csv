@@ -87,3 +87,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 042,signoff,13.0,0,5.3,0,0,11656,73079,demotion_engine release 5.0 record run on a clean clone of a789dc8: SIGNOFF PASS 29 checks with 13 goals; own checks passed; standard-cell power 15.682 mW; hold cells 1572; IR 1.84%; mutants 29/30 19/20
 042,signoff,38.7,0,6.1,0,0,8926,51734,demotion_engine_16 record run on a clean clone of 3b7ea95: SIGNOFF FAIL on static IR drop alone (3.48% VDD at clkbuf_sram_175333; 33 SRAM branch buffers beside the root)
 042,signoff,38.1,0,7.6,0,0,8913,51734,demotion_engine_16 release 5.0 record run on a clean clone of 8652e4f (branch buffers 15 um towards their gates): SIGNOFF PASS 29 checks with 17 goals; own checks passed; standard-cell power 12.868 mW; hold cells 1079; IR 2.43%; mutants 28/30 19/20
+042,ci,,,,,,,,.ci/run on a clean clone of 48989dd with an empty HOME on an otherwise idle machine: passed in 2093 s
