@@ -315,7 +315,8 @@ A frame is aborted when a read response or a write response of its bursts is not
 have returned, or when a pass ends with a non-empty bitmap after ``MAX_PASSES`` re-copy passes. Finished frames pass through the
 commit unit one at a time, so an abort also waits for a remap commit ahead of it, for as long as ``remap_ready`` holds that commit.
 They are taken in turn, starting from the slot after the one taken last, and a slot is taken only when the commit unit is free
-to start it. A frame that has finished therefore waits for at most one commit or abort of each other slot, seven in all.
+to start it. A frame whose pass ends with its last write response in cycle t therefore waits for at most one commit or abort of
+each other slot that ends in cycle t+2 or later, seven in all.
 An aborted frame is released (taken to ref 1, age 0) through a set lane, counted in ``ABORT_COUNT``, and its fast frame,
 destination and reason are held in ``LAST_ABORT``. Its destination is not used again; software may push it again. Write beats of a
 burst whose read failed still go out, with the data that arrived.
